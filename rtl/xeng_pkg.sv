@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------
+// xeng_pkg.sv
+// Shared sizes of the correlator
+// ----------------------------------------------------------------------
+
+package xeng_pkg;
+
+    // Multiply cells per partition, 6 or 8
+    localparam int CELLS  = 8;
+    localparam int CAPMAX = (CELLS == 8) ? 5 : 3;
+
+    // Chain word widths
+    localparam int SMP_W = 32;
+    localparam int EXP_W = 57;
+
+endpackage
