@@ -94,7 +94,7 @@ The ingress has four states.
    State        in_ready    Behaviour
    ===========  ==========  ===========================================================
    idle         0           ENABLE (as seen by the core) is 0
-   wait         1           ENABLE is 1; beats without ``in_first`` are accepted and
+   wait         1 (a)       ENABLE is 1; beats without ``in_first`` are accepted and
                             dropped; the first beat with ``in_first`` is accepted as
                             beat 0 of a new stream (block 0, channel 0)
    run          pulses      beats are accepted at the tracker's rate, at most one in 8
@@ -102,6 +102,11 @@ The ingress has four states.
    stop         0           ENABLE fell; the rest of the current block is filled with
                             zero beats made inside the core, then the core drains
    ===========  ==========  ===========================================================
+
+(a) In ``wait``, ``in_ready`` is 1 once ``u_part0`` reports its buffer free,
+which it does within a few cycles of a reset or a drain. A beat accepted in
+the cycle in which the core sees ENABLE fall is dropped, even with
+``in_first``.
 
 The channel counter is authoritative. In ``run``, an ``in_first`` on a beat
 that is not channel 0, or its absence on channel 0, sets the sticky
@@ -116,7 +121,8 @@ fills the remaining channel-samples of the current block with zero beats
 falls exactly between blocks, no zero beat is made. Boundaries that fall in
 this last block behave as usual, so the integrations that end there are
 exported. All other open integrations are discarded. The core is drained
-when every export has been accepted at ``out_data``. ``STATUS.BUSY`` then
+when every export has been accepted at ``out_data`` and all partitions
+have reported idle for 16 consecutive cycles. ``STATUS.BUSY`` then
 falls, and the ingress returns to ``idle``, or to ``wait`` if ENABLE is set
 again.
 
@@ -144,7 +150,8 @@ may leave in any order. Every word is sent exactly once.
    63:60     -      0
    ========  =====  ===============================================================
 
-A cross value is ``re = re_m * 2^(e + 5 mode)`` and ``im = im_m * 2^(e + 5 mode)``,
+Mode, gain and sequence number are those of the integration that the word
+closes, for both kinds. A cross value is ``re = re_m * 2^(e + 5 mode)`` and ``im = im_m * 2^(e + 5 mode)``,
 in units of the squared sample step (``2^g`` input steps in 4-bit mode, one
 input step in 8-bit mode). A saturated accumulator is sent as ``e = 15`` with
 both mantissas -8192 and ``sat = 1``.
@@ -218,7 +225,7 @@ the four spectra ``t`` of the block of ``a(t) conj(b(t))`` with ``a = x_i`` and
 Each accumulator holds mantissas ``m_re``, ``m_im`` and exponent ``e``.
 With ``s = e + 5 mode`` and the dither ``D = bitrev14(b mod 16384)`` (the
 14-bit block number, bits reversed), each part of the update is aligned as
-``a = floor((u 2^14 + D) / 2^(s + 14))`` and added: ``r = m + a``.
+``a = floor((u 2^14 + D 2^s) / 2^(s + 14))`` and added: ``r = m + a``.
 
 * a saturated accumulator (``e = 15``, both mantissas -8192) is unchanged
 * if both sums lie in -8191 to +8191: ``m = r``
@@ -234,8 +241,8 @@ over consecutive blocks, so small updates are not lost at large exponents.
 6. Registers
 ============
 
-The register file is AXI4-Lite, 32-bit, at byte addresses below. Reads of
-unused addresses return 0 with OKAY. Writes to read-only or unused addresses
+The register file is AXI4-Lite, 32-bit, at byte addresses below. Address bits 1:0
+are ignored. Reads of unused addresses return 0 with OKAY. Writes to read-only or unused addresses
 are ignored with OKAY. Partial strobes write only the strobed bytes, and the
 range check applies to the resulting value.
 
@@ -263,7 +270,8 @@ Write responses:
   register is unchanged
 * a write to a stream register with a value out of its range gets SLVERR, and
   the register is unchanged
-* a write that sets ENABLE while BUSY is 1 gets SLVERR, and CTRL is unchanged
+* a write that leaves ENABLE at 1 while BUSY is 1 gets SLVERR, and CTRL is
+  unchanged
 * clearing ENABLE is always accepted
 
 BUSY and FRAMING_ERR are read through two-stage synchronizers on
@@ -335,7 +343,6 @@ override. The north chain is ``u_part0`` then ``u_part1``, the south chain
    smp_in_free      out    2      bit 0 own buffer free, bit 1 next partition's
    smp_in_idle      out    2      bit 0 own partition idle, bit 1 next partition's
    smp_out_valid    out    1      forwarded word valid
-   smp_out_dest     out    1      0 (words for the next partition)
    smp_out_kind     out    1      forwarded kind
    smp_out_data     out    32     forwarded word
    smp_out_free     in     1      next partition's own free flag
@@ -352,8 +359,10 @@ override. The north chain is ``u_part0`` then ``u_part1``, the south chain
 ----------------
 
 The sample chain has no backpressure. A partition takes words with
-``dest = 0`` and forwards words with ``dest = 1`` on ``smp_out`` with
-``dest = 0`` one cycle later. The distributor sends, for each block, each
+``dest = 0`` and forwards words with ``dest = 1`` on ``smp_out`` one cycle
+later. A forwarded word is always for the next partition, so it carries no
+destination, and the top ties ``smp_in_dest`` of ``u_part1`` and ``u_part3``
+to 0. The distributor sends, for each block, each
 partition's beats in stream order. Before the spectrum-0 beat of each local
 channel it sends one descriptor word.
 

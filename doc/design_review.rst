@@ -1,0 +1,323 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the Agate-XENG plan
+.. ----------------------------------------------------------------------
+
+============================
+Agate-XENG design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed twice by reading it against the requirements, before
+any design work that depends on it. Each review worked concrete cases through
+the plan step by step, recomputed its budgets and reported only faults that it
+could show with a failing case. The first review covered the whole plan
+(findings R1 to R9). The second covered the plan and *Agate-XENG interface* as
+fixed after the first (findings S1 to S6). Every fix below is now part of the
+*Agate-XENG plan* or the *Agate-XENG interface*, and no requirement was
+eased.
+
+The findings are summarized in the table below.
+
+.. table:: Review findings
+
+   ====  ============================================  ========  ================================================  ===========================================
+   No.   Failing case                                  Severity  Fix, or reason for none                           Test or run
+   ====  ============================================  ========  ================================================  ===========================================
+   R1    export bursts of all four partitions          high      slots rotated by partition, 64-word export        workload run at ``K = 16`` (cycles a beat
+         coincide at ``K = 16``                                  stage                                             at most 8.0), run at ``K = 17``
+   R2    autocorrelation exports leave the tracker     high      32-word FIFO and a path of its own, served        workload run at ``K = 16``
+         at two words a cycle                                    first by the merger
+   R3    disabling or an AXI reset alters a core       high      ``BUSY``, SLVERR on stream registers and on       runs with each reset alone in mid-traffic,
+         that is still running                                   ``ENABLE`` while busy, copy at start, ENABLE      writes during the drain
+                                                                 synchronizer
+   R4    the 32-bit word has no bit for the            medium    saturation code ``e = 15`` with both mantissas    bank unit testbench
+         saturation flag                                         at -8192, sticky until export
+   R5    a plane value of 15 overflows a signed        medium    5-bit cell operands, 10-bit plane products        run with 8-bit corner values, cell mutants
+         4-bit multiply cell
+   R6    tracked power starts from unknown SRAM        medium    first beat after a start writes without           four-state simulation after reset (next
+         contents                                                reading                                           step, not yet run), gate runs from random
+                                                                                                                   SRAM contents
+   R7    turned sample buffers neither fit nor get     medium    no macro turned, buffers along the channel        floorplan check, CI's placed flow
+         supply                                                  edge, banks along the far edge
+   R8    the example outline does not add up, and the  medium    every dimension derived, halos at most 20 um      first placed runs, floorplan check
+         tracker column has no room for halos
+   R9    the autocorrelation wraps at ``K = 32768``    low       ``INTEG_BLOCKS`` at most 16384                    write of 16385 refused
+   S1    rounded alignment loses small updates at      high      dither of the bit-reversed block number           bank unit testbench long case, model
+         large exponents, 36 % low                               before truncation                                 unit test (within 0.1 %)
+   S2    the 30 um channel cannot hold the chains      high      32-bit sample chain, narrow autocorrelation       top's global route (not yet run)
+         and the autocorrelation path                            path, channel of 39.06 um (40 um at most)
+   S3    8-bit integrations saturate at half scale     high      8-bit value ``m x 2^(e+5)``, start at ``e = 0``   model unit test, bank unit testbench long
+                                                                                                                   case
+   S4    disabling after the input has stopped         high      zero fill of the block on stop, beats dropped     run with the input stopped in mid-block
+         leaves the core busy forever                            until ``in_first`` at the next start
+   S5    a core reset changes ``BUSY`` asynchronously  medium    two-stage synchronizers on ``s_axi_aclk``         run with ``rst_n`` asserted around the AXI
+         under the AXI logic                                                                                       edge of a refused write
+   S6    a configuration write accepted as streaming   medium    SLVERR while ``ENABLE`` or ``BUSY`` is 1          run with a write racing the start
+         starts is silently ignored
+   ====  ============================================  ========  ================================================  ===========================================
+
+2. First review
+===============
+
+2.1 R1, coincident export bursts
+--------------------------------
+
+The first stagger rule put channel ``c`` on a boundary in block
+``floor(c K / 64)``. At ``K = 16`` this is block ``c div 4``, which is local
+channel ``l`` of every partition in block ``l``. The four partitions start a
+block within about 30 cycles of each other and process their channels in the
+same order, so 4 x 120 = 480 first-touch exports appeared in 60 cycles against
+an output of one word a cycle. After those 60 cycles about 420 words were
+still waiting. With five 8-bit channels a partition has only 188 spare cycles
+a block, so the block overran 2048 cycles, the free flag came late and the
+tracker lost cycles that it cannot make up (about 8.5 cycles a beat).
+
+The slot ``s = (l - 4 p) mod 16`` now rotates the stagger by partition. The four
+boundary channels of a block are four channel slots (at least 240 cycles)
+apart, and each burst of 120 words in 60 cycles peaks at 60 words in a
+64-word export stage and drains in 120 cycles. The workload run at ``K = 16``
+must show at most 8.0 cycles a beat, and a run at ``K = 17`` covers a length
+that is not a multiple of 16.
+
+2.2 R2, autocorrelation export rate
+-----------------------------------
+
+On a boundary beat both autocorrelation macros release one old word a cycle,
+16 words in 8 cycles. They entered a chain hop that takes one word a cycle and
+also carries the exports of ``u_part0``. At ``K = 16`` this stalled the tracker
+by about 30 cycles a block, (2048 + 30) / 256 = 8.12 cycles a beat, which is
+never recovered.
+
+The words now pass a 32-word FIFO at the tracker and a registered path of
+their own to the merger, which serves them ahead of the chains. Boundary beats
+of one block are at least 13 channels (104 cycles) apart, so the FIFO holds at
+most 8 words and is empty before the next one. The workload run at ``K = 16``
+covers it.
+
+2.3 R3, stopping and the AXI reset
+----------------------------------
+
+With ``K = 1000`` running, ``ENABLE`` was cleared 40 cycles into a block. The
+core ran on for up to about 3900 cycles, but ``ENABLE`` already read 0, so a
+write of ``INTEG_BLOCKS = 16`` was accepted. Four channels then took a false
+boundary and exported open integrations. Setting ``ENABLE`` again before the
+stop left the core running from the wrong block with the new length. An AXI
+reset alone changed ``ENABLE`` and the stream registers asynchronously to the
+core clock.
+
+``STATUS.BUSY`` now shows the core running until it has drained. Writes to
+stream registers, and setting ``ENABLE``, get SLVERR while busy. The core copies
+the stream registers before it starts, and ``ENABLE`` reaches it through a
+two-stage synchronizer. Testbench runs assert each reset alone in mid-traffic,
+write a stream register during the drain (SLVERR, register and stream
+unchanged), and set ``ENABLE`` during the drain (SLVERR).
+
+2.4 R4, storage of the saturation flag
+--------------------------------------
+
+The accumulator word is 14 + 14 + 4 = 32 bits, with no spare bit. In the
+format of the first plan an 8-bit channel reached ``e = 15`` after
+8191 x 2^15 / 2^17 = 2048 full-scale coherent updates. The next negative update
+brought the mantissa back into range, so the export showed no saturation
+although the integration had clipped.
+
+Mantissas are now held in -8191 to 8191, and saturation is stored as ``e = 15``
+with both mantissas at -8192, a code that does not arise otherwise. A
+saturated accumulator ignores further updates until it is exported. A bank
+unit testbench drives one accumulator through ``e = 15`` into saturation and
+on, with back-to-back updates to the same address.
+
+Note that after S3 no input can saturate an accumulator at ``K`` up to 16384.
+The largest sum is 392 x 16384 = 6,422,528 at 4 bits, against a ceiling of
+8191 x 2^15 = 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20. The
+saturation logic is therefore reached only by the bank unit testbench, and its
+lines need a coverage exclusion with that reason in the top's sign-off
+configuration.
+
+2.5 R5, plane operands in the multiply cell
+-------------------------------------------
+
+The low plane of an 8-bit sample is unsigned, 0 to 15. A signed 4-bit cell
+reads 15 (``1111``) as -1, so ``x = y = 15`` gave 1 instead of 225, and a plane
+product component reaches 15 x 15 x 2 = 450, which needs 10 bits.
+
+Cell operands are now 5 bits signed, with the high plane sign-extended and the
+low plane zero-extended, and plane product components are 10 bits, combined as
+``256 hh + 16 (hl + lh) + ll``. A testbench run uses 8-bit values of -128, +127
+and -113 (high plane -8, low plane 15), checked against the model, and the
+cell's mutants must be caught.
+
+2.6 R6, unknown tracked power
+-----------------------------
+
+After reset the first beat of channel 0 updated its tracked power from the
+word that the SRAM held at power-up. In four-state simulation that word is X,
+and the X reached the mode, the partition's 8-bit count and ``out_valid``. The
+two kits' netlists disagreed for the same reason.
+
+The first beat of each channel after a start now writes its tracked power and
+autocorrelation without reading them, as block 0 does for the accumulators.
+The four-state simulation after reset covers it, and runs in the next step.
+Gate-level runs from random SRAM contents must give the same output stream.
+
+2.7 R7, turned sample buffers
+-----------------------------
+
+Turned by 90 degrees, a 256x64 buffer is 118.78 x 784.48 um. Two stacked need
+1569 um of a partition about 1130 um tall, and side by side the pins of one
+face the back of the other. The Metal4 supply stripes of a turned macro run
+east to west, parallel to the horizontal Metal5 straps, so they get no vias.
+
+No macro is turned. The two sample buffers stand side by side along the
+channel-facing edge and the two banks along the far edge, all with their pins
+facing the logic between them. The floorplan check fails on a turned macro,
+and CI's placed flow fails on an unconnected supply pin.
+
+2.8 R8, outline arithmetic and halos
+------------------------------------
+
+The example outline gave two rows of 1.15 mm and a 0.04 mm channel, 2.34 mm,
+in a die 2.30 mm high, and 10.67 mm2 of content in 10.58 mm2. Four unturned
+512x32 macros stacked in a 0.75 mm column left 32 um of halo a side, so the
+flow's default halo of 40 um did not fit.
+
+Every dimension is now derived from areas, halos and margins, and halos are at
+most 20 um (20 um in the partition, 10 um at the top). At the estimated cell
+counts the derivation in the plan gives partition outlines of
+1954.56 x 1146.60 um in a die of 4694.88 x 2354.94 um. The tracker column is
+727.2 um wide against the 695.5 um that a macro and one halo need, because
+the macros stand flush with the core's west edge. The floorplan scripts of
+both levels redo the derivation with the measured areas of the first
+synthesized netlists, and the floorplan check holds the layout to it.
+
+2.9 R9, autocorrelation wrap
+----------------------------
+
+At ``K = 32768`` an autocorrelation adds 2^17 samples of at most 2^15, which is
+2^32, and an input held at -128 - 128j exported 0. ``INTEG_BLOCKS`` is now at
+most 16384, so the sum is at most 2^31. A testbench write of 16385 must be
+refused with SLVERR and leave the register unchanged.
+
+3. Second review
+================
+
+3.1 S1, small updates lost at large exponents
+---------------------------------------------
+
+With ``K = 16384`` in 4-bit mode, two paths held at 3 + 4j give
+``(3 + 4j)(3 - 4j) = 25`` a spectrum and an update of 100 a block, so the export
+must be 100 x 16384 = 1,638,400. With rounded alignment the mantissa overflows
+and halves as the sum grows, and the exponent reaches 8 at block 8834. There
+100 / 256 = 0.39 rounds to 0, so the mantissa stays at 4096 for the remaining
+7549 blocks. The export was 4096 x 2^8 = 1,048,576, 36 % low, with no flag.
+
+The alignment now truncates after adding a 14-bit dither ``D``, the block number
+modulo 16384 with its bits reversed. ``D`` is added at the weight of the most
+significant discarded bit, as
+
+   ``a = floor((u 2^14 + D 2^s) / 2^(s + 14))``, with ``s = e + 5 mode``.
+
+An aligned update then rounds up with a probability equal to its discarded
+fraction. For ``s`` up to 14, a constant update aligned over any ``2^s``
+consecutive blocks adds up exactly to its true sum, because the top ``s`` bits
+of ``D`` take every value once in that time. The same case ends at ``m = 6401``, ``e = 8``, which is 1,638,656
+(0.016 % high).
+
+Note that ``D`` must be scaled by ``2^s``. Added below the update's least
+significant bit, as ``u 2^14 + D``, it can never carry into the kept bits, so the
+shift acts as a plain truncation. The case then stops growing at ``e = 7``,
+where 100 / 128 truncates to 0, and ends at 524,288 (68 % low). The model
+applies the same rule. The bank unit testbench long case and the model unit
+test must both end within 0.1 % of 1,638,400.
+
+3.2 S2, wires in the channel
+----------------------------
+
+A 30 um channel has 71 horizontal tracks on each of Metal3 and Metal5 at
+0.42 um pitch, 142 in all. With a 64-bit sample chain and a wide
+autocorrelation path the worst cut needed 155 to 196 wires.
+
+The sample chain is now 32 bits (35 wires with valid, dest and kind), the
+autocorrelation path is about 34 wires, and the channel is widened towards
+the 40 um limit. On the row grid it comes out at 39.06 um, with 93 tracks a
+layer, 186 in all. The rows are offset by about the keep-out's width, so the
+north and south chain hops never share a cut. The worst cut then holds one
+sample chain hop (35), one export chain hop (59), the autocorrelation path
+(34) and about 10 wires of clock, reset, scan, free and idle flags, 138 in all,
+which leaves 48 tracks (26 %). The top's global route will show the real
+demand, and has not run yet.
+
+3.3 S3, 8-bit saturation at half scale
+--------------------------------------
+
+With ``K = 16384`` in 8-bit mode, two paths held at 64 + 64j give
+64^2 + 64^2 = 8192 a spectrum and an update of 2^15 a block, so the export must
+reach 2^29 = 536,870,912. The first format held an 8-bit value as ``m x 2^e``,
+starting at ``e = 5``, with a ceiling of 8191 x 2^15 = 268,402,688. The
+accumulator saturated at block 8191, half way through the integration.
+
+In 8-bit mode the value is now ``m x 2^(e + 5)``, and every integration starts
+at ``e = 0``. The ceiling is 8191 x 2^20, and the aligned 8-bit update is at
+most 4096, so one halving still suffices. The case ends at
+``m = 4096``, ``e = 12``, which is exactly 2^29. The model unit test and the bank
+unit testbench long case check it.
+
+3.4 S4, stop with the input stopped
+-----------------------------------
+
+The first rule stopped the ingress at the next block boundary. If the input
+stopped after beat 100 of a block and ``ENABLE`` was then cleared, the 156
+beats that complete the block never came. The block never finished, the core
+never drained and ``BUSY`` stayed 1, so every stream-register write and every
+attempt to set ``ENABLE`` got SLVERR. Only ``rst_n`` could recover.
+
+On ``ENABLE`` clear the ingress now stops accepting input at once and fills the
+rest of the block with zero beats at one per 8 cycles, 156 x 8 = 1248 cycles
+in this case, and the core then drains. At the next start it accepts and drops
+beats until ``in_first``. A testbench run stops the input in mid-block, clears
+``ENABLE``, waits for ``BUSY`` to fall and starts again.
+
+3.5 S5, BUSY under the AXI logic
+--------------------------------
+
+``rst_n`` clears ``BUSY`` at once, at any point of the ``s_axi_aclk`` cycle. The
+AXI logic used ``BUSY`` in the same cycle to enable the 32 register bits of a
+write and to choose between OKAY and SLVERR. A fall inside the setup window of
+an ``s_axi_aclk`` edge could leave some bits written and others not, or an OKAY
+response with no write.
+
+``BUSY`` and ``FRAMING_ERR`` now reach the AXI logic through two-stage
+synchronizers on ``s_axi_aclk``, and only the synchronized copies are used. A
+testbench run asserts ``rst_n`` around the AXI edge of a refused stream-register
+write and checks that no register holds a changed or partial value.
+
+3.6 S6, write racing the start
+------------------------------
+
+Writes were refused only while ``BUSY`` was 1. The core copies the stream
+registers while it waits for ``in_first`` with ``ENABLE`` set, and ``BUSY`` rises
+when the stream starts and reaches the AXI logic two ``s_axi_aclk`` edges later.
+A write to ``INTEG_BLOCKS`` in that window got OKAY, but the stream ran with the
+value copied before it, and nothing showed that the write had no effect.
+
+A write to a stream register now gets SLVERR whenever ``ENABLE`` or ``BUSY`` is 1.
+A testbench run sets ``ENABLE``, writes a stream register while the core waits
+for ``in_first`` and while the stream starts, and checks the SLVERR response,
+the unchanged register and the unchanged stream.
+
+4. Checked and found sound
+==========================
+
+The reviews also recomputed the following and found no fault: macro sizes,
+pin edges and clock-to-output times against the kit (the worst 7.71 ns leaves
+about 1 ns after derate, uncertainty and setup), SRAM input hold of up to
+1.38 ns at the slow corner, which is left to hold repair, the block cycle counts
+``960 + 180 k`` and ``1280 + 240 k`` with caps of 5 and 3, 960 of 1024 bank words
+used, one block of 8-bit samples in exactly one 256x64 buffer, the update
+widths and the single halving, the bank write on the fourth edge with a
+three-deep bypass, 8 tracker read-modify-writes a beat, 8704 export words an
+integration, the output word fields, the paths between the two clocks and the
+port paths, the IR split of 1.5 % and 1.0 %, and the pins on each edge.

@@ -1,0 +1,177 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Notes for placing Agate-XENG in the chip
+.. ----------------------------------------------------------------------
+
+==============================
+Agate-XENG integration notes
+==============================
+
+1. Block
+========
+
+Agate-XENG is delivered as one hard macro, ``xeng_top``, which contains its four
+hardened partitions (``u_part0`` to ``u_part3``) and all 20 SRAMs. The chip
+instantiates ``xeng_top`` once, with no parameter override. Its ports are listed
+in *Agate-XENG interface*, section 2.
+
+For simulation of the chip at RTL, ``xeng_top`` is built from its own RTL with
+the kit wrappers of the target kit (``rtl/ihp/`` for IHP SG13G2, ``rtl/sky130/``
+for the sky130 reference). The wrappers of the memories and the clock gate are
+the only files that differ between the kits. The IHP wrappers need the kit's
+SRAM models and the clock gate cell model.
+
+2. Clocks
+=========
+
+The block has two clocks, which must come from one source. The chip makes the
+AXI clock by dividing the core clock by two, with its rising edges aligned to
+every second rising edge of the core clock. The clocks are listed below.
+
+.. table:: Clocks
+
+   ==============  =========  ==========  ==========  ==============================================
+   Port            Clock      func        shift       Relation
+   ==============  =========  ==========  ==========  ==============================================
+   ``clk``         core_clk   9.615 ns    40 ns       source
+   ``s_axi_aclk``  axi_clk    19.23 ns    40 ns       ``clk`` divided by two, rising edges aligned
+   ==============  =========  ==========  ==========  ==============================================
+
+The block times the two clocks as synchronous, so paths between them inside the
+block are single-cycle paths of the core clock and have no synchronizer. These
+paths are closed with the rising edges aligned at the two clock pins, within an
+uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew that the chip adds
+between the edges at ``clk`` and ``s_axi_aclk`` is taken from their slack. The
+largest skew that the block tolerates is the smallest slack of the paths
+between the two clocks, which the top's sign-off timing will report at the
+slow and fast corners. That run has not been made yet.
+
+In ``shift`` both clock ports are driven by the tester at 40 ns (25 MHz), with
+``scan_en`` and ``test_mode`` at 1. In functional mode both must be held at 0, because
+``test_mode`` bypasses the reset synchronizers.
+
+3. Resets
+=========
+
+Both resets are active low and may be asserted and released at any time.
+Assertion acts at once, and release passes a two-stage synchronizer of the
+reset's own clock inside the block, so the chip needs no timing relation
+between a reset and either clock. The requirements on the chip are listed
+below.
+
+.. table:: Reset requirements
+
+   ===================  ===============================  ==================================================
+   Reset                Minimum length                   After release
+   ===================  ===============================  ==================================================
+   ``rst_n``            8 cycles of ``clk``              ``in_ready`` stays 0 for at least 3 cycles
+   ``s_axi_aresetn``    4 cycles of ``s_axi_aclk``       AXI ready outputs stay 0 for at least 2 cycles
+                                                         of ``s_axi_aclk``
+   ===================  ===============================  ==================================================
+
+Each reset may be asserted alone. A core reset loses the exports in flight but
+keeps the registers, and an AXI reset clears ``ENABLE``, which stops the stream
+in an orderly way. The exact effects are specified in *Agate-XENG interface*,
+section 7. The SRAMs are not cleared by either reset, and need no
+initialization by the chip.
+
+4. Port timing
+==============
+
+The budgets below are the share of the clock period that the chip may use
+outside the block, from the launching register to the block's pin for an
+input, and from the block's pin to the capturing register for an output. They
+are counted from the mean arrival of the clock at the block's own registers.
+The outside delay may be as short as 0 ns, since the block meets hold with no
+outside delay. The block is timed with each port driven by an
+``sg13g2_buf_4`` and loaded with 20 fF.
+
+.. table:: Port budgets
+
+   ===========================  ==========  ===========  ===========  ===================
+   Ports                        Clock       Mode         Outside      Inside the block
+   ===========================  ==========  ===========  ===========  ===================
+   ``in_*`` (in and out)        core_clk    func         3.8 ns       5.815 ns
+   ``out_*`` (in and out)       core_clk    func         4.8 ns       4.815 ns
+   ``s_axi_*`` (in and out)     axi_clk     func         9.6 ns       9.63 ns
+   ``scan_*``, ``test_mode``    core_clk    func         2.40 ns      7.21 ns
+   every port                   both        shift        10 ns        30 ns
+   ===========================  ==========  ===========  ===========  ===================
+
+``in_ready`` falls under ``in_*`` and ``out_ready`` under ``out_*``. The scan and
+test ports take a quarter of the period in both modes. Every input is captured
+in a flip-flop next to its pin and every output is driven from a flip-flop, so
+the inside figures are mostly wire. ``rst_n`` and ``s_axi_aresetn`` are
+asynchronous (section 3), and their assertion reaches every register within
+one core period of the pin.
+
+5. Outline, pins and keep-out
+=============================
+
+The outline is a rectangle about twice as wide as tall. At the present
+estimate it is 4694.88 x 2354.94 um. The outline is fixed from measured areas
+at RTL freeze, and the derivation is given in *Agate-XENG plan*, section 9.4.
+The pin sides are listed below.
+
+.. table:: Pin sides
+
+   ======================================================  ===========================================
+   Ports                                                   Edge
+   ======================================================  ===========================================
+   ``in_*``                                                west, between the tracker and the channel
+   ``clk``, ``rst_n``                                      west, at the channel's mouth
+   ``out_*``                                               east, below the keep-out
+   ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``,         north, at the west end
+   ``scan_*``, ``test_mode``
+   ``VDD``, ``VSS``                                        TopMetal2 straps across the block
+   ======================================================  ===========================================
+
+A square keep-out for the chip's process monitor lies at the northeast corner
+of the outline. Its side is a fifth of the outline's height (471.36 um at the
+present estimate). The block places no cells and draws no Metal1 to Metal5
+inside it, and its LEF leaves the keep-out free of obstructions on those
+layers, so that the chip's tools can place the monitor there. Only the
+block's TopMetal1 and TopMetal2 supply straps cross it. The monitor's wiring
+must enter the keep-out from the north or east edge of the outline on Metal1
+to Metal5.
+
+6. Supply
+=========
+
+``VDD`` and ``VSS`` are the block's TopMetal2 straps, which run east to west
+across the whole block. The chip's grid connects to them on TopMetal2, and
+must not route other nets over the block. The static IR drop inside the block
+is held to 2.5 % per rail from these pins (1.0 % in the top level and 1.5 % in
+a partition). The drop of the chip's grid up to the pins is part of the chip's
+own budget. The block's power at the workload will come from the sign-off
+power check of the top, which has not run yet.
+
+7. Hand-off views
+=================
+
+The views of the block are built by ``make handoff`` into ``build/handoff/``,
+from the routed databases of both levels. The views are listed below.
+``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
+
+.. table:: Hand-off views
+
+   ==============  =====================================  ======================================================
+   View            File                                   Content
+   ==============  =====================================  ======================================================
+   GDS             ``xeng_top.gds``                       full layout, partitions and SRAMs merged
+   LEF             ``xeng_top.lef``                       abstract with pins, supply straps and obstructions
+   Liberty         ``xeng_top_CORNER.lib``                one timing view per corner, each written with only
+                                                          that corner loaded
+   netlist         ``xeng_top.v``                         routed netlist of the top, with ``xeng_part`` as a
+                                                          module of its own
+   SPEF            ``xeng_top_CORNER.spef``,              extracted parasitics of each level per corner
+                   ``xeng_part_CORNER.spef``
+   SDC             ``xeng_top.func.sdc``,                 the block's constraints by mode
+                   ``xeng_top.shift.sdc``
+   ==============  =====================================  ======================================================
+
+The SPEF of the partitions is read with ``-path`` for each instance, so that the
+chip can time the block flat. Views made before the block is signed off are
+marked so in the project's README, which also gives the sign-off status of
+each level.

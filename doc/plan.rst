@@ -1,0 +1,686 @@
+.. ----------------------------------------------------------------------
+.. plan.rst
+.. Specification, floorplan and clocking of Agate-XENG
+.. ----------------------------------------------------------------------
+
+==================
+Agate-XENG plan
+==================
+
+1. Design
+=========
+
+Agate-XENG is the cross-correlation engine of one correlator chip. It takes
+64 frequency channels of 16 signal paths, forms the 120 cross-products of
+every channel in four identical partitions, and exports block floating point
+accumulators at the end of each integration. It is a port of the sky130
+design to IHP SG13G2, designed for 104 MHz at the slow corner (1.08 V, 125 C).
+Only the kit wrappers of the memories and clock gates differ between the two
+kits.
+
+The design is built from the units below.
+
+.. table:: Units
+
+   =========  ==============  ===============================================  ==============================
+   Unit       Level           Function                                         Storage
+   =========  ==============  ===============================================  ==============================
+   ingress    top             input register, channel counter, framing check   flip-flops
+   tracker    top             tracked power and autocorrelation per channel    four 2P 512x32
+                              and path
+   requant    top             mode and gain of each channel at its boundary,   flip-flops
+                              4-bit and two-plane 8-bit samples
+   distrib    top             descriptors and sample words onto two chains     flip-flops
+   merger     top             two export chains and the autocorrelation path   output FIFO
+                              into the 64-bit output
+   regs       top             AXI4-Lite slave, configuration and status        flip-flops
+   partition  ``xeng_part``   sample buffers, operand registers, multiply      two 1P 256x64, two 2P 1024x32
+              (four copies)   cells, accumulate banks, export stage
+   =========  ==============  ===============================================  ==============================
+
+What is seen at the ports and registers is specified in *Agate-XENG
+interface*. This plan gives the structure, sizes, floorplan, clocking
+and verification behind it.
+
+2. Names
+========
+
+The names below are used by the RTL, the constraints, the flow and the
+sign-off configuration, and must not change.
+
+.. table:: Fixed names
+
+   ==========================  ==============================================================
+   Item                        Name
+   ==========================  ==============================================================
+   top module and level        ``xeng_top``
+   partition module and level  ``xeng_part``, instances ``u_part0`` to ``u_part3``
+   core clock                  ``core_clk`` on port ``clk``, 9.615 ns
+   AXI clock                   ``axi_clk`` on port ``s_axi_aclk``, 19.23 ns
+   resets                      ``rst_n`` (core) and ``s_axi_aresetn`` (AXI), active low
+   modes                       ``func`` and ``shift``
+   top port prefixes           ``in_`` (west), ``out_`` (east), ``s_axi_``, ``scan_`` and
+                               ``test_mode`` (north)
+   partition port prefixes     ``smp_in_``, ``smp_out_``, ``exp_in_``, ``exp_out_``, ``scan_``,
+                               and ``clk``, ``rst_n``, ``test_mode``
+   sizing parameter            ``CELLS`` of ``xeng_part`` (8, or 6 if synthesis requires it)
+   ==========================  ==============================================================
+
+3. Data path and throughput
+===========================
+
+3.1 Input and tracker
+---------------------
+
+A beat carries one channel-sample of 16 paths. Beats average one per 8 cycles,
+so a spectrum of 64 channels takes 512 cycles and a block of four spectra takes
+2048 cycles. All rates below are budgeted against these 2048 cycles.
+
+The tracker keeps two 32-bit words per channel and path. Each 512x32 macro
+holds 64 channels of 8 paths, so a beat costs 8 read-modify-write operations in
+each macro, one per cycle. The tracker is therefore exactly as fast as the
+average input, and it can never make up lost cycles. Every stage after it is
+sized so that it never stalls the tracker while the partitions keep up.
+
+3.2 Partition compute
+---------------------
+
+Partition ``p`` receives the channels ``c`` with ``c mod 4 = p``, as local
+channel ``c div 4``. Its two sample buffers work in ping-pong, so the
+distributor writes one block of 16 channels into one buffer while the cells
+read the other.
+At 8 bits a block fills a 256x64 buffer exactly (16 channels, 4 spectra, 256
+bits).
+
+A multiply cell forms one complex product per cycle. The 120 baselines of one
+channel-sample take ``120 / CELLS`` cycles at 4 bits, and four times as many at
+8 bits, because an 8-bit product is built from four plane products. The cells
+sum the four spectra of a baseline into one update. The operand registers hold
+the four samples of all 16 paths of one channel (1024 bits) and are
+double-buffered, so the next channel loads while the current one computes.
+
+The block times and the cap on 8-bit channels follow in the table below, for
+``k`` channels of 16 at 8 bits.
+
+.. table:: Block time of a partition
+
+   =====  ================  ===  ================  ======================
+   CELLS  Cycles a block    Cap  Cycles at cap     Spare of 2048 cycles
+   =====  ================  ===  ================  ======================
+   8      960 + 180 k       5    1860              188 (9 %)
+   6      1280 + 240 k      3    2000              48 (2 %)
+   =====  ================  ===  ================  ======================
+
+With 8 cells a sixth 8-bit channel would need 2040 cycles, which leaves 8 cycles
+for channel changes, bank pipeline fill and export stalls, so the cap is 5.
+``CELLS`` is even, so that each of the two accumulate banks serves ``CELLS/2``
+cells and exactly 60 baselines. A bank takes one update per cycle, and the
+updates of its cells are spread over cycles by staggered starts.
+
+3.3 Exports
+-----------
+
+Integration boundaries are staggered by channel (section 6), so at most four
+channels reach a boundary in one block, one in each partition, and they are at
+least four channel slots (240 cycles at 4 bits) apart. The export figures below
+size the buffers on that basis.
+
+.. table:: Export budget
+
+   =======================================  ============================  ===================
+   Quantity                                 Figure                        Buffer
+   =======================================  ============================  ===================
+   burst of a 4-bit boundary channel        120 words in 60 cycles        64-word export
+                                                                          stage a partition
+   peak export stage occupancy              120 in, 60 out, 60 words      within 64
+   burst of an 8-bit boundary channel       120 words in 240 cycles       same
+   tracker autocorrelations of a boundary   16 words in 8 cycles          32-word FIFO
+   beat
+   boundary beats of one block              at least 13 channels, 104     FIFO empty between
+                                            cycles, apart                 them
+   average exports a block                  4 x 120 + 4 x 16 = 544 words  output takes 2048
+   exports an integration                   64 x (120 + 16) = 8704 words
+   =======================================  ============================  ===================
+
+Each burst drains at the output rate of one word a cycle within 120 cycles,
+before the next partition's burst starts. The partition reserves an export
+stage slot before it issues an update that exports, so an update that has
+entered the bank pipeline never waits. The autocorrelation words leave the
+tracker at two words a cycle, so they pass their own FIFO and a registered path
+along the channel to the merger, which serves them ahead of the two chains.
+
+4. Number formats
+=================
+
+The widths follow the rules of "Implementation and simulation of basic
+mathematical operations in FPGAs", section II.3 (Result word width). A sum of
+an N-bit and an M-bit word, N at least M, needs N + 1 bits, and a product
+needs N + M bits. Where the range of the operands is known, the width of that
+range is used, as section II.4 (Fixed-point operation steps) of the same
+article does, and it is never more than the rule gives.
+
+The formats and their derivation are listed below. ``u`` is the update of one
+baseline, the sum over the four spectra of a block.
+
+.. table:: Word widths
+
+   ===============================  ==========================  ============  ========
+   Quantity                         Range                       By the rule   Used
+   ===============================  ==========================  ============  ========
+   input sample (re, im)            -128 to 127                 8             8
+   4-bit sample                     -7 to 7                     4             4
+   4-bit product                    -49 to 49                   4 + 4 = 8     7
+   4-bit product component          -98 to 98 (two products)    7 + 1 = 8     8
+   4-bit update                     -392 to 392 (four spectra)  8 + 2 = 10    10
+   cell operand (plane)             -8 to 15                    5             5
+   plane product component          -450 to 450                 2 x 5 + 1     10
+                                    (15 x 15 x 2)               = 11
+   8-bit product component          magnitude up to 32768       2 x 8 + 1     17
+                                    (256 hh + 16 (hl+lh) + ll)  = 17
+   8-bit update                     magnitude up to 131072      17 + 2 = 19   19
+   accumulator mantissa             -8191 to 8191               14            14
+   accumulator exponent ``e``       0 to 15                     4             4
+   autocorrelation                  0 to 2^31                   32            32
+   ===============================  ==========================  ============  ========
+
+The 8-bit sample is held as a signed high plane and an unsigned low plane
+(``x = 16 h + l``). The low plane runs to 15, which a signed 4-bit operand
+cannot hold, so every cell operand is 5 bits signed, with the high plane
+sign-extended and the low plane zero-extended.
+
+The autocorrelation adds at most 4 x 16384 samples of at most 2^15, so it
+reaches 2^31 and fits 32 unsigned bits. This sets the longest integration at
+16384 blocks.
+
+5. Accumulation
+===============
+
+Each accumulator holds a real and an imaginary 14-bit mantissa and a shared
+4-bit exponent ``e``. Its value is ``m x 2^(e + 5 mode)``, where ``mode`` is 1 for
+8-bit integrations and 0 for 4-bit ones. Every integration starts at ``e = 0``.
+The offset of 5 in 8-bit mode lets an 8-bit integration reach
+8191 x 2^20, above the largest sum of 2^31 that 16384 full-scale blocks can
+give.
+
+An update is aligned to the accumulator by a right shift of ``s = e + 5 mode``
+and added to both mantissas. The aligned update is at most 392 at 4 bits and
+131072 / 2^5 = 4096 at 8 bits, so a sum never exceeds 8191 + 4096 and one
+halving always brings it back in range. When either sum leaves -8191 to 8191,
+both sums are halved and ``e`` rises by one. An overflow at ``e = 15`` saturates
+the accumulator (``e = 15`` with both mantissas at -8192, a code that does not
+arise otherwise), and it then stays saturated until it is exported.
+
+The shift truncates, and a 14-bit dither is added before it. The dither is the
+block number, bit-reversed, and it is added at the weight of the most
+significant discarded bit. An aligned update then rounds up with a probability
+equal to its discarded fraction. For ``s`` up to 14, a constant update aligned
+over any ``2^s`` consecutive blocks adds up exactly to its true sum. Without it, small updates are lost
+once the exponent has grown (*Agate-XENG design review*, finding S1). The
+exact rule is given in *Agate-XENG interface*, section 5.4.
+
+The accumulate loop is the one single-cycle loop of the design. An update to
+the same accumulator may follow on the next cycle, so bypass, alignment, add,
+overflow detection and halving must close in one cycle of 9.615 ns at the slow
+corner.
+
+6. Integrations, boundaries and export
+======================================
+
+An integration is ``K`` blocks (``INTEG_BLOCKS``, 16 to 16384). Boundaries are
+staggered by slot. Local channel ``l`` of partition ``p`` has the slot
+``s = (l - 4 p) mod 16``, and its boundaries lie ``floor(s K / 16)`` blocks after
+those of slot 0. The four channels of a slot are local channel ``(s + 4 p) mod
+16`` of each partition, so the partitions reach them four channel slots apart
+in their processing order. In the input stream their beats lie at least 13
+channels apart.
+
+At a boundary a channel takes its new mode and gain from the requantizer. The
+first update of each accumulator in the new integration reads the old value,
+sends it to export and writes the update as the new value. The tracker sends
+the channel's 16 autocorrelations in the same way. The first integration of a
+stream is exported only for slot 0, since for every other slot it is partial.
+Slots, boundaries and sequence numbers are specified exactly in *Agate-XENG
+interface*, section 5.1.
+
+The output word carries the kind, channel, baseline or path, mode, gain,
+saturation flag, sequence number and the 32-bit value. The order of words
+between channels, baselines, partitions and kinds is free.
+
+7. Memories
+===========
+
+7.1 Macros
+----------
+
+The design uses the 20 macros listed below. Clock to output is the slow-corner
+figure over the Liberty table's range of input slew and load.
+
+.. table:: Memory macros (IHP SG13G2)
+
+   ==================================  =====  ================================  ==================  ===============
+   Macro                               Count  Use                               Size (um)           Clock to output
+   ==================================  =====  ================================  ==================  ===============
+   RM_IHPSG13_2P_1024x32_c2_bm_bist    8      accumulate banks, 2 a partition   685.49 x 385.37     7.41 to 7.71 ns
+   RM_IHPSG13_1P_256x64_c2_bm_bist     8      sample buffers, 2 a partition     784.48 x 118.78     5.15 to 5.46 ns
+   RM_IHPSG13_2P_512x32_c2_bm_bist     4      tracked power (2) and             685.49 x 219.77     6.56 to 6.86 ns
+                                              autocorrelation (2), 8 paths
+   ==================================  =====  ================================  ==================  ===============
+
+Read data of every macro is captured in a flip-flop at the macro's pin edge,
+with no logic in front of it. At 7.71 ns this leaves about 1 ns for the wire,
+5 % derate, 0.3 ns uncertainty and setup. All signal pins of these macros lie
+on one long edge. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST ports are
+tied off.
+
+On sky130 the wrappers build the 1024x32 bank from two 1RW+1R 512x32 macros,
+the 256x64 buffer from two 1RW+1R 256x32 macros side by side, and the 512x32
+from one 1RW+1R 512x32. Every wrapper has a read latency of one cycle.
+
+7.2 Bank pipeline
+-----------------
+
+An accumulate bank reads on one port and writes on the other. Its pipeline has
+the four stages below, and it never stalls.
+
+.. table:: Bank pipeline
+
+   =====  ==============================================================================
+   Stage  Work
+   =====  ==============================================================================
+   A0     update registered, read address presented
+   A1     macro read, data captured at the macro's pins, bypass address compares
+   A2     bypass select, alignment with dither, add, overflow, halving or saturation
+   A3     result written through the second port, landing on the fourth edge
+   =====  ==============================================================================
+
+The macro has no read-write conflict handling. The bypass therefore covers
+every earlier update to the same address whose write has not landed before the
+later update's read, up to three updates back, including a read and a write on
+the same edge. The bypass selects come from address compares made one stage
+earlier, so that A2 holds only a registered select in front of the loop. A
+bank holds 960 words (16 channels of 60 baselines) of its 1024.
+
+8. Partition interfaces and chains
+==================================
+
+The partitions form two chains, ``u_part0`` then ``u_part1`` in the north row and
+``u_part2`` then ``u_part3`` in the south row. Each chain has a sample chain and
+an export chain.
+
+* The sample chain is 32 bits wide and has no backpressure. A partition takes
+  the words addressed to it and forwards the rest one cycle later. The
+  distributor starts a block in a partition only when that partition's free
+  flag, returned up the chain, shows that its buffer is free.
+* The export chain is 57 bits wide, with a registered valid/ready handshake and
+  a two-entry skid buffer at every hop. Each partition merges its own exports
+  into the stream from upstream. The first partition of a chain has its
+  ``exp_in_valid`` tied low.
+
+Every partition port is registered inside the partition, so a hop between two
+partitions is flop to flop across the channel. Ports, word formats and flags
+are specified in *Agate-XENG interface*, section 9.
+
+9. Floorplan
+============
+
+9.1 Utilization
+---------------
+
+Utilization is defined for both levels as
+
+   U = (standard-cell area + the level's own macro area) /
+   (core area - hardened partitions - keep-out)
+
+and is 53 % at both levels. It is measured on the routed design by
+``scripts/check_floorplan.py``.
+
+9.2 Basis of the dimensions
+---------------------------
+
+No layout has been run yet. The dimensions below rest on the estimates of
+17,000 cells a partition and 12,000 at the top, at 26 um2 a cell after scan,
+clock tree and repair. They are derived by the formulas given, and the
+floorplan scripts of both levels apply the same formulas to the measured cell
+areas of the synthesized netlists, with their own allowance for scan, clock
+tree and repair. The inputs of the derivation are listed
+below.
+
+.. table:: Inputs of the derivation
+
+   =====================================  ======  ==========================================
+   Input                                  Symbol  Value
+   =====================================  ======  ==========================================
+   cell area, partition                   A_cp    17,000 x 26 um2 = 0.442 mm2 (estimate)
+   cell area, top                         A_ct    12,000 x 26 um2 = 0.312 mm2 (estimate)
+   macro area, partition                  A_mp    2 x 0.26417 + 2 x 0.09318 = 0.7147 mm2
+   macro area, top                        A_mt    4 x 0.15065 = 0.6026 mm2
+   utilization                            U       0.53
+   SRAM halo, partition                   h_p     20 um
+   SRAM halo, top                         h_t     10 um
+   gap between the two macros of a row    -       20 um
+   partition pins in the larger group     n       106
+   pin pitch on the partition edge        p       1.44 um (three Metal2 tracks)
+   partition core inset                   m_p     10.08 um (21 sites)
+   top die margin                         m       10 um, rounded up to the grid
+   channel between the rows               c       10 rows (37.8 um) at least
+   gap between partitions of a row        g       38.4 um (80 sites)
+   row height and site width              -       3.78 um and 0.48 um
+   =====================================  ======  ==========================================
+
+9.3 Partition
+-------------
+
+* Core area: ``A_p = (A_cp + A_mp) / U = (0.442 + 0.7147) / 0.53 = 2.1824 mm2``.
+* Width: the larger of ``sqrt(1.7 A_p) = 1926.2 um`` and the north edge's need
+  of two sample buffers, their halos and a pin group at each end,
+  ``2 x 784.48 + 20 + 2 h_p + 2 n p = 1934.24 um``. This gives 1934.40 um on the
+  site grid.
+* Height: ``A_p / W = 1128.2 um``, which is 298 rows, 1126.44 um.
+* Outline: the core plus ``m_p`` on every side, 1954.56 x 1146.60 um.
+
+The core is then 1934.40 x 1126.44 um (1.72 to 1, utilization 53.1 %). The
+logic band between the macro rows is ``1126.44 - 118.78 - 385.37 - 2 h_p =
+582.29 um`` high, and 271.7 um of logic width remains beside the banks at each
+end.
+
+The partition is drawn in its own frame with the channel-facing edge to the
+north. The placement is as follows.
+
+* All signal pins lie on the north edge. The chain inputs with the flags
+  returned on them (``smp_in_free``, ``smp_in_idle``), ``clk``, ``rst_n``,
+  ``test_mode``, ``scan_en`` and ``scan_in`` are at the west end. The chain
+  outputs with the flags of the next partition (``smp_out_free``,
+  ``smp_out_idle``) and ``scan_out`` are at the east end.
+* The two sample buffers stand side by side along the north edge, centred
+  between the two pin groups, in R0, with their pins facing south into the
+  logic.
+* The two accumulate banks stand side by side along the south edge, centred
+  and mirrored (MX), with their pins facing north into the logic.
+* The operand registers sit below the sample buffers, the cells in the middle
+  of the band, and the accumulate logic along the banks' pin edge. The input
+  registers are at the west end and the export stage at the east end.
+
+No macro is turned by 90 degrees, because a turned macro's Metal4 supply pins
+would run parallel to the horizontal Metal5 straps and get no vias.
+
+9.4 Top
+-------
+
+The top is about twice as wide as tall. Its partitions stand in two rows that
+face a horizontal channel, and the south row is shifted east by about the
+width of the keep-out, so that the keep-out fits at the northeast corner. The
+north row is mirrored (MX) so that every partition pin faces the channel. The
+drawing below shows the arrangement, not to scale.
+
+::
+
+             north edge: s_axi_*, scan_*, test_mode (above the west column)
+          +-------+--------------------+--+--------------------+--+-------+
+          | west  | u_part0 (MX)       |  | u_part1 (MX)       |  |keep-  |
+          | col.  |   banks            |  |   banks            |  |out    |
+          | north |   buffers, pins S  |  |   buffers, pins S  |  +-------+
+   in_* ->| part  |                    |  |                    |  merger |-> out_*
+          +-------+-----+--------------+--+------+-------------+--+      |
+          |  channel c: two chain hops, autocorrelation path, clock      |
+          +-------------+--------------------+--+--------------------+---+
+          | west col.   | u_part2 (R0)       |  | u_part3 (R0)       |
+          | south part: |   buffers, pins N  |  |   buffers, pins N  |
+          | tracker,    |   banks            |  |   banks            |
+          | 512x32 x 4  |                    |  |                    |
+          +-------------+--------------------+--+--------------------+
+
+The top is derived from the partition outline (``W_o`` by ``H_o``) as follows.
+
+* Height: the core holds both rows and the channel,
+  ``H_core = 2 H_o + c = 2331.00 um``, rounded up to 617 rows, 2332.26 um. The
+  rounding widens the channel to 39.06 um. With the margins the die is
+  2354.94 um high.
+* Keep-out side: ``k = 2354.94 / 5 = 471.0 um``, 471.36 um on the site grid,
+  measured from the die corner. Its part inside the core is 0.2122 mm2.
+* Area outside the partitions and the keep-out:
+  ``A_f = (A_ct + A_mt) / U = (0.312 + 0.6026) / 0.53 = 1.7257 mm2``.
+* Core width: ``(4 W_o H_o + keep-out + A_f) / H_core = (8.9644 + 0.2122 +
+  1.7257) mm2 / 2332.26 um = 4674.7 um``, 4674.72 um on the site grid. The die
+  is 4694.88 um wide.
+* West column: ``u_part3`` is flush with the east core edge and ``u_part1`` ends
+  ``g`` short of the keep-out, so the column is 727.2 um wide beside the south
+  row and 227.5 um beside the north row. The tracker macros need
+  ``685.49 + h_t = 695.5 um``, since they stand flush with the core's west edge.
+
+The die is then 4694.88 x 2354.94 um (about 4.69 x 2.35 mm, 1.99 to 1). The
+positions of the lower left corners, in die coordinates, are listed below.
+
+.. table:: Top placement at the estimate
+
+   ===============  ===========  ===========  ========
+   Object           x (um)       y (um)       Orient
+   ===============  ===========  ===========  ========
+   ``u_part2``      737.28       11.34        R0
+   ``u_part3``      2730.24      11.34        R0
+   ``u_part0``      237.60       1197.00      MX
+   ``u_part1``      2230.56      1197.00      MX
+   keep-out         4223.52      1883.58      -
+   ===============  ===========  ===========  ========
+
+The west column holds the ingress, tracker, requantizer and distributor. The
+four tracker macros stand in its south part, not turned, as two pairs. In each
+pair the lower macro is mirrored (MX) and the upper one is in R0, so that both
+face a logic strip between them. Each strip holds one power macro and one
+autocorrelation macro of the same eight paths, and their read-modify-write
+logic. On a pitch of 59 rows (223.02 um) the four macros leave two strips of
+124.74 um, halos included. The ingress sits in the north part of the column,
+beside the input pins, and the distributor feeds ``u_part0`` and ``u_part2`` at
+the channel's west end. The merger sits below the keep-out (686.6 um of height
+remains there), beside the output pins, where the north chain leaves
+``u_part1`` and the south chain leaves ``u_part3``.
+
+The keep-out for the chip's process monitor holds no cells and no Metal1 to
+Metal5 of the top. Only the TopMetal1 and TopMetal2 straps of the grid cross it.
+
+9.5 Channel wiring
+------------------
+
+The channel between the rows carries the partition hops, the autocorrelation
+path and the control nets. At 39.06 um it has 186 horizontal tracks (93 each
+on Metal3 and Metal5 at 0.42 um pitch). The rows are offset by about the
+keep-out's width, so the hop of the north chain (``u_part0`` to ``u_part1``) and
+that of the south chain (``u_part2`` to ``u_part3``) lie about 500 um apart and
+never cross the same cut. The worst cut is at one hop, with the wires below.
+
+.. table:: Wires at the worst cut of the channel
+
+   ==============================================  =====
+   Group                                           Wires
+   ==============================================  =====
+   sample chain hop (valid, dest, kind, 32 data)   35
+   export chain hop (valid, ready, 57 data)        59
+   autocorrelation path                            34
+   clock, reset, scan, free and idle flags         10
+   total                                           138
+   tracks available                                186
+   ==============================================  =====
+
+This leaves 48 tracks (26 %) for detours and for the top's own cells in the
+channel. No supply strap runs along the channel on Metal3 or Metal5. The top's
+global route will show the real demand.
+
+9.6 Pins
+--------
+
+The top's pin sides are listed below. The north edge above the partitions
+cannot take pins, since the partitions fill the rows, so the north pins lie
+above the west column (217.5 um for 110 pins).
+
+.. table:: Top pin sides
+
+   ===============================================  ===========  ================================
+   Ports                                            Edge         Position
+   ===============================================  ===========  ================================
+   ``in_*``                                         west         between the tracker and the
+                                                                 channel
+   ``clk``, ``rst_n``                               west         at the channel's mouth
+   ``out_*``                                        east         beside the merger
+   ``s_axi_*`` (with ``s_axi_aclk``,                north        above the west column
+   ``s_axi_aresetn``), ``scan_*``, ``test_mode``
+   supply                                           TopMetal2    straps over the whole block
+   ===============================================  ===========  ================================
+
+``clk`` and ``rst_n`` enter at the channel's mouth, where the ingress, the
+distributor and the clock pins of ``u_part0`` and ``u_part2`` meet, so the core
+clock trunk runs east along the channel. ``s_axi_aclk`` and ``s_axi_aresetn``
+enter beside the register file, which is all that they clock and reset.
+
+10. Power grid and layers
+=========================
+
+The partition routes on Metal1 to Metal5 and TopMetal1, and the top adds
+TopMetal2. The layers of the grid are listed below.
+
+.. table:: Power grid
+
+   ==========  ======================  =================================================
+   Level       Layer                   Use
+   ==========  ======================  =================================================
+   both        Metal1                  followpin rails of the rows
+   both        Metal5 (horizontal)     straps over the SRAMs, crossing their Metal4
+                                       supply pins ``VDD!``, ``VDDARRAY!``, ``VSS!``
+   partition   TopMetal1 (vertical)    straps, which are the partition's supply pins
+   top         TopMetal1 (vertical)    straps over the top's own area
+   top         TopMetal2 (horizontal)  straps over the whole die, joined to the
+                                       partitions' TopMetal1 pins by connects only
+   ==========  ======================  =================================================
+
+The static IR drop limit of 2.5 % per rail is shared out between the levels,
+because a cell in a partition sees the drop of both. A partition may drop
+1.5 % from its TopMetal1 pins, and the top 1.0 % from its TopMetal2 pins to
+those of the partitions. The current density of every strap and via is held
+to the kit's DC limits by the project's own script, because the sign-off
+command reports the currents but does not judge them.
+
+11. Clocking, scan and clock gating
+===================================
+
+The core clock ``core_clk`` (9.615 ns) and the AXI clock ``axi_clk`` (19.23 ns)
+come from one source. The AXI clock is made outside the block by dividing the
+core clock by two, and its rising edges are aligned with every second core
+edge. Both are timed as synchronous clocks, so every path between them is an
+ordinary path of one core period. No synchronizer is needed for data between
+them. Their trees are balanced against each other at the registers that
+exchange data.
+
+The two modes are listed below.
+
+.. table:: Modes
+
+   ======  =========  =============  ====================================================
+   Mode    scan_en    test_mode      Clocks
+   ======  =========  =============  ====================================================
+   func    0          0              ``clk`` 9.615 ns, ``s_axi_aclk`` 19.23 ns
+   shift   1          1              both clock ports at 40 ns (25 MHz) from the tester
+   ======  =========  =============  ====================================================
+
+Scan is full scan with muxed-D flip-flops, swapped in after the floorplan and
+stitched by location after the first global placement. Each level has four
+chains. At the top, chain ``n`` runs from ``scan_in[n]`` through the top's own
+flops and then through chain ``n`` of ``u_part0``, ``u_part1``, ``u_part2`` and
+``u_part3`` to ``scan_out[n]``. A lockup latch is placed where a chain passes from
+``axi_clk`` to ``core_clk`` flops. No chain ends on the first stage of a
+synchronizer. In ``shift``, ``test_mode`` bypasses the reset synchronizers, so
+the reset ports act directly.
+
+Wide registers that load on an enable (beat buffers, operand registers, export
+storage) are clocked through ``xeng_clock_gate``, the kit's clock gate with a
+test enable (``sg13g2_slgcp_1`` on IHP). The test enable is ``scan_en``, so every
+gated register shifts.
+
+12. Resets
+==========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``xeng_reset_sync``) of its own clock. The top passes its
+synchronized core reset to the partitions, which synchronize it again. A
+partition therefore leaves reset two cycles after the top, and no word of a
+new stream can reach it before then, because ``in_ready`` stays 0 for at least
+three cycles after the release.
+
+What each reset does alone, and its minimum length, is specified in *Agate-XENG
+interface*, section 7. The core reset must be held for 8 cycles of
+``clk`` and the AXI reset for 4 cycles of ``s_axi_aclk``, which is the same time.
+Over that time each synchronizer that carries a reset's effect into the other
+domain is clocked at least four times, twice its number of stages. ``BUSY``
+and ``FRAMING_ERR`` reach the AXI logic through such synchronizers after a core
+reset, and ``ENABLE`` reaches the core through one after an AXI reset, so the
+other domain sees the effect even when its first sample is metastable.
+
+No port accepts a transfer while the logic behind it is in reset. The SRAMs
+are not cleared, and the first touch of every word after a start writes
+without reading.
+
+13. Control
+===========
+
+``STATUS.BUSY`` is 1 from the start of a stream until the core has stopped and
+drained. The stream registers (``INTEG_BLOCKS``, ``TRACK_SHIFT``, ``BURST_LEVEL``,
+``GAIN_TARGET``, ``CAP8``) are copied by the core while it waits for
+``in_first`` with ``ENABLE`` set. A write to a stream register gets SLVERR while
+``ENABLE`` or ``BUSY`` is 1, so a running stream cannot change and no write is
+accepted and then ignored. Setting ``ENABLE`` while ``BUSY`` is 1 gets SLVERR too.
+The AXI logic reads ``BUSY`` only through its synchronizer.
+
+Clearing ``ENABLE``, by a write or by the AXI reset, stops the ingress at once.
+The core then fills the rest of the current block with zero beats at one beat
+per 8 cycles, so the block completes even when the input has stopped, exports
+the integrations that end in that block, discards the others and drains. At
+the next start the ingress accepts and drops beats until ``in_first``. The
+exact rules are in *Agate-XENG interface*, sections 3.3, 6 and 7.
+
+14. Verification and sign-off
+=============================
+
+A Python reference model turns an input stream, register settings and stream
+events into the exact set of output words. The self-checking testbench of
+``xeng_top`` is written from *Agate-XENG interface* by a designer other than
+the RTL's author, and compares the words as a set per channel, integration and
+baseline, since their order is free. Its stimulus comes from a generator that
+the model and the testbench implement alike, so no stimulus file is stored.
+The partition is tested where it stands, as ``dut.u_part0`` of that testbench.
+
+The checks and the figure each must give are listed below. None has run on
+the complete design yet.
+
+.. table:: Verification plan
+
+   ===================================  =================================================  =====================================
+   Check                                Content                                            Pass figure
+   ===================================  =================================================  =====================================
+   workload run                         a beat offered every cycle, ``K = 16``, five       ``FIGURE cycles_per_beat`` at most
+                                        8-bit channels a partition (three with 6 cells),   8.0, activity for power
+                                        every channel exported once
+   testbench runs                       ``K = 17``, backpressure, framing errors, each     every word expected and unique,
+                                        reset alone and together at minimum length,        all expected words seen
+                                        refused writes, input stopped in mid-block,
+                                        8-bit corner values
+   model unit tests                     long integrations of findings S1 and S3            within 0.1 % of the exact sum
+   bank unit testbench                  back-to-back updates, bypass depths, halving,      bit-exact against its reference
+                                        saturation, first touch, dither, long cases
+   four-state simulation after reset    no control output unknown after reset              no X on ``in_ready``, ``out_valid``,
+                                                                                           AXI ready and valid outputs
+   scan shift simulation                a pattern through every chain in ``shift``         pattern out equals pattern in
+   kit comparison                       IHP and sky130 netlists on the full testbench      identical output streams
+   constraint pairing                   every clock, delay and exception of the sky130     no unpaired item
+                                        constraints paired with its IHP counterpart
+   floorplan check                      utilization, keep-out, pin sides, macro            all items within this plan
+                                        orientation, channel widths, layers, scan flops
+   flat timing                          top and partitions with their own parasitics       no path below zero slack
+   sign-off                             both levels, ``signoff/xeng_part.toml`` first,     SIGNOFF PASS at each level
+                                        then ``signoff/xeng_top.toml``
+   ===================================  =================================================  =====================================
+
+The partition is hardened first and enters the top as a macro with its LEF,
+GDS and one Liberty view per corner, each written in a session with only that
+corner loaded. Continuous integration runs the sign-off command's lock,
+design and testbench checks, its early check of every level, the partition's
+flow through global placement with an equivalence proof of that netlist, and
+the floorplan check. The full rebuild and sign-off of both levels runs outside
+it. Figures of runs are recorded in the run table, and those that rest on an
+abstract or typical-only SRAM view are marked as estimates.
