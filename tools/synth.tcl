@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Synthesis of one level with the synthesis tool
+# ----------------------------------------------------------------------
+
+set_thread_count $env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+read_lef {*}$env(SYNTH_LEFS)
+
+# Latch clock gates and the spare flop size stay out, as in the layout.
+# Scan flops are kept for the scan swap, so no enable register takes one.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$env(SYNTH_FILES)
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+# Registers pair one to one with the RTL, also constant and equal ones,
+# because the sign-off rtl check and the scan chains count on every flop.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_cells -keep_macros
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------
+
+synthesize -stages $env(SYNTH_STAGES)
+
+write_netlist $env(SYNTH_NETLIST)
+report_results > $env(SYNTH_REPORTS)/results.txt
+report_cell_usage -flat > $env(SYNTH_REPORTS)/cells.txt
+report_checks -path_count 20 > $env(SYNTH_REPORTS)/paths.txt
+report_check_types > $env(SYNTH_REPORTS)/electrical.txt
