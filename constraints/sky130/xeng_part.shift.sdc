@@ -60,7 +60,7 @@ set core_inputs [get_ports {
 }]
 set core_outputs [get_ports {
     smp_in_free[*] smp_in_idle[*]
-    smp_out_valid smp_out_dest smp_out_kind smp_out_data[*]
+    smp_out_valid smp_out_kind smp_out_data[*]
     exp_in_ready
     exp_out_valid exp_out_data[*]
     scan_out[*]

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings of the correlator partition
+# ----------------------------------------------------------------------
+
+PART_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+SRAM_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = xeng_part
+export DESIGN_NICKNAME = xeng_part
+export VERILOG_FILES   = $(PART_BUILD)/synth.v
+export SDC_FILE        = $(PART_SDC)
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_REF)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_REF)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Both corners are loaded in every step, so repair sees setup at the
+# slow corner and hold at the fast one together.
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+include $(PART_BUILD)/floorplan.mk
+
+export MAKE_TRACKS        = $(PART_FLOW)/tracks.tcl
+export FASTROUTE_TCL      = $(PART_FLOW)/layers.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(PART_FLOW)/pins.tcl
+
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(PART_FLOW)/rows.tcl
+export PDN_TCL             = $(PART_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# Hold into the SRAM inputs needs this margin at the fast corner, and the
+# kit's fanout limit of 8 binds the leaves of the clock tree too.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE  = 8

@@ -1,0 +1,26 @@
+.. ======================================================================
+.. runs.rst
+.. Table of flow runs of both levels
+.. ======================================================================
+
+=================
+Agate-XENG runs
+=================
+
+1. Runs
+=======
+
+Each run that decided something is listed below, with a record of its
+own in this folder. Slacks are in ns at placement with ideal clocks, setup
+at the slow corner and hold at the fast corner. Area is the placed
+standard-cell and macro area in um2. Overflow is the final overflow of
+global placement.
+
+.. table:: Runs
+
+   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
+   Run       Date        Level      Stage reached         WNS      TNS    Hold    Overflow  DRC count  Area       Note
+   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
+   part-01   2026-12-22  xeng_part  detailed placement    +0.842   0.000  +0.055  0.098     not run    1,045,893  stand-in RTL, area at global placement    
+   part-02   2026-12-22  xeng_part  detailed placement    +0.912   0.000  +0.049  0.099     not run    1,429,564  first RTL, outline 2178.72 x 1292.76 um
+   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
