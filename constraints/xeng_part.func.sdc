@@ -30,11 +30,14 @@ set_load 0.020 [all_outputs]
 # Test controls
 # ----------------------------------------------------------------------
 
-# Sign-off holds scan_en and test_mode at 0 in this mode. The flow reads
-# the same file with both free, so that shift paths get hold repair.
+# test_mode only selects the reset synchronizers' bypass, whose paths are
+# timed in shift at 40 ns, so it is held at 0 here for the flow too.
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds scan_en at 0 in this mode. The flow reads the same file
+# with it free, so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 source /opt/signoff/sdc.tcl

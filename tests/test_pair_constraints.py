@@ -59,7 +59,7 @@ def test_changed_driver_fails(tmp_path):
 
 
 def test_case_analysis_pairs_in_signoff_mode_only(tmp_path):
-    copy = edited_copy(tmp_path, "    set_case_analysis 0 [get_ports test_mode]\n", "")
+    copy = edited_copy(tmp_path, "    set_case_analysis 0 [get_ports scan_en]\n", "")
     run = pair("--pair", str(REFERENCE), str(copy))
     assert run.returncode == 1
     unpaired = [line for line in run.stdout.splitlines() if "UNPAIRED" in line]
