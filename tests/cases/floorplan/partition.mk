@@ -1,0 +1,3 @@
+export CORE_AREA         = 10.08 11.34 1944.48 1020.60
+export MACRO_PLACE_HALO  = 20 20
+export MAX_ROUTING_LAYER = Metal5

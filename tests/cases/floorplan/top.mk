@@ -1,0 +1,3 @@
+export CORE_AREA         = 10.08 11.34 4738.08 2309.58
+export MACRO_PLACE_HALO  = 10 10
+export MAX_ROUTING_LAYER = Metal5
