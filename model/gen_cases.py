@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py
+# Expected output words of the testbench runs
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import xeng_model as xm  # noqa: E402
+
+MASK32 = 0xFFFFFFFF
+SETTINGS_WORDS = 96
+CHANNEL_BASE = 32
+FLIP_BASE = 10
+FLIP_SLOTS = 8
+UNUSED = 0xFFFFFFFF
+JUNK_INDEX = 0x80000000
+
+# 8-bit values that reach every plane corner: -128, +127, low plane 15, high plane -8
+SPECIAL_VALUES = [-128, 127, -113, -1, 15, -112, 112, -16, 16, 0, 1, -127, 120, -121, 31, -97]
+
+
+# ----------------------------------------------------------------------
+# Stimulus generator
+# ----------------------------------------------------------------------
+# The testbench has the same functions; both must change together.
+
+def xorshift32(x):
+    x ^= (x << 13) & MASK32
+    x ^= x >> 17
+    x ^= (x << 5) & MASK32
+    return x
+
+
+def beat_hash(seed, index, lane):
+    x = (seed ^ (index * 0x9E3779B1) ^ ((lane + 1) * 0x85EBCA77)) & MASK32
+    x = xorshift32(x)
+    x = (x * 0x2545F491) & MASK32
+    return xorshift32(x)
+
+
+def clip8(x):
+    return max(-128, min(127, x))
+
+
+@dataclass
+class ChannelSetting:
+    amp: int = 0
+    rho: int = 0
+    pilot: bool = False
+    special: bool = False
+
+    def word(self):
+        return (self.amp & 0xFF) | ((self.rho & 0xFF) << 8) | (int(self.pilot) << 16) | (int(self.special) << 17)
+
+
+def path_sample(seed, index, setting, path):
+    own = beat_hash(seed, index, path)
+    if setting.special:
+        return SPECIAL_VALUES[own & 15], SPECIAL_VALUES[(own >> 4) & 15]
+
+    channel = index % xm.CHANNELS
+    amp = setting.amp
+    if setting.pilot and path == channel % xm.PATHS:
+        re = amp if own & 1 else -amp
+        im = amp if own & 2 else -amp
+        return clip8(re), clip8(im)
+
+    source = own
+    turns = 0
+    if (xorshift32(own) & 0xFF) < setting.rho:
+        source = beat_hash(seed, index, xm.PATHS)
+        turns = path & 3
+    span = 2 * amp + 1
+    re = (source & 0xFFFF) % span - amp
+    im = (source >> 16) % span - amp
+    for _ in range(turns):
+        re, im = -im, re
+    return clip8(re), clip8(im)
+
+
+def beat(seed, index, settings):
+    channel = index % xm.CHANNELS
+    return [path_sample(seed, index, settings[channel], path) for path in range(xm.PATHS)]
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    registers: xm.StreamRegisters
+    channels: list
+    stream_beats: int
+    junk_beats: int = 0
+    flips: list = field(default_factory=list)
+    note: str = ""
+
+    def in_first(self, index):
+        return (index % xm.CHANNELS == 0) != (index in self.flips)
+
+    def offered(self):
+        for junk in range(self.junk_beats):
+            yield beat(self.seed, JUNK_INDEX + junk, self.channels), False
+        for index in range(self.stream_beats):
+            yield beat(self.seed, index, self.channels), self.in_first(index)
+
+
+def gain_amplitudes(gain_target):
+    """Largest pilot amplitude per gain, so that L = 2 amp^2 lands in that gain."""
+    amplitudes = {}
+    for amp in range(1, 128):
+        gain = xm.choose_gain(2 * amp * amp, gain_target)
+        amplitudes[gain] = amp
+    return amplitudes
+
+
+def package_capmax():
+    """CAPMAX of the build, from the CELLS constant of rtl/xeng_pkg.sv."""
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "xeng_pkg.sv").read_text()
+    cells = int(re.search(r"localparam\s+int\s+CELLS\s*=\s*(\d+)", text).group(1))
+    return 5 if cells == 8 else 3
+
+
+def workload_channels(capmax):
+    # CAPMAX pilot channels per partition above BURST_LEVEL, the rest spread over gains 0 to 7
+    amplitudes = gain_amplitudes(6)
+    gains = [0, 1, 2, 3, 4, 5, 6, 7, 3, 5, 7, 1, 4, 6, 2, 0]
+    channels = []
+    for channel in range(xm.CHANNELS):
+        partition = xm.partition_of(channel)
+        local = xm.local_channel(channel)
+        position = (local + 3 * partition) % 16
+        rho = (37 * channel) % 256
+        if position < capmax:
+            channels.append(ChannelSetting(amp=123 + position, rho=rho, pilot=True))
+        else:
+            channels.append(ChannelSetting(amp=amplitudes[gains[position - capmax]], rho=rho, pilot=True))
+    return channels
+
+
+def mixed_channels(seed, special_slots=(), loud=()):
+    """Random amplitudes without pilots, with special 8-bit channels in given slots."""
+    channels = []
+    for channel in range(xm.CHANNELS):
+        draw = beat_hash(seed, 0x40000000 + channel, 0)
+        if xm.slot_of(channel) in special_slots:
+            channels.append(ChannelSetting(special=True))
+        elif channel in loud:
+            channels.append(ChannelSetting(amp=100 + draw % 28, rho=draw >> 24, pilot=True))
+        else:
+            channels.append(ChannelSetting(amp=1 + draw % 90, rho=(draw >> 8) & 0xFF))
+    return channels
+
+
+def build_cases(capmax=None):
+    capmax = package_capmax() if capmax is None else capmax
+
+    def regs(cap8, **values):
+        return xm.StreamRegisters(cap8=min(cap8, capmax), **values)
+
+    cases = []
+    cases.append(Case(
+        "workload", 1, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
+        workload_channels(capmax), stream_beats=32 * 256,
+        note=f"K 16, {capmax} 8-bit channels per partition, every slot exported once"))
+
+    # Partitions 0 and 1 hold more loud channels than CAP8 allows, so that
+    # channel 17 (slot 0) is refused 8 bits in block 0 and exported in 4 bits
+    loud = [c for c in range(xm.CHANNELS)
+            if (xm.partition_of(c), xm.local_channel(c)) in ((0, 1), (0, 5), (0, 9), (1, 1), (1, 2), (1, 9))]
+    cases.append(Case(
+        "k17", 2, regs(integ_blocks=17, track_shift=3, burst_level=12000, gain_target=12, cap8=2),
+        mixed_channels(2, special_slots=(0, 2), loud=loud), stream_beats=18 * 256 + 100, junk_beats=3,
+        flips=[3 * 64 + 5, 7 * 64, 9 * 64 + 63, 12 * 64],
+        note="K 17, CAP8 2 with more candidates, 8-bit plane corner values, in_first misplaced and missing"))
+
+    cases.append(Case(
+        "core_reset_a", 5, regs(integ_blocks=16, track_shift=4, burst_level=18000, gain_target=20, cap8=5),
+        mixed_channels(5, special_slots=(0,)), stream_beats=4 * 256,
+        note="cut by the core reset in block 3, before any export"))
+    cases.append(Case(
+        "core_reset_b", 6, regs(integ_blocks=16, track_shift=4, burst_level=18000, gain_target=20, cap8=5),
+        mixed_channels(6, special_slots=(1,)), stream_beats=17 * 256 + 90, junk_beats=2,
+        note="new stream after the core reset"))
+
+    cases.append(Case(
+        "axi_reset", 7, regs(integ_blocks=18, track_shift=6, burst_level=15000, gain_target=100, cap8=3),
+        mixed_channels(7, special_slots=(0,)), stream_beats=21 * 256,
+        note="K 18, stopped by the AXI reset in block 19 or 20, words up to the last block"))
+
+    cases.append(Case(
+        "resets", 8, regs(integ_blocks=16, track_shift=4, burst_level=0xFFFF, gain_target=12, cap8=5),
+        mixed_channels(8), stream_beats=16 * 256 + 70,
+        note="after both resets in every cycle of a transfer, 4-bit only"))
+
+    cases.append(Case(
+        "control_a", 9, regs(integ_blocks=16, track_shift=2, burst_level=9000, gain_target=30, cap8=5),
+        mixed_channels(9, special_slots=(0,)), stream_beats=16 * 256 + 10, flips=[5 * 64 + 9],
+        note="input stopped in block 16 before three slot 0 boundaries, then ENABLE cleared"))
+    cases.append(Case(
+        "control_b", 10, regs(integ_blocks=16, track_shift=7, burst_level=14000, gain_target=5, cap8=1),
+        mixed_channels(10, special_slots=(1,)), stream_beats=17 * 256 + 64, junk_beats=1,
+        note="restart after the drain, stream registers refused while enabled"))
+    return cases
+
+
+# ----------------------------------------------------------------------
+# Output files
+# ----------------------------------------------------------------------
+
+def run_case(case):
+    stream = xm.wait_and_run(case.registers, case.offered())
+    return stream
+
+
+def settings_words(case, stream):
+    words = [0] * SETTINGS_WORDS
+    r = case.registers
+    words[0] = case.seed
+    words[1] = r.integ_blocks
+    words[2] = r.track_shift
+    words[3] = r.burst_level
+    words[4] = r.gain_target
+    words[5] = r.cap8
+    words[6] = case.stream_beats
+    words[7] = case.junk_beats
+    words[8] = int(stream.framing_error)
+    words[9] = len(stream.words)
+    for slot in range(FLIP_SLOTS):
+        words[FLIP_BASE + slot] = case.flips[slot] if slot < len(case.flips) else UNUSED
+    for channel, setting in enumerate(case.channels):
+        words[CHANNEL_BASE + channel] = setting.word()
+    return words
+
+
+def summary(case, stream):
+    modes = {}
+    for channel, mode, gain in stream.modes_seen:
+        modes.setdefault((mode, gain), set()).add(channel)
+    parts = [f"{'8b' if mode else f'g{gain}'}:{len(chans)}" for (mode, gain), chans in sorted(modes.items())]
+    return f"{case.name}: {len(stream.words)} words, last block {stream.last_block}, modes {' '.join(parts)}"
+
+
+def write_case(case, stream, folder, capmax):
+    how = (f"// generated by model/gen_cases.py (python3 model/gen_cases.py), case {case.name}, "
+           f"CAPMAX {capmax}, "
+           f"seed {case.seed}, K {case.registers.integ_blocks}, {case.stream_beats} beats: {case.note}")
+    with open(folder / f"{case.name}.set", "w") as handle:
+        handle.write(how + "\n")
+        for word in settings_words(case, stream):
+            handle.write(f"{word:08x}\n")
+    with open(folder / f"{case.name}.exp", "w") as handle:
+        handle.write(how + "\n")
+        for word in sorted(stream.words):
+            handle.write(f"{word:016x}\n")
+
+
+def check_workload(stream, capmax):
+    """The workload must hold CAPMAX 8-bit channels a partition and gains 0 to 7."""
+    eight_bit = {}
+    gains = set()
+    for channel, mode, gain in stream.modes_seen:
+        if mode:
+            eight_bit.setdefault(xm.partition_of(channel), set()).add(channel)
+        else:
+            gains.add(gain)
+    assert all(len(eight_bit.get(p, ())) == capmax for p in range(xm.PARTITIONS)), eight_bit
+    assert gains == set(range(8)), gains
+    exported = {xm.unpack_word(w)["chan"] for w in stream.words}
+    assert exported == set(range(xm.CHANNELS))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases/NAME.set and NAME.exp")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--capmax", type=int, choices=(3, 5), help="default: from CELLS in rtl/xeng_pkg.sv")
+    parser.add_argument("cases", nargs="*", help="case names, all by default")
+    args = parser.parse_args()
+
+    capmax = args.capmax or package_capmax()
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for case in build_cases(capmax):
+        if args.cases and case.name not in args.cases:
+            continue
+        stream = run_case(case)
+        if case.name == "workload":
+            check_workload(stream, capmax)
+        write_case(case, stream, folder, capmax)
+        print(summary(case, stream))
+
+
+if __name__ == "__main__":
+    main()
