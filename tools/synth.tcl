@@ -23,7 +23,14 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 # Sources
 # ----------------------------------------------------------------------
 
-read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$env(SYNTH_FILES)
+# A hardened block without views yet is read for its ports alone
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOX)]} {
+    foreach module $env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$boxes {*}$env(SYNTH_FILES)
 
 # ----------------------------------------------------------------------
 # Settings
