@@ -89,3 +89,21 @@ $(TOP_BUILD)/xeng_top_placed.png: $(TOP_BUILD)/placed.def
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 top-picture: $(TOP_BUILD)/xeng_top_placed.png
+
+# ----------------------------------------------------------------------
+# Early constraint check on a synthesis without partition views
+# ----------------------------------------------------------------------
+
+# Continuous integration places no partition to the end, so the top is
+# synthesized with the partition as a box of ports, whose paths the early
+# check then leaves unjudged.
+TOP_EARLY := $(abspath build/xeng_top_early)
+
+top-early: export SYNTH_BLACKBOX := xeng_part
+top-early:
+	mkdir -p $(TOP_EARLY)
+	$(call synthesize,xeng_top,$(TOP_RTL) rtl/part/xeng_part.sv,$(TOP_SDC),$(filter-out $(PART_VIEW)/%,$(TOP_SLOW_LIBS)),$(filter-out $(PART_VIEW)/%,$(TOP_LEFS)),$(TOP_EARLY))
+	signoff run signoff/xeng_top.toml --early $(TOP_EARLY)/synth.v -D part_views=build/no_views \
+	  --out build/signoff/xeng_top.early
+
+.PHONY: top-early
