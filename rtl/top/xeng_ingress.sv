@@ -228,7 +228,7 @@ module xeng_ingress (
     end
 
     // ==================================================================
-    // Stream registers, copied while waiting for the start
+    // Stream registers, copied while idle or waiting for the start
     // ==================================================================
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -238,7 +238,7 @@ module xeng_ingress (
             burst_level  <= 16'hffff;
             gain_target  <= 16'd12;
             cap8         <= 3'(xeng_pkg::CAPMAX);
-        end else if (state == WAIT) begin
+        end else if ((state == IDLE) || (state == WAIT)) begin
             integ_blocks <= axi_integ_blocks;
             track_shift  <= axi_track_shift;
             burst_level  <= axi_burst_level;

@@ -148,7 +148,12 @@ module xeng_requant (
     assign next_export   = next_spectrum0 && !next_first_block && hit_export
                         && (next_slot == hit_slot);
 
-    // Block 0 starts every channel afresh, so modes left from an earlier stream count as 4-bit
+    // The boundary beats of block 0 start every channel afresh, so modes left from an
+    // earlier stream count as 4-bit there. The rest of block 0 keeps the new mode and gain.
+    logic next_fresh;
+
+    assign next_fresh = next_spectrum0 && next_first_block;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_boundary <= 1'b0;
@@ -159,8 +164,8 @@ module xeng_requant (
         end else if (take) begin
             beat_boundary <= next_boundary;
             beat_export   <= next_export;
-            beat_mode     <= !next_first_block && mode_table[next_chan];
-            beat_gain     <= next_first_block ? 3'd0 : gain_table[next_chan];
+            beat_mode     <= !next_fresh && mode_table[next_chan];
+            beat_gain     <= next_fresh ? 3'd0 : gain_table[next_chan];
             beat_seq      <= next_first_block ? 8'd0 : seq[next_slot];
         end
     end
