@@ -10,7 +10,7 @@ Run part-02: first partition layout
 1. Purpose
 ==========
 
-This run took the first partition RTL with ``CELLS = 8`` through
+This run took the first partition RTL with ``CELLS = 6`` through
 synthesis, floorplan, scan swap, power grid, timing-driven global
 placement, timing repair and detailed placement, and proved the placed
 netlist equal to the RTL. It sets the outline and gives the cell count
@@ -35,10 +35,11 @@ the cells, without the four SRAMs.
    ==============================  ========  ===========
 
 The count is 54 % over the plan's estimate of 17,000 cells, and flops
-hold 69 % of the area. A build with ``CELLS = 6`` of an earlier revision
-of the same RTL gave 25,693 cells against 28,016 with ``CELLS = 8``, so
-the multiply cells are not what makes the partition large. The export
-stage's storage and the double-buffered operand registers are flops.
+hold 69 % of the area. The same RTL synthesized with ``CELLS = 8`` by the
+same script gave 28,011 standard cells (594,398 um2), so six cells come
+nearer the estimate and were chosen. The multiply cells are not what
+makes the partition large: the export stage's storage and the
+double-buffered operand registers are flops.
 
 3. Outline
 ==========

@@ -23,4 +23,7 @@ global placement.
    ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
    part-01   2026-12-22  xeng_part  detailed placement    +0.842   0.000  +0.055  0.098     not run    1,045,893  stand-in RTL, area at global placement    
    part-02   2026-12-22  xeng_part  detailed placement    +0.912   0.000  +0.049  0.099     not run    1,429,564  first RTL, outline 2178.72 x 1292.76 um
+   top-01    2026-12-22  xeng_top   detailed placement    +0.880   0.000  +0.061  -         not run    1,007,000  stand-in partition of the planned outline
+   top-02    2026-12-22  xeng_top   detailed placement    -0.222  -0.262  +0.048  0.098     not run    1,015,054  interim partition abstract, test_mode free
+   top-03    2026-12-22  xeng_top   detailed placement    +0.937   0.000  +0.055  0.098     not run    1,015,000  test_mode held at 0, fixed requantizer
    ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
