@@ -1,0 +1,80 @@
+# Agate-XENG
+
+Agate-XENG is the cross-correlation X-engine of a solar and transient radio
+correlator chip. It takes 64 frequency channels of 16 signal paths, forms the
+120 cross-products of every channel in four hardened partitions, tracks power
+and autocorrelation per channel and path, and exports block floating point
+accumulators on a 64-bit stream once per integration. This repository is its
+implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
+synthesized reference.
+
+![Top level after placement (run top-03): four partitions in staggered rows,
+tracker SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_placed.png)
+
+## Targets and results
+
+The design is **not signed off**. The table gives each target of the
+specification against the latest measured figure and the run that gave it
+(records in [runs/](runs/runs.rst)). Placement figures use ideal clocks;
+the top's rest on an interim abstract of the placed partition, so they are
+estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, slow corner with 5 % OCV and 0.3 ns uncertainty | 9.615 ns (104 MHz) | partition placed +0.912 ns; top placed +0.937 ns | part-02, top-03 |
+| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.049 ns; top +0.055 ns (placed) | part-02, top-03 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.000 | testbench run `test=workload` |
+| cells per partition (planned 17,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with 6 cells, 28,011 with 8; `CELLS = 6` | part-02 |
+| cells at the top (planned 12,000) | - | 16,159 | top-03 |
+| utilization, top and partition | 53 % | 53.0 % estimated at both (floorplan scripts) | part-02, top-03 |
+| channel between partitions | at most 40 um | 37.80 um | top-03 |
+| partition outline | about 2:1 | 2178.72 x 1292.76 um | part-02 |
+| top outline | about 2:1 | 5154.72 x 2646.00 um | top-03 |
+| static IR drop | 1.5 % partition, 1.0 % top | not run | - |
+| DRC, LVS, antenna | clean | not run | - |
+| sign-off command | SIGNOFF PASS at both levels | lock, design and bench pass at the top | CI |
+
+## What is open
+
+The partition and the top are placed on their designed floorplans; clock
+trees, routing, GDS and full sign-off are the next step. Open items with
+their figures are listed in [signoff/pending](signoff/pending). The
+specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review findings and their tests
+in [doc/design_review.rst](doc/design_review.rst), and the constraints in
+[doc/constraints.rst](doc/constraints.rst).
+
+## Build and test
+
+The test command, which continuous integration runs, is:
+
+    make test
+
+It runs the model and script tests, the accumulate bank's unit testbench,
+the sign-off command's lock, design, bench and mutant checks on the top, the
+partition's flow through global placement with its floorplan, early
+constraint and equivalence checks, the top's early constraint check and the
+pairing of the IHP and sky130 constraints. It prints one line a check and
+closes with the count of checks passed and failed.
+
+Other targets:
+
+| Target | Result |
+|---|---|
+| `make part-place`, `make top-place` | placed partition and top under `build/` |
+| `make part-picture`, `make top-picture` | layout pictures |
+| `make ci-flow` | partition through global placement, its checks and equivalence |
+| `make bank-bench` | accumulate bank unit testbench |
+| `make top-early` | early constraint check of the top |
+
+`build/` is the build folder; every result in it is rebuilt from the
+committed files, and a stage is redone when the content of its inputs
+changes.
+
+## Tools
+
+The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts
+(`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3.11 with NumPy and
+pytest, and the sign-off command `signoff`, which alone decides sign-off.
+The synthesis, layout, simulation and equivalence programs and their
+versions are listed in [tools/README.rst](tools/README.rst).
