@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=resets",
-      "+test=control"
+      "+test=control",
+      "+test=k20"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,7 +57,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=resets",
-      "+test=control"
+      "+test=control",
+      "+test=k20"
     ],
     "instance": "dut.u_part0"
   },

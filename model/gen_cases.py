@@ -211,6 +211,19 @@ def build_cases(capmax=None):
         "control_b", 10, regs(integ_blocks=16, track_shift=7, burst_level=14000, gain_target=5, cap8=1),
         mixed_channels(10, special_slots=(1,)), stream_beats=17 * 256 + 64, junk_beats=1,
         note="restart after the drain, stream registers refused while enabled"))
+
+    # At K 20 the slot offsets are 0 1 2 3 5 6 7 8 10 11 12 13 15 16 17 18, so
+    # they no longer step by one block as at K 16 and 17. The zero fill ends
+    # block 39, the last block of an integration of slot 0.
+    loud = [c for c in range(xm.CHANNELS) if xm.slot_of(c) in (0, 7, 10)]
+    cases.append(Case(
+        "k20", 11, regs(integ_blocks=20, track_shift=5, burst_level=11000, gain_target=40, cap8=2),
+        mixed_channels(11, special_slots=(7,), loud=loud), stream_beats=39 * 256 + 100,
+        note="K 20, every slot exported once, output stalled for two blocks and during the drain"))
+    cases.append(Case(
+        "restart", 12, regs(integ_blocks=16, track_shift=4, burst_level=13000, gain_target=25, cap8=3),
+        mixed_channels(12, special_slots=(0,)), stream_beats=2 * 256 + 30, junk_beats=2,
+        note="new stream after a stop at the end of an integration, stopped before any export"))
     return cases
 
 

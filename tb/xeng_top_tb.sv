@@ -120,6 +120,7 @@ module xeng_top_tb;
     int          stream_blocks = 16;
     string       case_name = "";
     int          show_words = 5;
+    bit          print_words = 1'b0;
 
     int          accepted = 0;
     longint      accept_cycle [$];
@@ -127,6 +128,8 @@ module xeng_top_tb;
     int          out_ready_mode = 0;
     int          axi_ready_delay = 0;
     bit          axi_abort = 1'b0;
+    bit          stop_written = 1'b0;
+    bit          drain_done = 1'b0;
 
     longint      core_release_cycle = -1;
     int          axi_release_edges = 1000;
@@ -174,10 +177,17 @@ module xeng_top_tb;
     logic        r_held = 1'b0;
     logic [33:0] r_last = '0;
 
+    // A netlist that starts from a random state may see no edge on its
+    // inner reset nets, so it clears on its first clock edge in reset. That
+    // edge of the first reset is therefore not judged.
+    logic core_reset_acted = 1'b0;
+    logic axi_reset_acted  = 1'b0;
+
     // Core side: quiet in reset and just after it, output held until taken
     always @(posedge clk) begin
         if (!rst_n) begin
-            if (in_ready !== 1'b0 || out_valid !== 1'b0)
+            core_reset_acted <= 1'b1;
+            if (core_reset_acted && (in_ready !== 1'b0 || out_valid !== 1'b0))
                 error("in_ready or out_valid not 0 while rst_n is asserted");
             out_held <= 1'b0;
         end else begin
@@ -189,8 +199,11 @@ module xeng_top_tb;
                 error("output word withdrawn or changed before out_ready");
             out_held <= out_valid && !out_ready;
             out_last <= out_data;
-            if (out_valid && out_ready)
+            if (out_valid && out_ready) begin
+                if (print_words)
+                    $display("WORD %0d %016h", cycle, out_data);
                 take_word(out_data);
+            end
             if (scan_out !== 4'd0)
                 error("scan_out not 0 in function mode");
         end
@@ -199,7 +212,9 @@ module xeng_top_tb;
     // AXI side: quiet in reset, ready held low after release, responses held until taken
     always @(posedge s_axi_aclk) begin
         if (!s_axi_aresetn) begin
-            check_axi_quiet("while s_axi_aresetn is asserted");
+            axi_reset_acted <= 1'b1;
+            if (axi_reset_acted)
+                check_axi_quiet("while s_axi_aresetn is asserted");
             b_held <= 1'b0;
             r_held <= 1'b0;
         end else begin
@@ -701,6 +716,7 @@ module xeng_top_tb;
         logic busy;
         int   last_block;
         write_expect(REG_CTRL, 32'd0, OKAY);
+        stop_written = 1'b1;
         wait_not_busy(limit_cycles);
         last_block = (accepted - 1) / 256;
         check_words(last_block, 1'b1);
@@ -1075,6 +1091,69 @@ module xeng_top_tb;
         words_open = 1'b0;
     endtask
 
+    // Output held with the last few words of a drain still inside the core
+    task automatic hold_drain_output(int words_left, int cycles);
+        logic busy;
+        logic framing_error;
+        int   reads;
+        wait (received_count >= expected_count - words_left || drain_done);
+        if (drain_done) begin
+            error("drain ended before the output hold");
+            return;
+        end
+        @(negedge clk);
+        forced_stall = cycles;
+        if (!stop_written)
+            error("output hold began before ENABLE was cleared");
+        reads = 0;
+        while (forced_stall > 40) begin
+            read_status(busy, framing_error);
+            reads++;
+            if (busy !== 1'b1) begin
+                error($sformatf("BUSY fell with %0d words not yet taken", expected_count - received_count));
+                break;
+            end
+        end
+        if (received_count >= expected_count)
+            error("every word left before the output hold ended");
+        $display("%s: BUSY read %0d times while %0d words were held", case_name, reads,
+                 expected_count - received_count);
+    endtask
+
+    // K = 20 slot offsets, output stalls mid-stream and at the end of the
+    // drain, then a new stream
+    task automatic test_k20();
+        watchdog_cycles = 130000;
+        out_ready_mode = 1;
+        start_case("k20");
+        fork
+            drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
+
+            // Block 24 has no boundary, so no autocorrelation group holds the
+            // input. The partitions stop in the slot 3 exports of block 23, and
+            // the first beats of block 25 must wait for its buffer.
+            begin
+                wait (accepted >= 24 * 256);
+                forced_stall = 4000;
+            end
+        join
+        fork
+            begin
+                stop_and_check(40000);
+                drain_done = 1'b1;
+            end
+
+            // Long enough for the partitions to finish block 39 and go idle
+            hold_drain_output(4, 3000);
+        join
+        check_quiet(50);
+        words_open = 1'b0;
+
+        // The zero fill ended an integration of slot 0, and block 0 of the
+        // next stream must not export it
+        run_case("restart", 1'b1);
+    endtask
+
     // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
@@ -1082,6 +1161,7 @@ module xeng_top_tb;
     initial begin
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("show=%d", show_words));
+        print_words = $test$plusargs("print_words");
         random_state = 32'h9E37_79B9 ^ {24'd0, 8'(test_name.len())};
         startup();
         case (test_name)
@@ -1091,6 +1171,7 @@ module xeng_top_tb;
             "axi_reset":    test_axi_reset();
             "resets":       test_resets();
             "control":      test_control();
+            "k20":          test_k20();
             default:        error({"unknown test ", test_name});
         endcase
         $display("%s: %0d cycles", test_name, cycle);
