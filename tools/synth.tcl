@@ -16,8 +16,19 @@ read_lef {*}$env(SYNTH_LEFS)
 
 # Latch clock gates and the spare flop size stay out, as in the layout.
 # Scan flops are kept for the scan swap, so no enable register takes one.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low  {sg13g2_tielo L_LO}
+
+# The sky130 reference names its own cells
+if {[info exists env(SYNTH_DONT_USE)]} {
+    set dont_use $env(SYNTH_DONT_USE)
+    set tie_high $env(SYNTH_TIE_HIGH)
+    set tie_low  $env(SYNTH_TIE_LOW)
+}
+
+set_dont_use $dont_use
+set_tie_cells -high $tie_high -low $tie_low -per_port
 
 # ----------------------------------------------------------------------
 # Sources

@@ -51,7 +51,7 @@ endef
 # program, from a netlist that synthesis has already written. The config's
 # folder must be named after the design's nickname.
 define flow_make
-$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+$(PINNED) $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
   WORK_HOME=$(2) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS) \
   -o $(2)/results/ihp-sg13g2/$(notdir $(patsubst %/,%,$(dir $(1))))/base/1_2_yosys.v \
   -o $(2)/results/ihp-sg13g2/$(notdir $(patsubst %/,%,$(dir $(1))))/base/1_2_yosys.sdc
@@ -92,6 +92,26 @@ endef
 define simulate
 	$(PINNED) $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# $(call simulate_netlist,FILE_LIST,TOP,SEED) runs a gate-level netlist on
+# the kit's cell models with their specify blocks off
+simulate_netlist = $(PINNED) $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3)
+
+# $(call cell_models,LIBERTY,OUT) writes a model without delays of every
+# cell whose function the library states. Clock gates get none.
+cell_models = $(GATESYN) models --lib $(1) -o $(2)
+
+# $(call build_bench,FILE_LIST,TOP,BUILD_DIR) builds a two-state testbench
+# through the simulator's Verilator interface, as BUILD_DIR/bench. Every
+# variable without a start value, memories included, is drawn at run time.
+build_bench = $(POPPY) verilate --binary --timing --x-initial unique --x-assign unique \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 1 -MAKEFLAGS OPT_FAST=-O2 \
+  -f $(1) --top-module $(2) --Mdir $(3) -o bench
+
+# $(call bench_start,SEED) gives such a bench a random start state, and
+# bench_ones a start with every bit at 1
+bench_start = +verilator+rand+reset+2 +verilator+seed+$(1)
+bench_ones  = +verilator+rand+reset+1
 
 # ----------------------------------------------------------------------
 # Sign-off helper
