@@ -20,6 +20,8 @@ PART_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach m,$(PART_SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
 PART_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(foreach m,$(PART_SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)
+PART_TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(PART_SRAMS),$(SRAM_REF)/lib/$(m)_typ_1p20V_25C.lib)
 PART_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach m,$(PART_SRAMS),$(SRAM_REF)/lef/$(m).lef)
 
@@ -58,7 +60,8 @@ PART_SDC ?= constraints/xeng_part.func.sdc
 PART_ENV := PART_BUILD=$(PART_BUILD) PART_SDC=$(abspath $(PART_SDC)) \
             PART_SLOW_LIBS="$(PART_SLOW_LIBS)" PART_FAST_LIBS="$(PART_FAST_LIBS)" PART_LEFS="$(PART_LEFS)"
 
-.PHONY: part-synth part-global-place part-place part-eqcheck part-picture part-checks
+.PHONY: part-synth part-global-place part-place part-global-route part-final part-abstract \
+        part-eqcheck part-picture part-final-picture part-scan-sim part-checks
 
 # Synthesis
 $(PART_BUILD)/synth.stamp: FORCE
@@ -98,6 +101,82 @@ $(PART_BUILD)/placed.def: $(PART_BUILD)/placed.odb $(PART_BUILD)/checks.stamp
 
 part-place: $(PART_BUILD)/placed.def
 
+# Clock tree, timing repair and global route
+$(PART_BUILD)/global_route.odb: $(PART_BUILD)/placed.odb
+	$(PART_ENV) $(call flow_make,$(PART_CONFIG),$(PART_WORK)) $(PART_RESULTS)/5_1_grt.odb
+	cp $(PART_RESULTS)/5_1_grt.odb $@
+
+$(PART_BUILD)/global_route.def: $(PART_BUILD)/global_route.odb
+	$(PART_ENV) STAGE_DB=$< STAGE_SDC=$(PART_RESULTS)/5_1_grt.sdc STAGE_NAME=global_route STAGE_PARASITICS=global_routing \
+	  $(PNR_SCRIPT) flow/xeng_part/report_stage.tcl > $(PART_BUILD)/global_route_report.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/global_route_report.log; exit 1; }
+	head -5 $(PART_BUILD)/global_route_timing.rpt
+
+part-global-route: $(PART_BUILD)/global_route.def
+
+# Detailed route, fill, final report and the merged GDS
+$(PART_BUILD)/final.gds: $(PART_BUILD)/global_route.odb
+	$(PART_ENV) $(call flow_make,$(PART_CONFIG),$(PART_WORK)) $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.sdc
+	cp $(PART_RESULTS)/6_final.odb $(PART_BUILD)/final.odb
+	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final.def
+	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
+	cp $(PART_RESULTS)/6_final.sdc $(PART_BUILD)/final.sdc
+	cp $(PART_RESULTS)/6_final.gds $@
+
+$(PART_BUILD)/final.def $(PART_BUILD)/final.v: $(PART_BUILD)/final.gds
+
+$(PART_BUILD)/final_timing.rpt: $(PART_BUILD)/final.gds
+	$(PART_ENV) STAGE_DB=$(PART_BUILD)/final.odb STAGE_SDC=$(PART_BUILD)/final.sdc STAGE_NAME=final STAGE_PARASITICS=extracted \
+	  STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_part/report_stage.tcl > $(PART_BUILD)/final_report.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/final_report.log; exit 1; }
+	head -5 $@
+
+part-final: $(PART_BUILD)/final_timing.rpt
+
+# Abstracts for the top, one session for each corner's timing view
+PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+corner_libs   = $(if $(findstring slow,$(1)),$(PART_SLOW_LIBS),$(if $(findstring typ,$(1)),$(PART_TYP_LIBS),$(PART_FAST_LIBS)))
+
+$(PART_BUILD)/abstract.sdc: $(PART_SDC)
+	grep -v "^set_driving_cell" $< > $@
+
+$(PART_BUILD)/xeng_part_%.lib: $(PART_BUILD)/final.gds $(PART_BUILD)/abstract.sdc flow/xeng_part/abstract.tcl
+	$(PART_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_SDC=$(PART_BUILD)/abstract.sdc \
+	  ABSTRACT_LEF=$(if $(findstring slow,$*),1,0) \
+	  $(PNR_SCRIPT) flow/xeng_part/abstract.tcl > $(PART_BUILD)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/abstract_$*.log; exit 1; }
+
+$(PART_BUILD)/xeng_part.lef: $(PART_BUILD)/xeng_part_slow_1p08V_125C.lib
+
+part-abstract: $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/xeng_part_$(corner).lib) $(PART_BUILD)/xeng_part.lef
+
+# Picture of the routed partition
+$(PART_BUILD)/xeng_part_final.png: $(PART_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PART_LEFS)" \
+	  openroad -exit -no_init flow/picture.tcl > $(PART_BUILD)/final_picture.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/final_picture.log; exit 1; }
+
+# A smaller copy for the documents, drawn down by the open image tools
+$(PART_BUILD)/xeng_part_final_small.png: $(PART_BUILD)/xeng_part_final.png
+	convert $< -resize 1100x -colors 48 -strip $@
+
+part-final-picture: $(PART_BUILD)/xeng_part_final_small.png
+
+# Scan shift through every chain of the routed netlist
+PART_SCAN_NETLIST ?= $(PART_BUILD)/final.v
+PART_SCAN_WORK    ?= $(PART_BUILD)/scan_sim
+CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS       := $(SRAM_REF)/verilog
+
+part-scan-sim: $(PART_SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(PART_SCAN_NETLIST) --chains $(PART_BUILD)/scan_chains.txt \
+	  --cells $(CELL_MODELS)/sg13g2_udp.v --cells $(CELL_MODELS)/sg13g2_stdcell.v \
+	  $(foreach m,$(PART_SRAMS),--macro $(SRAM_MODELS)/$(m).v) \
+	  --macro $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  --macro $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v --work $(PART_SCAN_WORK)
+	$(call simulate_netlist,$(PART_SCAN_WORK)/files.f,scan_shift_tb,1) > $(PART_SCAN_WORK)/simulation.log 2>&1; \
+	  status=$$?; grep -E "^chain|scan shift" $(PART_SCAN_WORK)/simulation.log; exit $$status
+
 # Layout picture, drawn by the open layout viewer
 $(PART_BUILD)/xeng_part_placed.png: $(PART_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PART_LEFS)" \
@@ -134,8 +213,133 @@ ci-flow: $(PART_BUILD)/global_place.v
 
 .PHONY: ci-flow
 
+# Floorplan and scan targets of the globally placed partition
+part-floorplan-check: $(PART_BUILD)/global_place.v
+	python3 scripts/check_floorplan.py --level partition --def $(PART_BUILD)/global_place.def \
+	  $(foreach lef,$(PART_LEFS),--lef $(lef)) --settings $(PART_CONFIG) --settings $(PART_BUILD)/floorplan.mk
+
+.PHONY: part-floorplan-check
+
+# ----------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------
+
+# Model and script tests, unit and top-level testbenches, mutants, the
+# partition's flow through global placement with its floorplan, early and
+# equivalence checks, the top's early check and the kit pairing
+test:
+	scripts/run_checks.sh
+
+.PHONY: test
+
+# ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+
+bank-bench:
+	$(call simulate,tb/units/bank.f,xeng_bank_tb,1) | tail -3 | tee /dev/stderr | grep -qx "BENCH PASS"
+
+.PHONY: bank-bench
+
 # ----------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------
 
 -include flow/xeng_top/top.mk
+
+# ----------------------------------------------------------------------
+# Kit comparison and four-state simulation
+# ----------------------------------------------------------------------
+
+KIT_BUILD := $(abspath build/verif3)
+
+# Whole design, flat, with one kit's wrappers
+FLAT_RTL   := rtl/xeng_pkg.sv $(sort $(wildcard rtl/part/*_pkg.sv)) \
+              $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/part/*.sv rtl/top/*.sv)))
+IHP_RTL    := $(FLAT_RTL) $(sort $(wildcard rtl/ihp/*.sv))
+SKY130_RTL := $(FLAT_RTL) $(sort $(wildcard rtl/sky130/*.sv))
+
+# IHP views
+IHP_SRAMS       := $(PART_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_FLAT_LIBS   := $(IHP_CELL_LIB) $(foreach m,$(IHP_SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)
+IHP_FLAT_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(foreach m,$(IHP_SRAMS),$(SRAM_REF)/lef/$(m).lef)
+IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+IHP_SRAM_MODELS := $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SRAM_REF)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(foreach m,$(IHP_SRAMS),$(SRAM_REF)/verilog/$(m).v)
+IHP_SDC         := constraints/xeng_top.func.sdc
+
+# sky130 views; the SRAMs have a typical Liberty view only
+SKY130_REF         := $(PDK_ROOT)/sky130A/libs.ref
+SKY130_SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_CELL_LIB    := $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SKY130_LIBS        := $(SKY130_CELL_LIB) \
+                      $(foreach m,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/lib/$(m)_TT_1p8V_25C.lib)
+SKY130_LEFS        := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+                      $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                      $(foreach m,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/lef/$(m).lef)
+SKY130_SRAM_MODELS := $(foreach m,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/verilog/$(m).v)
+SKY130_SDC         := constraints/sky130/xeng_top.func.sdc
+
+# Probe and power-domain cells stay out, and scan flops and latch clock
+# gates without test enable as on IHP
+SKY130_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* \
+                   sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp_*
+SKY130_TIE_HIGH := sky130_fd_sc_hd__conb_1 HI
+SKY130_TIE_LOW  := sky130_fd_sc_hd__conb_1 LO
+
+.PHONY: ihp-synth-flat sky130-synth stream-compare four-state
+
+# IHP synthesis, flat
+$(KIT_BUILD)/ihp_flat/synth.stamp: FORCE
+	$(call content_stamp,$@,$(IHP_RTL) $(IHP_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(KIT_BUILD)/ihp_flat/synth.v: $(KIT_BUILD)/ihp_flat/synth.stamp
+	$(call synthesize,xeng_top,$(IHP_RTL),$(IHP_SDC),$(IHP_FLAT_LIBS),$(IHP_FLAT_LEFS),$(KIT_BUILD)/ihp_flat)
+
+ihp-synth-flat: $(KIT_BUILD)/ihp_flat/synth.v
+
+# sky130 reference synthesis, flat
+$(KIT_BUILD)/sky130/synth.stamp: FORCE
+	$(call content_stamp,$@,$(SKY130_RTL) $(SKY130_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(SKY130_DONT_USE))
+
+$(KIT_BUILD)/sky130/synth.v: export SYNTH_DONT_USE := $(SKY130_DONT_USE)
+$(KIT_BUILD)/sky130/synth.v: export SYNTH_TIE_HIGH := $(SKY130_TIE_HIGH)
+$(KIT_BUILD)/sky130/synth.v: export SYNTH_TIE_LOW  := $(SKY130_TIE_LOW)
+$(KIT_BUILD)/sky130/synth.v: $(KIT_BUILD)/sky130/synth.stamp
+	$(call synthesize,xeng_top,$(SKY130_RTL),$(SKY130_SDC),$(SKY130_LIBS),$(SKY130_LEFS),$(KIT_BUILD)/sky130)
+
+sky130-synth: $(KIT_BUILD)/sky130/synth.v
+
+# Output streams of every testbench run on both flat netlists, from a start
+# with every bit at 1 and from a random start of each kit's own
+STREAM_IHP_NETLIST    ?= $(KIT_BUILD)/ihp_flat/synth.v
+STREAM_SKY130_NETLIST ?= $(KIT_BUILD)/sky130/synth.v
+STREAM_WORK           ?= $(KIT_BUILD)/stream
+STREAM_OPTIONS        ?=
+
+stream-compare: $(KIT_BUILD)/ihp_flat/synth.v $(KIT_BUILD)/sky130/synth.v
+	$(PINNED) python3 scripts/stream_compare.py --work $(STREAM_WORK) --jobs $(TOOL_THREADS) \
+	  --build '$(call build_bench,{files},{top},{dir})' --models '$(call cell_models,{liberty},{out})' \
+	  --start 'ones=$(bench_ones)' --start 'random=$(call bench_start,{seed})' \
+	  --kit ihp --seed 1 --netlist $(STREAM_IHP_NETLIST) --liberty $(IHP_CELL_LIB) \
+	  $(foreach m,$(IHP_SRAM_MODELS),--model $(m)) \
+	  --kit sky130 --seed 2 --netlist $(STREAM_SKY130_NETLIST) --liberty $(SKY130_CELL_LIB) \
+	  $(foreach m,$(SKY130_SRAM_MODELS),--model $(m)) --parameter VERBOSE=0 $(STREAM_OPTIONS) \
+	  2>&1 | tee $(STREAM_WORK).log; exit $${PIPESTATUS[0]}
+
+# Four-state run from power-up with unknown registers and SRAM contents, on
+# the RTL and then on the flat IHP netlist. The SRAM models carry timing
+# checks, so the RTL also runs with specify blocks off.
+FOUR_STATE_RTL     ?= $(IHP_RTL)
+FOUR_STATE_NETLIST ?= $(KIT_BUILD)/ihp_flat/synth.v
+FOUR_STATE_WORK    ?= $(KIT_BUILD)/four_state
+
+four-state: $(KIT_BUILD)/ihp_flat/synth.v
+	python3 scripts/four_state.py --work $(FOUR_STATE_WORK) \
+	  --simulate '$(call simulate_netlist,{files},four_state_tb,1)' \
+	  --library $(IHP_CELL_MODELS)/sg13g2_udp.v --library $(IHP_CELL_MODELS)/sg13g2_stdcell.v \
+	  $(foreach m,$(IHP_SRAM_MODELS),--model $(m)) --rtl $(FOUR_STATE_RTL) \
+	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))

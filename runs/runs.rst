@@ -11,19 +11,23 @@ Agate-XENG runs
 =======
 
 Each run that decided something is listed below, with a record of its
-own in this folder. Slacks are in ns at placement with ideal clocks, setup
-at the slow corner and hold at the fast corner. Area is the placed
-standard-cell and macro area in um2. Overflow is the final overflow of
-global placement.
+own in this folder. Slacks are in ns, setup at the slow corner and hold at
+the fast corner. Runs that stop at placement are timed with ideal clocks.
+Routed runs are timed by the sign-off command on extracted parasitics,
+over both modes. Area is the standard-cell and macro area in um2, without
+fill. Overflow is the final overflow of global placement for placed runs
+and of global routing for routed runs.
 
 .. table:: Runs
 
-   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
-   Run       Date        Level      Stage reached         WNS      TNS    Hold    Overflow  DRC count  Area       Note
-   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
-   part-01   2026-12-22  xeng_part  detailed placement    +0.842   0.000  +0.055  0.098     not run    1,045,893  stand-in RTL, area at global placement    
-   part-02   2026-12-22  xeng_part  detailed placement    +0.912   0.000  +0.049  0.099     not run    1,429,564  first RTL, outline 2178.72 x 1292.76 um
-   top-01    2026-12-22  xeng_top   detailed placement    +0.880   0.000  +0.061  -         not run    1,007,000  stand-in partition of the planned outline
-   top-02    2026-12-22  xeng_top   detailed placement    -0.222  -0.262  +0.048  0.098     not run    1,015,054  interim partition abstract, test_mode free
-   top-03    2026-12-22  xeng_top   detailed placement    +0.937   0.000  +0.055  0.098     not run    1,015,000  test_mode held at 0, fixed requantizer
-   ========  ==========  =========  ====================  =======  =====  ======  ========  =========  =========  ==========================================
+   ========  ==========  =========  ====================  =======  ======  ======  ========  =========  =========  ==========================================
+   Run       Date        Level      Stage reached         WNS      TNS     Hold    Overflow  DRC count  Area       Note
+   ========  ==========  =========  ====================  =======  ======  ======  ========  =========  =========  ==========================================
+   part-01   2026-12-22  xeng_part  detailed placement    +0.842   0.000   +0.055  0.098     not run    1,045,893  stand-in RTL, area at global placement    
+   part-02   2026-12-22  xeng_part  detailed placement    +0.912   0.000   +0.049  0.099     not run    1,429,564  first RTL, outline 2178.72 x 1292.76 um
+   part-03   2026-12-22  xeng_part  GDS and abstracts     +1.127   0.000   +0.062  0         0          1,466,902  scan, tree, route; two ports unbuffered
+   part-04   2026-12-22  xeng_part  GDS and abstracts     +1.011   0.000   +0.066  0         0          1,468,332  kept port buffers, whole sign-off
+   top-01    2026-12-22  xeng_top   detailed placement    +0.880   0.000   +0.061  -         not run    1,007,000  stand-in partition of the planned outline
+   top-02    2026-12-22  xeng_top   detailed placement    -0.222   -0.262  +0.048  0.098     not run    1,015,054  interim partition abstract, test_mode free
+   top-03    2026-12-22  xeng_top   detailed placement    +0.937   0.000   +0.055  0.098     not run    1,015,000  test_mode held at 0, fixed requantizer
+   ========  ==========  =========  ====================  =======  ======  ======  ========  =========  =========  ==========================================

@@ -84,6 +84,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
 
+[[allow]]
+what   = "unread_input"
+names  = ["exp_in_data[44]"]
+reason = "the partition sets bit 44 of every word that it forwards, so the bit that arrives is never read"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]

@@ -103,8 +103,9 @@ foreach net {VDD VSS} {
 verdict supply $supply_faults "unconnected supply pins or grid faults"
 
 # ----------------------------------------------------------------------
-# Netlist for equivalence
+# Netlist for equivalence, layout for the floorplan and early checks
 # ----------------------------------------------------------------------
 
 write_verilog $::env(PART_BUILD)/global_place.v
+write_def $::env(PART_BUILD)/global_place.def
 exit $failed

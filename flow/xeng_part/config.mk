@@ -36,7 +36,7 @@ include $(PART_BUILD)/floorplan.mk
 export MAKE_TRACKS        = $(PART_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(PART_FLOW)/layers.tcl
 export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
+export MAX_ROUTING_LAYER  = TopMetal1
 export POST_FLOORPLAN_TCL = $(PART_FLOW)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(PART_FLOW)/pins.tcl
 
@@ -54,6 +54,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# Scan chains and port buffers follow the first global placement
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
@@ -62,3 +65,20 @@ export TNS_END_PERCENT        = 100
 # kit's fanout limit of 8 binds the leaves of the clock tree too.
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE  = 8
+
+# CTS_ARGS replaces the flow's own tree options, so the cluster size is
+# repeated here. Without a skew bound the tree builder spends skew on
+# timing, and port budgets count from the mean arrival.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets -max_skew 0.15
+
+# Timing is repaired in the hook, after the constraints are read again
+# on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PART_FLOW)/cts_repair.tcl
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+# Decap cells break rule M1.b next to some cells, so only plain fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

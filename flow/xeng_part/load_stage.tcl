@@ -14,4 +14,22 @@ foreach lib $::env(PART_FAST_LIBS) {
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics of the stage
+set parasitics placement
+if {[info exists ::env(STAGE_PARASITICS)]} {
+    set parasitics $::env(STAGE_PARASITICS)
+}
+switch $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    }
+}

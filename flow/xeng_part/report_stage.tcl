@@ -33,5 +33,7 @@ report_design_area >> $report
 # Layout and netlist
 # ----------------------------------------------------------------------
 
-write_def $build/$name.def
-write_verilog $build/$name.v
+if {![info exists ::env(STAGE_WRITE)] || $::env(STAGE_WRITE)} {
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}

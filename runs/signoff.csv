@@ -1,0 +1,17 @@
+name,figure,value
+xeng_part,bench_cycles_per_beat,8
+xeng_part,bench_steady_end_ns,630859
+xeng_part,bench_steady_start_ns,20499.2
+xeng_part,cell_area_um2,753636
+xeng_part,core_area_um2,2.74154e+06
+xeng_part,die_area_um2,2.81656e+06
+xeng_part,excepted_endpoints,306
+xeng_part,exceptions,8
+xeng_part,hold_slack_ns,0.06624
+xeng_part,max_delays_ns,9.615
+xeng_part,period_ns,9.615
+xeng_part,power_mw,25.86
+xeng_part,setup_slack_ns,1.01073
+xeng_part,synth_cells,26179
+xeng_part,timed_endpoints,33305
+xeng_part,wire_length_um,2.25604e+06
