@@ -63,7 +63,7 @@ sign-off configuration, and must not change.
                                ``test_mode`` (north)
    partition port prefixes     ``smp_in_``, ``smp_out_``, ``exp_in_``, ``exp_out_``, ``scan_``,
                                and ``clk``, ``rst_n``, ``test_mode``
-   sizing parameter            ``CELLS`` of ``xeng_part`` (8, or 6 if synthesis requires it)
+   sizing parameter            ``CELLS`` of ``xeng_part``, 6 (see 3.2)
    ==========================  ==============================================================
 
 3. Data path and throughput
@@ -113,6 +113,10 @@ The block times and the cap on 8-bit channels follow in the table below, for
 
 With 8 cells a sixth 8-bit channel would need 2040 cycles, which leaves 8 cycles
 for channel changes, bank pipeline fill and export stalls, so the cap is 5.
+``CELLS`` is 6. The first synthesis of the partition gave 26,179 cells with
+six cells and 28,011 with eight (run part-02), and six is the nearer to the
+planned 17,000. The cap is then 3 channels at 8 bits, and the workload run
+measures 8.0 cycles a beat with it.
 ``CELLS`` is even, so that each of the two accumulate banks serves ``CELLS/2``
 cells and exactly 60 baselines. A bank takes one update per cycle, and the
 updates of its cells are spread over cycles by staggered starts.
@@ -337,9 +341,10 @@ and is 53 % at both levels. It is measured on the routed design by
 9.2 Basis of the dimensions
 ---------------------------
 
-No layout has been run yet. The dimensions below rest on the estimates of
-17,000 cells a partition and 12,000 at the top, at 26 um2 a cell after scan,
-clock tree and repair. They are derived by the formulas given, and the
+The dimensions of 9.3 and 9.4 rest on the estimates of 17,000 cells a
+partition and 12,000 at the top, at 26 um2 a cell after scan, clock tree and
+repair. The outlines in use are derived by the same formulas from the
+measured areas of the first placed runs, in 9.7. They are derived by the formulas given, and the
 floorplan scripts of both levels apply the same formulas to the measured cell
 areas of the synthesized netlists, with their own allowance for scan, clock
 tree and repair. The inputs of the derivation are listed
@@ -530,6 +535,51 @@ distributor and the clock pins of ``u_part0`` and ``u_part2`` meet, so the core
 clock trunk runs east along the channel. ``s_axi_aclk`` and ``s_axi_aresetn``
 enter beside the register file, which is all that they clock and reset.
 
+9.7 Measured outlines
+---------------------
+
+The first synthesis came out larger than the estimates, because flops hold
+69 % of the partition's cell area (the double-buffered operand registers
+with their rotating copy, and the 64-word export stage). The floorplan
+scripts therefore derive both outlines from the synthesized netlists, with
+every flop counted as its scan twin. The derivation of the partition (run
+part-02) is listed below.
+
+.. table:: Partition outline from measured areas
+
+   ==========================================  =====================
+   Item                                        Value
+   ==========================================  =====================
+   standard cells, synthesized (26,179)        565,180 um2
+   scan twins of 7,997 flops, added            116,078 um2
+   clock tree and repair (10 %)                56,518 um2
+   macros (two buffers, two banks)             714,696 um2
+   core at 53 % utilization                    2,740,513 um2
+   core                                        2158.56 x 1270.08 um
+   die                                         2178.72 x 1292.76 um
+   die area                                    2,816,587 um2
+   ==========================================  =====================
+
+The routed partition (run part-signoff-01) holds 753,636 um2 of cells at a
+utilization of 53.6 %. The top (run top-03) is derived in the same way from
+its 16,159 synthesized cells (0.367 mm2 with scan flops, times 1.15 for the
+tree and repair), its four SRAMs (0.603 mm2) and the partition's measured
+outline, as listed below.
+
+.. table:: Top outline from measured areas
+
+   ==========================================  =====================
+   Item                                        Value
+   ==========================================  =====================
+   die                                         5154.72 x 2646.00 um
+   die area                                    13,639,389 um2
+   channel between the rows                    37.80 um
+   keep-out                                    529.44 um square
+   west column beside the south row            738.72 um
+   west column beside the north row            180.96 um
+   utilization expected after routing          53.0 %
+   ==========================================  =====================
+
 10. Power grid and layers
 =========================
 
@@ -645,8 +695,8 @@ baseline, since their order is free. Its stimulus comes from a generator that
 the model and the testbench implement alike, so no stimulus file is stored.
 The partition is tested where it stands, as ``dut.u_part0`` of that testbench.
 
-The checks and the figure each must give are listed below. None has run on
-the complete design yet.
+The checks and the figure each must give are listed below. Which of them
+has run, and with what result, is kept in the run table.
 
 .. table:: Verification plan
 
@@ -656,10 +706,11 @@ the complete design yet.
    workload run                         a beat offered every cycle, ``K = 16``, five       ``FIGURE cycles_per_beat`` at most
                                         8-bit channels a partition (three with 6 cells),   8.0, activity for power
                                         every channel exported once
-   testbench runs                       ``K = 17``, backpressure, framing errors, each     every word expected and unique,
-                                        reset alone and together at minimum length,        all expected words seen
-                                        refused writes, input stopped in mid-block,
-                                        8-bit corner values
+   testbench runs                       ``K = 17`` and ``K = 20``, backpressure, framing   every word expected and unique,
+                                        errors, each reset alone and together at           all expected words seen
+                                        minimum length, refused writes, input stopped
+                                        in mid-block, a drain held by the output, a
+                                        restart, 8-bit corner values
    model unit tests                     long integrations of findings S1 and S3            within 0.1 % of the exact sum
    bank unit testbench                  back-to-back updates, bypass depths, halving,      bit-exact against its reference
                                         saturation, first touch, dither, long cases
@@ -679,7 +730,7 @@ the complete design yet.
 The partition is hardened first and enters the top as a macro with its LEF,
 GDS and one Liberty view per corner, each written in a session with only that
 corner loaded. Continuous integration runs the sign-off command's lock,
-design and testbench checks, its early check of every level, the partition's
+design, testbench and mutant checks, its early check of every level, the partition's
 flow through global placement with an equivalence proof of that netlist, and
 the floorplan check. The full rebuild and sign-off of both levels runs outside
 it. Figures of runs are recorded in the run table, and those that rest on an
