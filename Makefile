@@ -271,7 +271,7 @@ IHP_SRAM_MODELS := $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(foreach m,$(IHP_SRAMS),$(SRAM_REF)/verilog/$(m).v)
 IHP_SDC         := constraints/xeng_top.func.sdc
 
-# sky130 views; the SRAMs have a typical Liberty view only
+# sky130 views, with typical-only Liberty for the SRAMs
 SKY130_REF         := $(PDK_ROOT)/sky130A/libs.ref
 SKY130_SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SKY130_CELL_LIB    := $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
