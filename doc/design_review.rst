@@ -37,9 +37,9 @@ The findings are summarized in the table below.
          saturation flag                                         at -8192, sticky until export
    R5    a plane value of 15 overflows a signed        medium    5-bit cell operands, 10-bit plane products        run with 8-bit corner values, cell mutants
          4-bit multiply cell
-   R6    tracked power starts from unknown SRAM        medium    first beat after a start writes without           four-state simulation after reset (next
-         contents                                                reading                                           step, not yet run), gate runs from random
-                                                                                                                   SRAM contents
+   R6    tracked power starts from unknown SRAM        medium    first beat after a start writes without           four-state run after reset (four-state-01,
+         contents                                                reading                                           passes), kit comparison from random SRAM
+                                                                                                                   contents (stream-01, passes)
    R7    turned sample buffers neither fit nor get     medium    no macro turned, buffers along the channel        floorplan check, CI's placed flow
          supply                                                  edge, banks along the far edge
    R8    the example outline does not add up, and the  medium    every dimension derived, halos at most 20 um      first placed runs, floorplan check
@@ -160,8 +160,10 @@ two kits' netlists disagreed for the same reason.
 
 The first beat of each channel after a start now writes its tracked power and
 autocorrelation without reading them, as block 0 does for the accumulators.
-The four-state simulation after reset covers it, and runs in the next step.
-Gate-level runs from random SRAM contents must give the same output stream.
+The four-state run after reset covers it (run four-state-01: no control
+output unknown over 36,229 cycles, on the RTL and the IHP netlist), and the
+kit comparison from random SRAM contents gives the same output stream as
+from all ones (run stream-01).
 
 2.7 R7, turned sample buffers
 -----------------------------
