@@ -343,3 +343,18 @@ four-state: $(KIT_BUILD)/ihp_flat/synth.v
 	  --library $(IHP_CELL_MODELS)/sg13g2_udp.v --library $(IHP_CELL_MODELS)/sg13g2_stdcell.v \
 	  $(foreach m,$(IHP_SRAM_MODELS),--model $(m)) --rtl $(FOUR_STATE_RTL) \
 	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
+
+# ----------------------------------------------------------------------
+# Supply current density
+# ----------------------------------------------------------------------
+
+# Segment and via currents of a level's sign-off run against the kit's DC
+# limits (make current-density LEVEL=xeng_top)
+LEVEL      ?= xeng_part
+CURRENT_IR ?= build/signoff/$(LEVEL)/ir
+
+current-density:
+	python3 scripts/current_density.py --level $(LEVEL) --ir $(CURRENT_IR) --def build/$(LEVEL)/final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: current-density
