@@ -3,8 +3,8 @@
 .. Second whole sign-off of the routed partition
 .. ======================================================================
 
-=============================================
-Run part-signoff-02: partition sign-off again
+==========================================
+Run part-signoff-02: partition signed off
 =============================================
 
 1. Cause and fix
@@ -51,6 +51,17 @@ below.
    checks passed                   27                 28
    ==============================  =================  =================
 
-A third whole run without the row is needed for the verdict PASS. It was
-started and stopped, because the top's whole sign-off was running on the
-same machine.
+3. Third run
+============
+
+A third whole run without the row (27 minutes on four cores, beside the
+top's sign-off) gave the verdict below. Every check that has something to
+judge passed.
+
+.. code-block:: text
+
+   PASS  gatesim      14 of 14 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS xeng_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

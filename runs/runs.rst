@@ -27,7 +27,7 @@ and of global routing for routed runs.
    part-02   2026-12-22  xeng_part  detailed placement    +0.912   0.000   +0.049  0.099     not run    1,429,564  first RTL, outline 2178.72 x 1292.76 um
    part-03   2026-12-22  xeng_part  GDS and abstracts     +1.127   0.000   +0.062  0         0          1,466,902  scan, tree, route; two ports unbuffered
    part-04   2026-12-22  xeng_part  GDS and abstracts     +1.011   0.000   +0.066  0         0          1,468,332  kept port buffers, whole sign-off
-   part-s02  2026-12-23  xeng_part  whole sign-off        +1.011   0.000   +0.066  0         0          1,468,332  part-04 signed off again, gatesim passes
+   part-s02  2026-12-23  xeng_part  whole sign-off        +1.011   0.000   +0.066  0         0          1,468,332  SIGNOFF PASS on the part-04 layout
    top-01    2026-12-22  xeng_top   detailed placement    +0.880   0.000   +0.061  -         not run    1,007,000  stand-in partition of the planned outline
    top-02    2026-12-22  xeng_top   detailed placement    -0.222   -0.262  +0.048  0.098     not run    1,015,054  interim partition abstract, test_mode free
    top-03    2026-12-22  xeng_top   detailed placement    +0.937   0.000   +0.055  0.098     not run    1,015,000  test_mode held at 0, fixed requantizer
