@@ -5,7 +5,7 @@
 
 ==========================================
 Run part-signoff-02: partition signed off
-=============================================
+==========================================
 
 1. Cause and fix
 ================
