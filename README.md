@@ -13,36 +13,35 @@ tracker SRAMs in the west column, keep-out and merger in the east](doc/images/xe
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against the latest measured figure and the run that gave it
-(records in [runs/](runs/runs.rst)). Placement figures use ideal clocks;
-the top's rest on an interim abstract of the placed partition, so they are
-estimates.
+The partition `xeng_part` is **signed off** (SIGNOFF PASS, run
+part-signoff-02). The top `xeng_top` is **not signed off yet**. The table
+gives each target of the specification against the latest measured figure
+and the run that gave it (records in [runs/](runs/runs.rst)).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock, slow corner with 5 % OCV and 0.3 ns uncertainty | 9.615 ns (104 MHz) | partition placed +0.912 ns; top placed +0.937 ns | part-02, top-03 |
-| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.049 ns; top +0.055 ns (placed) | part-02, top-03 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.000 | testbench run `test=workload` |
-| cells per partition (planned 17,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with 6 cells, 28,011 with 8; `CELLS = 6` | part-02 |
-| cells at the top (planned 12,000) | - | 16,159 | top-03 |
-| utilization, top and partition | 53 % | 53.0 % estimated at both (floorplan scripts) | part-02, top-03 |
-| channel between partitions | at most 40 um | 37.80 um | top-03 |
-| partition outline | about 2:1 | 2178.72 x 1292.76 um | part-02 |
-| top outline | about 2:1 | 5154.72 x 2646.00 um | top-03 |
-| static IR drop | 1.5 % partition, 1.0 % top | not run | - |
-| DRC, LVS, antenna | clean | not run | - |
-| sign-off command | SIGNOFF PASS at both levels | lock, design and bench pass at the top | CI |
+| Target | Specification | Partition | Top | Runs |
+|---|---|---|---|---|
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns routed, extracted | +0.937 ns placed, on an interim partition abstract | part-signoff-02, top-03 |
+| hold, fast corner, 50 ps uncertainty | >= 0 | +0.066 ns | +0.055 ns placed | part-signoff-02, top-03 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.000 | testbench `test=workload` |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` (28,011 with 8) | 16,159 | part-02, top-03 |
+| utilization | 53 % | 53.6 % routed | 53.0 % estimated | part-signoff-02, top-03 |
+| outline | about 2:1 | 2178.72 x 1292.76 um | 5154.72 x 2646.00 um | part-02, top-03 |
+| channel between partitions | at most 40 um | - | 37.80 um | top-03 |
+| static IR drop | 1.5 % partition, 1.0 % top | 0.041 % | see the top's sign-off | part-signoff-02 |
+| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.409 of the limit | current-01 |
+| DRC, LVS, antenna | clean | clean | see the top's sign-off | part-signoff-02 |
+| IHP and sky130 netlists | identical output streams | - | 45,696 words identical | stream-01 |
+| no control output unknown after reset | four-state run | - | passes, RTL and netlist | four-state-01 |
+| coverage, mutants | 90 %; 85 % and 70 % | 99.1 % lines, 98.5 % branches | 26 of 30, 19 of 20 caught | part-signoff-02, CI |
+| sign-off command | SIGNOFF PASS at both levels | PASS | open | part-signoff-02 |
 
-## What is open
-
-The partition and the top are placed on their designed floorplans; clock
-trees, routing, GDS and full sign-off are the next step. Open items with
-their figures are listed in [signoff/pending](signoff/pending). The
-specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
+Open items with their figures are listed in
+[signoff/pending](signoff/pending). The specification is
+[doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review findings and their tests
-in [doc/design_review.rst](doc/design_review.rst), and the constraints in
-[doc/constraints.rst](doc/constraints.rst).
+in [doc/design_review.rst](doc/design_review.rst), the constraints in
+[doc/constraints.rst](doc/constraints.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 ## Build and test
 
