@@ -34,7 +34,7 @@ check() {
 
 check unit-tests        python3 -m pytest -q tests
 check bank-bench        make --no-print-directory bank-bench
-check signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,mutants -j 12 \
+check signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants -j 12 \
                             --out build/checks/signoff_top
 
 # ----------------------------------------------------------------------

@@ -32,7 +32,7 @@ and the run that gave it (records in [runs/](runs/runs.rst)).
 | DRC, LVS, antenna | clean | clean | see the top's sign-off | part-signoff-02 |
 | IHP and sky130 netlists | identical output streams | - | 45,696 words identical | stream-01 |
 | no control output unknown after reset | four-state run | - | passes, RTL and netlist | four-state-01 |
-| coverage, mutants | 90 %; 85 % and 70 % | 99.1 % lines, 98.5 % branches | 26 of 30, 19 of 20 caught | part-signoff-02, CI |
+| coverage, mutants | 90 %; 85 % and 70 % | 99.4 % lines, 99.1 % branches of the whole RTL | 26 of 30, 19 of 20 caught | CI |
 | sign-off command | SIGNOFF PASS at both levels | PASS | open | part-signoff-02 |
 
 Open items with their figures are listed in
@@ -50,7 +50,7 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model and script tests, the accumulate bank's unit testbench,
-the sign-off command's lock, design, bench and mutant checks on the top, the
+the sign-off command's lock, design, bench, coverage and mutant checks on the top, the
 partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
 pairing of the IHP and sky130 constraints. It prints one line a check and
