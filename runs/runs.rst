@@ -31,4 +31,7 @@ and of global routing for routed runs.
    top-01    2026-12-22  xeng_top   detailed placement    +0.880   0.000   +0.061  -         not run    1,007,000  stand-in partition of the planned outline
    top-02    2026-12-22  xeng_top   detailed placement    -0.222   -0.262  +0.048  0.098     not run    1,015,054  interim partition abstract, test_mode free
    top-03    2026-12-22  xeng_top   detailed placement    +0.937   0.000   +0.055  0.098     not run    1,015,000  test_mode held at 0, fixed requantizer
+   top-04    2026-12-23  xeng_top   GDS, sign-off         +0.743   0.000   +0.065  0         0          1,040,600  partition views, die +76.8 um, scan
+   top-05    2026-12-23  xeng_top   GDS                   +0.053   0.000   +0.048  0         0          1,050,000  signals to TopMetal1, 10 % cap margin
+   flat-01   2026-12-23  both       flat timing           +0.740   0.000   +0.065  -         -          -          shift reset bound +0.057 ns
    ========  ==========  =========  ====================  =======  ======  ======  ========  =========  =========  ==========================================

@@ -3,8 +3,9 @@
 # Sign-off configuration of the Agate-XENG top level
 # ----------------------------------------------------------------------
 
-include = "signoff/xeng_top.limits.toml"
-design  = "design.json"
+include  = "signoff/xeng_top.limits.toml"
+design   = "design.json"
+patience = 4                           # four partitions and 20 SRAMs in the merged GDS
 
 # The AXI clock is the core clock divided by two outside the block, with
 # aligned rising edges, so paths between them are no crossings.
@@ -54,6 +55,17 @@ typ_1p20V_25C   = "$part_views/xeng_part_typ_1p20V_25C.lib"
 fast_1p32V_m40C = "$part_views/xeng_part_fast_1p32V_m40C.lib"
 
 # ----------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------
+
+# The merged top holds some 160,000 cells on 13.8 mm2. The kit's extra
+# rules run on one core and would take several hours there, so the top
+# is checked by the main rules as at a release. Each partition runs the
+# extra rules on its own GDS.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------
 
@@ -65,10 +77,25 @@ max_delay_ns = 9.615                   # reset assertion, one core period
 # ----------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains after synthesis"
+reason = "the layout flow swaps in scan flops and stitches the chains after synthesis; the top's own flops then lie between scan_in and u_part0, whose scan input is read only in shift"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit and address bits 1:0 are ignored (Agate-XENG interface, section 6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rresp"]
+reason = "every read answers OKAY, unused addresses with 0 (Agate-XENG interface, section 6)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch of each scan chain where it passes from axi_clk to core_clk flops; D and Q are scan path only"
 
 [[crossing]]
 scheme = "other"

@@ -25,7 +25,13 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_HOME)/lib/$(TRACKER_SRAM)_slow_1p08V_125C.l
                               $(PARTITION_VIEW)/xeng_part_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(TRACKER_SRAM)_fast_1p32V_m55C.lib \
                               $(PARTITION_VIEW)/xeng_part_fast_1p32V_m40C.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_HOME)/lib/$(TRACKER_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_HOME)/lib/$(TRACKER_SRAM)_typ_1p20V_25C.lib \
+                              $(PARTITION_VIEW)/xeng_part_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(SRAM_HOME)/gds/$(TRACKER_SRAM).gds \
+                              $(PARTITION_VIEW)/final.gds
+
+# Both corners are loaded in every step, so repair sees setup at the
+# slow corner and hold at the fast one together.
 export CORNERS              = slow fast
 
 # ----------------------------------------------------------------------
@@ -44,7 +50,7 @@ include $(TOP_BUILD)/floorplan.mk
 export TOP_FLOORPLAN_TCL    = $(TOP_BUILD)/floorplan.tcl
 
 export MAKE_TRACKS          = $(PART_FLOW)/tracks.tcl
-export FASTROUTE_TCL        = $(PART_FLOW)/layers.tcl
+export FASTROUTE_TCL        = $(TOP_FLOW)/layers.tcl
 export POST_FLOORPLAN_TCL   = $(PART_FLOW)/scan_swap.tcl
 
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
@@ -63,12 +69,52 @@ export REMOVE_ABC_BUFFERS   = 1
 export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2 Metal4
+export PLACE_PINS_ARGS        = -min_distance 4 -min_distance_in_tracks
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER      = Metal2
-export MAX_ROUTING_LAYER      = Metal5
 
-# Every port is registered, and a port buffer could not join the merger's
-# region, so it would land outside it, away from the output pins.
+# TopMetal2 is left to the supply straps. Signal wires routed beside a
+# strap broke the wide-line spacing rule TM2.bR, which the router's own
+# rules do not hold.
+export MAX_ROUTING_LAYER      = TopMetal1
+
+# Scan chains follow the first global placement. The hook also frees the
+# channel and puts a kept buffer on every port, those of the output
+# inside the merger's region, so the flow's own port buffers are left out.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_done.tcl
 export DONT_BUFFER_PORTS      = 1
+
+# ----------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------
+
+# Hold into the SRAM inputs needs this margin at the fast corner, and the
+# kit's fanout limit of 8 binds the leaves of the clock tree too.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE  = 8
+
+# Repair keeps 10 % of each capacitance limit in hand. A register that
+# drives the autocorrelation path along the channel ended 2 fF over its
+# limit of 300 fF once extracted.
+export CAP_MARGIN        = 10
+
+# The tree builder balances the registers against the partitions' clock
+# insertion delay, which their timing views give. CTS_ARGS replaces the
+# flow's own tree options, so the cluster size is repeated here.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets -max_skew 0.15
+
+# Timing is repaired in the hook, after the constraints are read again
+# on the built trees
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+
+# Decap cells break rule M1.b next to some cells, so only plain fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

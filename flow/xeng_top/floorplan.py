@@ -20,6 +20,7 @@ CHANNEL_ROWS    = 10      # horizontal channel between the partition rows, in ro
 CHANNEL_LIMIT   = 40.0
 PARTITION_GAP   = 38.4    # between the two partitions of a row
 HALO            = 10.0    # rows are cut this far from every macro
+TRACKER_EXIT    = 120.0   # free width beside the tracker SRAMs for the bands' wires
 KEEPOUT_SHARE   = 0.2     # keep-out side as a share of the die height
 
 SITE_WIDTH      = 0.48
@@ -125,7 +126,9 @@ def derive(sizes, counts):
     free_area = own_area / UTILIZATION
     core_area = free_area + 4 * part_width * part_height + keepout_area
     width_by_area = core_area / core_height
-    column_least = sram_width + HALO
+    # The tracker bands are closed by SRAMs above and below, and their
+    # wires leave only past the macros' east side, on Metal2 and Metal4.
+    column_least = sram_width + HALO + TRACKER_EXIT
     width_by_column = column_least + 2 * part_width + PARTITION_GAP
     core_width = snap_up(max(width_by_area, width_by_column), SITE_WIDTH)
     die_width = core_width + 2 * core_x0
@@ -172,11 +175,14 @@ def derive(sizes, counts):
                   (sram_x, sram_y[2], "MX"), (sram_x, sram_y[3], "R0")],
         "keepout": (keepout_x0, keepout_y0, die_width, die_height),
         "merger": (keepout_x0, north_y, core_x1, keepout_y0 - HALO),
+        "channel_box": (part2_x, south_y + part_height, core_x1, north_y),
+        "gaps": [(part0_x + part_width, north_y, part1_x, core_y1),
+                 (part2_x + part_width, south_y, part3_x, south_y + part_height)],
         "column_south": column_south, "column_north": column_north, "band": band,
         "width_by_area": width_by_area + 2 * core_x0, "width_by_column": width_by_column + 2 * core_x0,
         "utilization": utilization,
         "pins": {
-            "ingress": ("left", sram_y[0] + sram_height, north_y),
+            "ingress": ("left", sram_y[3] + sram_height + HALO, north_y + part_height / 2),
             "clock": ("left", column_top, north_y),
             "output": ("right", north_y + HALO, keepout_y0 - HALO),
             "control": ("top", core_x0, part0_x - HALO),
@@ -195,6 +201,8 @@ def write_tcl(plan, path):
         f"set floorplan_core         {box(plan['core'])}",
         f"set floorplan_keepout      {box(plan['keepout'])}",
         f"set floorplan_merger       {box(plan['merger'])}",
+        f"set floorplan_channel      {box(plan['channel_box'])}",
+        "set floorplan_gaps         {" + " ".join(box(gap) for gap in plan["gaps"]) + "}",
         f"set floorplan_halo         {HALO}",
         "set floorplan_partitions   {",
     ]

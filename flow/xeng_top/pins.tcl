@@ -11,7 +11,9 @@ proc constrain_pins {range patterns} {
     set_io_pin_constraint -region $edge:$begin-$end -pin_names $ports
 }
 
-# Ingress on the west edge, between the tracker bands and the channel
+# Ingress on the west edge, from the top of the tracker macros up the
+# north part of the column, where the ingress sits. Pins in front of a
+# macro would have to be routed over it.
 constrain_pins [dict get $floorplan_pins ingress] {in_*}
 
 # The core clock and reset enter at the channel mouth, where the ingress

@@ -24,6 +24,22 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # ----------------------------------------------------------------------
+# Channel and row gaps
+# ----------------------------------------------------------------------
+
+# The channel carries the partition hops, the autocorrelation path and the
+# clock trunk on its few horizontal tracks, so global placement holds the
+# cells east of its mouth to a low density and the logic stays in the
+# west column. The cap is lifted again once global placement has ended.
+create_blockage -region $floorplan_channel -max_density 30
+
+# The gaps between the partitions of a row lead nowhere, and cells drawn
+# into them pull wires across the rows.
+foreach gap $floorplan_gaps {
+    create_blockage -region $gap
+}
+
+# ----------------------------------------------------------------------
 # Merger region
 # ----------------------------------------------------------------------
 

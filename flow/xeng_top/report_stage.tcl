@@ -14,7 +14,25 @@ foreach lib $::env(TOP_FAST_LIBS) {
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics of the stage
+set parasitics placement
+if {[info exists ::env(STAGE_PARASITICS)]} {
+    set parasitics $::env(STAGE_PARASITICS)
+}
+switch $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_routing {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+    }
+    extracted {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    }
+}
 
 set build $::env(TOP_BUILD)
 set name $::env(STAGE_NAME)
@@ -48,5 +66,7 @@ report_design_area >> $report
 # Layout and netlist
 # ----------------------------------------------------------------------
 
-write_def $build/$name.def
-write_verilog $build/$name.v
+if {![info exists ::env(STAGE_WRITE)] || $::env(STAGE_WRITE)} {
+    write_def $build/$name.def
+    write_verilog $build/$name.v
+}

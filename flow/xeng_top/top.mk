@@ -29,9 +29,9 @@ TOP_RTL ?= rtl/xeng_pkg.sv rtl/xeng_sync.sv rtl/xeng_reset_sync.sv rtl/xeng_skid
 TOP_SDC ?= constraints/xeng_top.func.sdc
 
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) PARTITION_VIEW=$(abspath $(PART_VIEW)) SDC_FILE=$(abspath $(TOP_SDC)) \
-           TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)"
+           TOP_SDC=$(abspath $(TOP_SDC)) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)"
 
-.PHONY: top-synth top-place top-picture top-floorplan-check
+.PHONY: top-synth top-place top-global-route top-final top-picture top-final-picture top-floorplan-check flat-timing
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -73,6 +73,44 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.odb
 
 top-place: $(TOP_BUILD)/placed.def
 
+# ----------------------------------------------------------------------
+# Clock trees, routing and GDS
+# ----------------------------------------------------------------------
+
+# Trees, repair on the built trees, antenna diodes and global route
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/placed.odb
+	$(TOP_ENV) $(PINNED) $(call flow_make,$(TOP_CONFIG),$(TOP_WORK)) $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/global_route.def: $(TOP_BUILD)/global_route.odb
+	$(TOP_ENV) STAGE_DB=$< STAGE_SDC=$(TOP_RESULTS)/5_1_grt.sdc STAGE_NAME=global_route STAGE_PARASITICS=global_routing \
+	  $(PNR_SCRIPT) flow/xeng_top/report_stage.tcl > $(TOP_BUILD)/global_route_report.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/global_route_report.log; exit 1; }
+	grep -A3 "^worst" $(TOP_BUILD)/global_route_timing.rpt
+
+top-global-route: $(TOP_BUILD)/global_route.def
+
+# Detailed route, fill, and the GDS merged with the partitions and SRAMs
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/global_route.odb
+	$(TOP_ENV) $(PINNED) $(call flow_make,$(TOP_CONFIG),$(TOP_WORK)) $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	STAGE_DB=$(TOP_BUILD)/final.odb STAGE_DEF=$(TOP_BUILD)/final.def \
+	  $(PNR_SCRIPT) flow/xeng_top/final_def.tcl > $(TOP_BUILD)/final_def.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/final_def.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/final_timing.rpt: $(TOP_BUILD)/final.gds
+	$(TOP_ENV) STAGE_DB=$(TOP_BUILD)/final.odb STAGE_SDC=$(TOP_BUILD)/final.sdc STAGE_NAME=final \
+	  STAGE_PARASITICS=extracted STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_top/report_stage.tcl \
+	  > $(TOP_BUILD)/final_report.log 2>&1 || { tail -20 $(TOP_BUILD)/final_report.log; exit 1; }
+	grep -A3 "^worst" $@
+
+top-final: $(TOP_BUILD)/final_timing.rpt
+
 # Floorplan and scan targets on the placed layout
 top-floorplan-check: $(TOP_BUILD)/placed.def
 	python3 scripts/check_floorplan.py --level top --def $< $(foreach lef,$(TOP_LEFS),--lef $(lef)) \
@@ -89,6 +127,17 @@ $(TOP_BUILD)/xeng_top_placed.png: $(TOP_BUILD)/placed.def
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 top-picture: $(TOP_BUILD)/xeng_top_placed.png
+
+$(TOP_BUILD)/xeng_top_final.png: $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(TOP_LEFS)" \
+	  openroad -exit -no_init flow/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/final_picture.log; exit 1; }
+
+# A smaller copy for the documents, drawn down by the open image tools
+$(TOP_BUILD)/xeng_top_final_small.png: $(TOP_BUILD)/xeng_top_final.png
+	convert $< -resize 1100x -colors 48 -strip $@
+
+top-final-picture: $(TOP_BUILD)/xeng_top_final_small.png
 
 # ----------------------------------------------------------------------
 # Early constraint check on a synthesis without partition views
@@ -107,3 +156,34 @@ top-early:
 	  --out build/signoff/xeng_top.early
 
 .PHONY: top-early
+
+# ----------------------------------------------------------------------
+# Flat timing of the top with its partitions
+# ----------------------------------------------------------------------
+
+# Reads the routed netlist and parasitics that each level's sign-off run
+# leaves, so both runs must have ended first. One session for each mode
+# and corner, as sign-off times them.
+FLAT_BUILD   := $(abspath build/flat)
+FLAT_TOP     ?= build/signoff/xeng_top
+FLAT_PART    ?= build/signoff/xeng_part
+FLAT_SRAMS   := $(PART_SRAMS) $(TOP_SRAM)
+FLAT_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach m,$(FLAT_SRAMS),$(SRAM_REF)/lef/$(m).lef)
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+flat_libs     = $(if $(findstring slow,$(1)),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach m,$(FLAT_SRAMS),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib), \
+                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(FLAT_SRAMS),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib))
+
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	@for mode in func shift; do for corner in $(FLAT_CORNERS); do \
+	  libs="$(call flat_libs,slow)"; case $$corner in fast*) libs="$(call flat_libs,fast)";; esac; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) \
+	  FLAT_SDC=constraints/xeng_top.$$mode.sdc FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$$libs" \
+	  FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
+	  $(PNR_SCRIPT) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FLAT_BUILD)/$${mode}_$$corner.log; exit 1; }; \
+	  sed -n '1,/^out of u_part3/p' $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
+	done; done
