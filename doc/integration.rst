@@ -108,9 +108,9 @@ one core period of the pin.
 5. Outline, pins and keep-out
 =============================
 
-The outline is a rectangle about twice as wide as tall. At the present
-estimate it is 4694.88 x 2354.94 um. The outline is fixed from measured areas
-at RTL freeze, and the derivation is given in *Agate-XENG plan*, section 9.4.
+The outline is a rectangle about twice as wide as tall, 5231.52 x 2646.00 um
+(13.84 mm2, run top-05). It is fixed from measured areas at RTL freeze, and
+the derivation is given in *Agate-XENG plan*, section 9.7.
 The pin sides are listed below.
 
 .. table:: Pin sides
@@ -127,8 +127,8 @@ The pin sides are listed below.
    ======================================================  ===========================================
 
 A square keep-out for the chip's process monitor lies at the northeast corner
-of the outline. Its side is a fifth of the outline's height (471.36 um at the
-present estimate). The block places no cells and draws no Metal1 to Metal5
+of the outline. Its side is a fifth of the outline's height (529.44 um on the
+routed outline). The block places no cells and draws no Metal1 to Metal5
 inside it, and its LEF leaves the keep-out free of obstructions on those
 layers, so that the chip's tools can place the monitor there. Only the
 block's TopMetal1 and TopMetal2 supply straps cross it. The monitor's wiring

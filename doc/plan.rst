@@ -561,24 +561,33 @@ part-02) is listed below.
    ==========================================  =====================
 
 The routed partition (run part-signoff-01) holds 753,636 um2 of cells at a
-utilization of 53.6 %. The top (run top-03) is derived in the same way from
-its 16,159 synthesized cells (0.367 mm2 with scan flops, times 1.15 for the
-tree and repair), its four SRAMs (0.603 mm2) and the partition's measured
-outline, as listed below.
+utilization of 53.6 %. The top is derived in the same way from its 16,159
+synthesized cells (0.367 mm2 with scan flops, times 1.15 for the tree and
+repair), its four SRAMs (0.603 mm2) and the partition's measured outline.
+The area alone gives a die 5154.55 um wide. The first routing of that
+outline (run top-04) overflowed by 25,823 tracks in the west column, where
+the tracker bands had only 33 um to escape between the SRAMs, so the west
+column was widened until the bands route, and the width follows from the
+column, as listed below.
 
 .. table:: Top outline from measured areas
 
    ==========================================  =====================
    Item                                        Value
    ==========================================  =====================
-   die                                         5154.72 x 2646.00 um
-   die area                                    13,639,389 um2
+   die                                         5231.52 x 2646.00 um
+   die area                                    13,842,602 um2
    channel between the rows                    37.80 um
    keep-out                                    529.44 um square
-   west column beside the south row            738.72 um
-   west column beside the north row            180.96 um
-   utilization expected after routing          53.0 %
+   west column beside the south row            815.52 um
+   west column beside the north row            257.76 um
+   tracker band                                196.56 um
+   utilization, routed (run top-05)            49.0 %
    ==========================================  =====================
+
+The routed top is below the 53 % target, because its width is set by the
+escape of the tracker bands and not by its cell area. The miss is listed
+with the open items.
 
 10. Power grid and layers
 =========================
