@@ -34,4 +34,5 @@ and of global routing for routed runs.
    top-04    2026-12-23  xeng_top   GDS, sign-off         +0.743   0.000   +0.065  0         0          1,040,600  partition views, die +76.8 um, scan
    top-05    2026-12-23  xeng_top   GDS                   +0.053   0.000   +0.048  0         0          1,050,000  signals to TopMetal1, 10 % cap margin
    flat-01   2026-12-23  both       flat timing           +0.740   0.000   +0.065  -         -          -          shift reset bound +0.057 ns
+   top-s02   2026-12-23  xeng_top   whole sign-off        +0.053   0.000   +0.048  0         0          1,050,000  SIGNOFF PASS on the top-05 layout
    ========  ==========  =========  ====================  =======  ======  ======  ========  =========  =========  ==========================================
