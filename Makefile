@@ -358,3 +358,21 @@ current-density:
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 .PHONY: current-density
+
+# ----------------------------------------------------------------------
+# Full rebuild and sign-off
+# ----------------------------------------------------------------------
+
+# Both levels to GDS, the partition's sign-off before the top's, then the
+# project's own checks. One whole sign-off runs at a time.
+SIGNOFF_CORES ?= 10
+
+signoff: part-final part-abstract
+	signoff run signoff/xeng_part.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_part
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_top
+	$(MAKE) --no-print-directory part-scan-sim flat-timing stream-compare four-state
+	$(MAKE) --no-print-directory current-density LEVEL=xeng_part
+	$(MAKE) --no-print-directory current-density LEVEL=xeng_top
+
+.PHONY: signoff

@@ -8,32 +8,40 @@ accumulators on a 64-bit stream once per integration. This repository is its
 implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
 synthesized reference.
 
-![Top level after placement (run top-03): four partitions in staggered rows,
-tracker SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_placed.png)
+![Routed top level (run top-05): four partitions in staggered rows, tracker
+SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
 ## Targets and results
 
-The partition `xeng_part` is **signed off** (SIGNOFF PASS, run
-part-signoff-02). The top `xeng_top` is **not signed off yet**. The table
-gives each target of the specification against the latest measured figure
-and the run that gave it (records in [runs/](runs/runs.rst)).
+The sign-off command gives **SIGNOFF PASS at both levels**: the partition
+`xeng_part` in run part-signoff-02 and the top `xeng_top` in run
+top-signoff-02, each on its final routed GDS. The design is **not yet signed
+off as a whole**, because two of the project's own checks are open (the
+top's routed utilization of 49.0 % against 53 %, and no scan shift
+simulation of the top), and the two passes came from separate runs, not from
+one `make signoff` on a clean checkout. The RTL is frozen at commit
+`d8470e0`; later RTL changes need a reason from a report, a review or a
+failing test. The table gives each target against the latest figure and the
+run that gave it (records in [runs/](runs/runs.rst)).
 
 | Target | Specification | Partition | Top | Runs |
 |---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns routed, extracted | +0.937 ns placed, on an interim partition abstract | part-signoff-02, top-03 |
-| hold, fast corner, 50 ps uncertainty | >= 0 | +0.066 ns | +0.055 ns placed | part-signoff-02, top-03 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.000 | testbench `test=workload` |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` (28,011 with 8) | 16,159 | part-02, top-03 |
-| utilization | 53 % | 53.6 % routed | 53.0 % estimated | part-signoff-02, top-03 |
-| outline | about 2:1 | 2178.72 x 1292.76 um | 5154.72 x 2646.00 um | part-02, top-03 |
-| channel between partitions | at most 40 um | - | 37.80 um | top-03 |
-| static IR drop | 1.5 % partition, 1.0 % top | 0.041 % | see the top's sign-off | part-signoff-02 |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.053 ns | part-signoff-02, top-signoff-02 |
+| hold, fast corner, 50 ps uncertainty | >= 0 | +0.066 ns | +0.048 ns | part-signoff-02, top-signoff-02 |
+| flat timing across the hierarchy, both modes | >= 0 | - | +0.740 ns func, +0.057 ns shift (top-05 before its last repair margin) | flat-01 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | top-signoff-02 |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` (28,011 with 8) | 16,113 | part-02, top-signoff-02 |
+| utilization, routed | 53 % | 53.6 % | 49.0 % (open) | part-signoff-02, top-05 |
+| outline | about 2:1 | 2178.72 x 1292.76 um | 5231.52 x 2646.00 um | part-02, top-05 |
+| channel between partitions | at most 40 um | - | 37.80 um | top-05 |
+| static IR drop | 1.5 % partition, 1.0 % top | 0.041 % | 0.107 % (fed over every strap) | part-signoff-02, top-signoff-02 |
 | DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.409 of the limit | current-01 |
-| DRC, LVS, antenna | clean | clean | see the top's sign-off | part-signoff-02 |
+| DRC, LVS, antenna | clean | clean, extra rules included | clean, main rules | part-signoff-02, top-signoff-02 |
 | IHP and sky130 netlists | identical output streams | - | 45,696 words identical | stream-01 |
 | no control output unknown after reset | four-state run | - | passes, RTL and netlist | four-state-01 |
-| coverage, mutants | 90 %; 85 % and 70 % | 99.4 % lines, 99.1 % branches of the whole RTL | 26 of 30, 19 of 20 caught | CI |
-| sign-off command | SIGNOFF PASS at both levels | PASS | open | part-signoff-02 |
+| scan shift through every chain | pattern out equals pattern in | 1,031 bits, none wrong | not run (open) | part-04 |
+| coverage, mutants | 90 %; 85 % and 70 % | 99.1 % lines, 98.5 % branches | 99.4 %, 99.1 %; 26 of 30 and 19 of 20 caught | part-signoff-02, top-signoff-02 |
+| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | part-signoff-02, top-signoff-02 |
 
 Open items with their figures are listed in
 [signoff/pending](signoff/pending). The specification is
@@ -65,6 +73,9 @@ Other targets:
 | `make ci-flow` | partition through global placement, its checks and equivalence |
 | `make bank-bench` | accumulate bank unit testbench |
 | `make top-early` | early constraint check of the top |
+| `make part-final part-abstract`, `make top-final` | routed GDS of each level, partition views |
+| `make signoff` | both levels to GDS, both sign-offs, and the project's own checks (not yet run end to end) |
+| `make stream-compare`, `make four-state`, `make flat-timing`, `make current-density` | the project's own checks |
 
 `build/` is the build folder; every result in it is rebuilt from the
 committed files, and a stage is redone when the content of its inputs
