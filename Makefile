@@ -371,7 +371,7 @@ signoff: part-final part-abstract
 	signoff run signoff/xeng_part.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_part
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_top
-	$(MAKE) --no-print-directory part-scan-sim flat-timing stream-compare four-state
+	$(MAKE) --no-print-directory part-scan-sim top-scan-sim flat-timing stream-compare four-state
 	$(MAKE) --no-print-directory current-density LEVEL=xeng_part
 	$(MAKE) --no-print-directory current-density LEVEL=xeng_top
 

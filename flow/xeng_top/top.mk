@@ -117,6 +117,33 @@ top-floorplan-check: $(TOP_BUILD)/placed.def
 	  --settings $(TOP_CONFIG) --settings $(TOP_BUILD)/floorplan.mk
 
 # ----------------------------------------------------------------------
+# Scan shift through the partitions
+# ----------------------------------------------------------------------
+
+# The partition netlist stands in for the xeng_part macro. Both netlists
+# are read as they are, so a stale partition layout is not rebuilt here.
+TOP_SCAN_NETLIST      ?= $(TOP_BUILD)/final.v
+TOP_SCAN_CHAINS       ?= $(TOP_BUILD)/scan_chains.txt
+TOP_SCAN_PART_NETLIST ?= $(PART_BUILD)/final.v
+TOP_SCAN_PART_CHAINS  ?= $(PART_BUILD)/scan_chains.txt
+TOP_SCAN_WORK         ?= $(TOP_BUILD)/scan_sim
+TOP_SCAN_SRAMS        := $(sort $(PART_SRAMS) $(TOP_SRAM))
+
+top-scan-sim:
+	rm -rf $(TOP_SCAN_WORK)
+	python3 scripts/top_scan_shift_sim.py --netlist $(TOP_SCAN_NETLIST) --chains $(TOP_SCAN_CHAINS) \
+	  --part-netlist $(TOP_SCAN_PART_NETLIST) --part-chains $(TOP_SCAN_PART_CHAINS) \
+	  --cells $(CELL_MODELS)/sg13g2_udp.v --cells $(CELL_MODELS)/sg13g2_stdcell.v \
+	  $(foreach m,$(TOP_SCAN_SRAMS),--macro $(SRAM_MODELS)/$(m).v) \
+	  --macro $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  --macro $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v --work $(TOP_SCAN_WORK)
+	$(call simulate_netlist,$(TOP_SCAN_WORK)/files.f,top_scan_shift_tb,1) > $(TOP_SCAN_WORK)/simulation.log 2>&1; \
+	  status=$$?; grep -E "^chain|scan shift|rror" $(TOP_SCAN_WORK)/simulation.log; \
+	  [ $$status -eq 0 ] && grep -q "^scan shift passed" $(TOP_SCAN_WORK)/simulation.log
+
+.PHONY: top-scan-sim
+
+# ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
 

@@ -16,10 +16,9 @@ SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_r
 The sign-off command gives **SIGNOFF PASS at both levels**: the partition
 `xeng_part` in run part-signoff-02 and the top `xeng_top` in run
 top-signoff-02, each on its final routed GDS. The design is **not yet signed
-off as a whole**, because two of the project's own checks are open (the
-top's routed utilization of 49.0 % against 53 %, and no scan shift
-simulation of the top), and the two passes came from separate runs, not from
-one `make signoff` on a clean checkout. The RTL is frozen at commit
+off as a whole**, because one of the project's own checks is open (the top's
+routed utilization of 49.0 % against 53 %), and the two passes came from
+separate runs, not from one `make signoff` on a clean checkout. The RTL is frozen at commit
 `d8470e0`; later RTL changes need a reason from a report, a review or a
 failing test. The table gives each target against the latest figure and the
 run that gave it (records in [runs/](runs/runs.rst)).
@@ -39,7 +38,7 @@ run that gave it (records in [runs/](runs/runs.rst)).
 | DRC, LVS, antenna | clean | clean, extra rules included | clean, main rules | part-signoff-02, top-signoff-02 |
 | IHP and sky130 netlists | identical output streams | - | 45,696 words identical | stream-01 |
 | no control output unknown after reset | four-state run | - | passes, RTL and netlist | four-state-01 |
-| scan shift through every chain | pattern out equals pattern in | 1,031 bits, none wrong | not run (open) | part-04 |
+| scan shift through every chain | pattern out equals pattern in | 1,031 bits, none wrong | four chains of about 9,000 flops through all partitions, 1,045 bits, none wrong | part-04, top-scan-01 |
 | coverage, mutants | 90 %; 85 % and 70 % | 99.1 % lines, 98.5 % branches | 99.4 %, 99.1 %; 26 of 30 and 19 of 20 caught | part-signoff-02, top-signoff-02 |
 | sign-off command | SIGNOFF PASS at both levels | PASS | PASS | part-signoff-02, top-signoff-02 |
 
@@ -75,7 +74,7 @@ Other targets:
 | `make top-early` | early constraint check of the top |
 | `make part-final part-abstract`, `make top-final` | routed GDS of each level, partition views |
 | `make signoff` | both levels to GDS, both sign-offs, and the project's own checks (not yet run end to end) |
-| `make stream-compare`, `make four-state`, `make flat-timing`, `make current-density` | the project's own checks |
+| `make part-scan-sim`, `make top-scan-sim`, `make stream-compare`, `make four-state`, `make flat-timing`, `make current-density` | the project's own checks |
 
 `build/` is the build folder; every result in it is rebuilt from the
 committed files, and a stage is redone when the content of its inputs
