@@ -51,7 +51,7 @@ PART_BUILD   := $(abspath build/xeng_part)
 PART_CONFIG  := flow/xeng_part/config.mk
 PART_WORK    := $(PART_BUILD)/flow
 PART_RESULTS := $(PART_WORK)/results/ihp-sg13g2/xeng_part/base
-PART_SCRIPTS := $(filter-out %/checks.tcl %/report_stage.tcl %/load_stage.tcl,$(sort $(wildcard flow/xeng_part/*)))
+PART_SCRIPTS := $(filter-out %/checks.tcl %/report_stage.tcl %/load_stage.tcl,$(sort $(wildcard flow/xeng_part/* flow/common/*)))
 
 PART_RTL ?= rtl/xeng_pkg.sv $(sort $(wildcard rtl/part/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/ihp/*.sv rtl/part/*.sv)))
@@ -61,7 +61,7 @@ PART_ENV := PART_BUILD=$(PART_BUILD) PART_SDC=$(abspath $(PART_SDC)) \
             PART_SLOW_LIBS="$(PART_SLOW_LIBS)" PART_FAST_LIBS="$(PART_FAST_LIBS)" PART_LEFS="$(PART_LEFS)"
 
 .PHONY: part-synth part-global-place part-place part-global-route part-final part-abstract \
-        part-eqcheck part-picture part-final-picture part-scan-sim part-checks
+        part-equivalence part-picture part-final-picture part-scan-sim part-checks
 
 # Synthesis
 $(PART_BUILD)/synth.stamp: FORCE
@@ -186,7 +186,7 @@ $(PART_BUILD)/xeng_part_placed.png: $(PART_BUILD)/placed.def
 part-picture: $(PART_BUILD)/xeng_part_placed.png
 
 # Equivalence of the placed netlist with the RTL
-part-eqcheck: $(PART_BUILD)/placed.def
+part-equivalence: $(PART_BUILD)/placed.def
 	$(call equivalence,xeng_part,$(PART_RTL),$(PART_SLOW_LIBS),$(PART_BUILD)/placed.v,$(PART_BUILD)/synth_stages,$(PART_BUILD)/equivalence_placed,scan_en=0 test_mode=0,rst_n=0)
 
 # ----------------------------------------------------------------------

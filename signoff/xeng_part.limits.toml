@@ -29,3 +29,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0                  # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.3]
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 53 % utilization of the routed cells and SRAMs (1,468,332 um2) needs a
+# core of 2,770,438 um2, about 2,846,000 um2 with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 2846000.0

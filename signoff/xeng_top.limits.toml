@@ -84,3 +84,14 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_beat"
 max    = 8.0                           # one beat per 8 cycles
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 53 % utilization of the routed own cells and SRAMs (about 1.05 mm2) leaves
+# 1.98 mm2 outside four partitions of 2178.72 x 1292.76 um and the keep-out,
+# a die of about 5172 x 2646 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 13685000.0

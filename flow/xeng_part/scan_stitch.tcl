@@ -106,4 +106,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 
 # Every port, the scan ports among them, gets its buffer
-source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] .. common port_buffers.tcl]

@@ -246,4 +246,4 @@ close $report
 # The partitions' own chains pass from u_part0 to u_part3 by the
 # netlist's nets, and are left as they are.
 
-source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] .. common port_buffers.tcl]

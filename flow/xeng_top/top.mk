@@ -8,7 +8,7 @@ TOP_CONFIG  := flow/xeng_top/config.mk
 TOP_WORK    := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/xeng_top/base
 TOP_SRAM    := RM_IHPSG13_2P_512x32_c2_bm_bist
-TOP_SCRIPTS := $(sort $(wildcard flow/xeng_top/*)) \
+TOP_SCRIPTS := $(sort $(wildcard flow/xeng_top/* flow/common/*)) \
                flow/xeng_part/tracks.tcl flow/xeng_part/layers.tcl flow/xeng_part/scan_swap.tcl
 
 # Abstract of the hardened partition (LEF and a Liberty view per corner)

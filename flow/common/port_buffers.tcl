@@ -4,9 +4,12 @@
 # ----------------------------------------------------------------------
 
 # Timing repair takes out port buffers where that gains slack, and the
-# scan ports get none from the flow, so each port is checked here and
-# its buffer is marked to be left alone.
+# scan ports get none from the flow, so each port is checked here and its
+# buffer is kept from repair. At the top, output buffers beside the merger
+# join its region, because a cell outside the group is legalized outside
+# it, away from the pins.
 set ::port_buffer_cell sg13g2_buf_4
+set clock_ports {clk s_axi_aclk}
 
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
@@ -45,11 +48,12 @@ proc add_port_buffer {block bterm} {
 }
 
 set block [ord::get_db_block]
+set merger [$block findGroup merger]
 set added 0
 set kept 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
         continue
     }
     set iterms [$net getITerms]
@@ -76,6 +80,9 @@ foreach bterm [$block getBTerms] {
     }
     foreach inst $buffers {
         $inst setDoNotTouch 1
+        if {$merger ne "NULL" && [string match out_* [$bterm getName]] && [$inst getGroup] eq "NULL"} {
+            $merger addInst $inst
+        }
         incr kept
     }
 }
