@@ -138,13 +138,57 @@ to Metal5.
 6. Supply
 =========
 
-``VDD`` and ``VSS`` are the block's TopMetal2 straps, which run east to west
-across the whole block. The chip's grid connects to them on TopMetal2, and
-must not route other nets over the block. The static IR drop inside the block
-is held to 2.5 % per rail from these pins (1.0 % in the top level and 1.5 % in
-a partition). The drop of the chip's grid up to the pins is part of the chip's
-own budget. The block's power at the workload will come from the sign-off
-power check of the top, which has not run yet.
+``VDD`` and ``VSS`` cross the block on TopMetal2 straps, 6.0 um wide at a
+pitch of 75.6 um for each net, which run from the west edge to the east
+edge. TopMetal2 is the kit's top layer, so the chip can reach the block's
+grid only where its own straps or ring meet these straps at the outline.
+Each strap therefore ends in a supply pin on both the west and the east
+edge, and the block has no other supply pins. The chip must connect every
+pin on both edges, and must not route other nets over the block. The pins
+are listed below, with their positions as given in the block's LEF.
+
+.. table:: Supply pins
+
+   =======  ===========  ==============  ==========  ================  =============================
+   Net      Edges        Pins per edge   Layer       Size (y x x)      First pin, lower edge (y)
+   =======  ===========  ==============  ==========  ================  =============================
+   ``VDD``  west, east   34              TopMetal2   6.0 x 10.0 um     66.14 um
+   ``VSS``  west, east   35              TopMetal2   6.0 x 10.0 um     28.34 um
+   =======  ===========  ==============  ==========  ================  =============================
+
+The straps of the two nets alternate, 37.8 um apart. On the east edge the
+pins of six ``VDD`` and seven ``VSS`` straps lie beside the keep-out,
+which these straps cross on TopMetal2. They stay in place, because the
+keep-out bars only Metal1 to Metal5 and the monitor's wiring can pass
+below them. The north and south edges carry no supply pins. Only
+TopMetal1 straps, 2.2 um wide, run up to them, and the west and east
+pins hold the drop within its share without them.
+
+The static IR drop inside the block is held to 2.5 % per rail, shared out
+as 1.0 % in the top level and 1.5 % in a partition. The top's share is
+measured with the block fed only at the west and east pins, as ideal
+sources, and a partition's share with the partition fed at its own
+TopMetal1 straps. The drop of the chip's grid up to the pins is part of
+the chip's own budget. The figures from the sign-off power and IR checks
+are listed below, at the typical corner (1.20 V, 25 C) with the
+workload's activity. Run ir-01 measured the top-05 layout with its
+supply pins redrawn at the edges.
+
+.. table:: Supply figures
+
+   ===================================  ===========  ===========  ================
+   Figure                               ``VDD``      ``VSS``      Run
+   ===================================  ===========  ===========  ================
+   power of the block                   151.3 mW                  top-signoff-02
+   current per rail                     126 mA       126 mA       top-signoff-02
+   current through the west pins        74 mA        75 mA        ir-01
+   current through the east pins        52 mA        51 mA        ir-01
+   largest current through one pin      5.8 mA       5.1 mA       ir-01
+   top's drop, west and east pins       0.27 %       0.26 %       ir-01
+   ===================================  ===========  ===========  ================
+
+With the west pins alone connected, the top's drop rose to 0.89 %, so a
+chip that feeds only one edge leaves the top almost no margin.
 
 7. Hand-off views
 =================

@@ -20,9 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------
 
-# TopMetal2 carries the supply across the whole die and is the level's pin
-# layer. Rows end at the keep-out, so only the two top metals cross it.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+# TopMetal2 carries the supply across the whole die. Rows end at the
+# keep-out, so only the two top metals cross it.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 75.60 -offset 20.00
@@ -48,3 +48,15 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # only joins from TopMetal2.
 define_pdn_grid -name partition -macro -cells {xeng_part}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------
+
+# The pins are drawn on the built straps, so the grid is built here. The
+# flow runs pdngen again after this file, and the grid of existing wires
+# defined last makes that run leave the straps and their pins as they are.
+pdngen
+source [file join [file dirname [info script]] supply_pins.tcl]
+pdngen -reset
+define_pdn_grid -existing
