@@ -80,16 +80,21 @@ foreach part $partitions {
 
 set channel [open $report w]
 puts $channel "mode $mode corner $corner"
+set verdict pass
 puts $channel [format "%-28s %10s %10s" "group" "setup" "hold"]
 foreach group $groups {
     lassign $group name options
     set setup [worst max {*}$options]
     set hold [worst min {*}$options]
+    if {$name eq "all paths" && ($setup eq "" || $hold eq "" || $setup < 0 || $hold < 0)} {
+        set verdict fail
+    }
     if {$setup eq "" && $hold eq ""} {
         continue
     }
     puts $channel [format "%-28s %10s %10s" $name $setup $hold]
 }
+puts $channel "flat timing $verdict"
 close $channel
 
 report_checks -path_delay max -group_path_count 10 -format end >> $report
@@ -103,4 +108,10 @@ foreach pair {{u_part0 u_part1} {u_part2 u_part3} {u_part1 u_part0} {u_part3 u_p
 foreach part $partitions {
     report_checks -path_delay max -through [partition_pins $part input] -digits 3 >> $report
     report_checks -path_delay min -through [partition_pins $part input] -digits 3 >> $report
+}
+
+# A missing or negative worst slack over all paths fails the run
+if {$verdict ne "pass"} {
+    puts "flat timing: FAIL in $mode at $corner"
+    exit 1
 }

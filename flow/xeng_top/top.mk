@@ -212,5 +212,5 @@ flat-timing:
 	  FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
 	  $(PNR_SCRIPT) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FLAT_BUILD)/$${mode}_$$corner.log; exit 1; }; \
-	  sed -n '1,/^out of u_part3/p' $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
+	  sed -n '1,/^flat timing/p' $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
 	done; done
