@@ -19,16 +19,22 @@ estimate_parasitics -placement
 # its registers are clocked nearly 2 ns later than the small AXI tree,
 # and every path between the two clocks would lose that skew. Buffers of
 # the tree's own family are strung at the AXI clock port until the two
-# mean arrivals agree at the slow corner.
+# mean arrivals agree at the fast corner. The string scales with the
+# corners unlike the core tree's long wires, so matched at the slow
+# corner it left the AXI tree 0.17 ns early at the fast one, and hold
+# repair then delayed every path from the AXI registers into the core.
+# Paths between the clocks have several nanoseconds of setup slack, so
+# the late AXI arrival that the fast match gives at the slow corner is
+# harmless there.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_2]
 set port [$block findBTerm s_axi_aclk]
 set port_x [[$port getBBox] xMin]
 set port_y [expr {[[$block getCoreArea] yMax] - 2 * [$master getHeight]}]
-set core_arrival [mean_clock_arrival core_clk slow]
-set axi_arrival [mean_clock_arrival axi_clk slow]
+set core_arrival [mean_clock_arrival core_clk fast]
+set axi_arrival [mean_clock_arrival axi_clk fast]
 set delays 0
-while {$core_arrival - $axi_arrival > 0.03 && $delays < 80} {
+while {$core_arrival - $axi_arrival > 0.0 && $delays < 80} {
     set outer [$port getNet]
     set inner [odb::dbNet_create $block axi_clock_delay_${delays}_net]
     $inner setSigType CLOCK
@@ -43,14 +49,14 @@ while {$core_arrival - $axi_arrival > 0.03 && $delays < 80} {
     [$buffer findITerm X] connect $inner
     global_connect
     estimate_parasitics -placement
-    set axi_arrival [mean_clock_arrival axi_clk slow]
+    set axi_arrival [mean_clock_arrival axi_clk fast]
     incr delays
 }
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 925 [format "AXI clock: %d delay buffers, mean arrival %.3f ns against %.3f ns of core_clk (slow), %.3f against %.3f (fast)" \
-    $delays [mean_clock_arrival axi_clk slow] $core_arrival \
-    [mean_clock_arrival axi_clk fast] [mean_clock_arrival core_clk fast]]
+utl::info FLW 925 [format "AXI clock: %d delay buffers, mean arrival %.3f ns against %.3f ns of core_clk (fast), %.3f against %.3f (slow)" \
+    $delays [mean_clock_arrival axi_clk fast] $core_arrival \
+    [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
 
 # ----------------------------------------------------------------------
 # Repair

@@ -18,9 +18,10 @@ GROWTH          = 1.15    # clock tree and repair on the scan netlist
 MARGIN          = 10.0    # die edge to core edge
 CHANNEL_ROWS    = 10      # horizontal channel between the partition rows, in rows
 CHANNEL_LIMIT   = 40.0
-PARTITION_GAP   = 38.4    # between the two partitions of a row
+PARTITION_GAP   = 19.2    # between the two partitions of a row
+KEEPOUT_GAP     = 38.4    # north row to the keep-out, where the channel turns to the merger
 HALO            = 10.0    # rows are cut this far from every macro
-TRACKER_EXIT    = 120.0   # free width beside the tracker SRAMs for the bands' wires
+TRACKER_EXIT    = 76.8    # free width beside the tracker SRAMs for the bands' wires
 KEEPOUT_SHARE   = 0.2     # keep-out side as a share of the die height
 
 SITE_WIDTH      = 0.48
@@ -141,7 +142,7 @@ def derive(sizes, counts):
     part2_x = snap(part3_x - PARTITION_GAP - part_width, GRID)
     keepout_x0 = die_width - keepout
     keepout_y0 = die_height - keepout
-    part1_x = snap(keepout_x0 - PARTITION_GAP - part_width, GRID)
+    part1_x = snap(keepout_x0 - KEEPOUT_GAP - part_width, GRID)
     part0_x = snap(part1_x - PARTITION_GAP - part_width, GRID)
     column_south = part2_x - core_x0
     column_north = part0_x - core_x0
