@@ -364,15 +364,14 @@ current-density:
 # ----------------------------------------------------------------------
 
 # Both levels to GDS, the partition's sign-off before the top's, then the
-# project's own checks. One whole sign-off runs at a time.
+# project's own checks on the signed-off databases. One whole sign-off runs
+# at a time. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 
-signoff: part-final part-abstract
-	signoff run signoff/xeng_part.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_part
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES) --out build/signoff/xeng_top
-	$(MAKE) --no-print-directory part-scan-sim top-scan-sim flat-timing stream-compare four-state
-	$(MAKE) --no-print-directory current-density LEVEL=xeng_part
-	$(MAKE) --no-print-directory current-density LEVEL=xeng_top
+signoff:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/run_signoff.sh
 
 .PHONY: signoff
+
+-include flow/handoff/handoff.mk

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# run_signoff.sh
+# Rebuild of both levels, their sign-off and own checks
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/signoff_steps
+CORES=${SIGNOFF_CORES:-10}
+FLAGS=${SIGNOFF_FLAGS:-}
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+begin=$(date -u +%s)
+
+# One named step; its output goes to a log, its tail to the console on failure
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# The verdict line of a sign-off run
+verdict() {
+    grep -h "^SIGNOFF" "$LOGS/$1.log" || echo "no verdict line in $LOGS/$1.log"
+}
+
+echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with uncommitted changes')"
+echo "started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
+
+# ----------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------
+
+step part-layout        make --no-print-directory part-final part-abstract part-final-picture
+step part-signoff       signoff run signoff/xeng_part.toml -j "$CORES" $FLAGS --out build/signoff/xeng_part
+verdict part-signoff
+
+# ----------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------
+
+step top-layout         make --no-print-directory top-final top-final-picture
+step top-signoff        signoff run signoff/xeng_top.toml -j "$CORES" $FLAGS --out build/signoff/xeng_top
+verdict top-signoff
+
+# ----------------------------------------------------------------------
+# Own checks on the signed-off databases
+# ----------------------------------------------------------------------
+
+step flat-timing        make --no-print-directory flat-timing
+step part-scan          make --no-print-directory part-scan-sim
+step top-scan           make --no-print-directory top-scan-sim
+step part-floorplan     make --no-print-directory part-floorplan-check
+step top-floorplan      make --no-print-directory top-floorplan-check
+step constraint-pairs   python3 scripts/pair_constraints.py
+step part-current       make --no-print-directory current-density LEVEL=xeng_part
+step top-current        make --no-print-directory current-density LEVEL=xeng_top
+
+# ----------------------------------------------------------------------
+# Kit comparison and four-state run
+# ----------------------------------------------------------------------
+
+step stream-compare     make --no-print-directory stream-compare
+step four-state         make --no-print-directory four-state
+
+echo
+echo "ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC, $(( ($(date -u +%s) - begin) / 60 )) minutes"
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "signoff steps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
