@@ -353,9 +353,13 @@ four-state: $(KIT_BUILD)/ihp_flat/synth.v
 LEVEL      ?= xeng_part
 CURRENT_IR ?= build/signoff/$(LEVEL)/ir
 
+# The macro LEFs (SRAMs, and the partition at the top) give the real width of
+# segments that run inside their supply pins
+CURRENT_LEFS = $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(if $(filter xeng_top,$(LEVEL)),$(TOP_LEFS),$(PART_LEFS)))
+
 current-density:
 	python3 scripts/current_density.py --level $(LEVEL) --ir $(CURRENT_IR) --def build/$(LEVEL)/final.def \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(foreach lef,$(CURRENT_LEFS),--macro-lef $(lef))
 
 .PHONY: current-density
 

@@ -17,6 +17,7 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 BUCKET      = 20.0       # um, side of a lookup tile
 SLACK       = 0.0015     # um, rounding of the solver's node places
 WORST_SHOWN = 3          # items printed per layer and kind
+KINDS       = ("wire", "via", "cut", "pin", "pin?")
 
 
 class Unreadable(Exception):
@@ -263,14 +264,18 @@ class Shapes:
 
 
 def read_supply_routing(text, scale, via_masters):
-    """Wires (layer, box, width) and placed vias of every supply net."""
+    """Wires (layer, box, width), placed vias and pin connections of every supply net."""
     nets = {}
     for entry in text.split(";"):
         words = entry.replace("(", " ( ").replace(")", " ) ").split()
         if not words or words[0] != "-":
             continue
         net = {"use": None, "wires": collections.defaultdict(Shapes), "vias": collections.defaultdict(Shapes),
-               "via_list": []}
+               "via_list": [], "pins": collections.defaultdict(Shapes), "connections": set()}
+        index = 2
+        while index + 2 < len(words) and words[index] == "(":
+            net["connections"].add((words[index + 1], words[index + 2]))
+            index = words.index(")", index) + 1
         nets[words[1]] = net
         walk_special_net(words[1], words[2:], scale, via_masters, net)
     return {name: net for name, net in nets.items() if net["use"] in ("POWER", "GROUND")}
@@ -368,6 +373,159 @@ def walk_special_net(name, words, scale, via_masters, net):
 
 
 # ----------------------------------------------------------------------
+# Macro and cell LEF: supply pin shapes
+# ----------------------------------------------------------------------
+
+# Placed point of a LEF point (x, y) for each DEF orientation of a w by h master
+ORIENTATIONS = {
+    "N":  lambda x, y, w, h: (x, y),
+    "S":  lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "W":  lambda x, y, w, h: (h - y, x),
+    "E":  lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (h - y, w - x),
+    "FE": lambda x, y, w, h: (y, x),
+}
+NAMED_BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "NONDEFAULTRULE")
+KEYWORD_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS", "SPACING")
+
+
+def read_macro_lef(path):
+    """Size, origin and pins (use and rectangles) of every MACRO of a LEF."""
+    try:
+        text = pathlib.Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"LEF {path}: {error.strerror}")
+    words = re.sub(r"#[^\n]*", "", text).replace(";", " ; ").split()
+    macros = {}
+    try:
+        index = 0
+        while index < len(words):
+            keyword = words[index].upper()
+            if keyword == "MACRO":
+                name = words[index + 1]
+                macros[name], index = read_macro(words, index + 2, name)
+            elif keyword in NAMED_BLOCKS:
+                index = block_end(words, index + 2, words[index + 1])
+            elif keyword in KEYWORD_BLOCKS:
+                index = block_end(words, index + 1, words[index])
+            elif keyword == "END":
+                index += 2
+            else:
+                index = words.index(";", index) + 1
+    except Unreadable as error:
+        raise Unreadable(f"LEF {path}: {error}")
+    except (IndexError, ValueError):
+        raise Unreadable(f"LEF {path}: cut short or malformed near word {index}")
+    if not macros:
+        raise Unreadable(f"LEF {path}: no MACRO")
+    return macros
+
+
+def block_end(words, index, name):
+    while not (words[index] == "END" and words[index + 1] == name):
+        index += 1
+    return index + 2
+
+
+def read_macro(words, index, name):
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+    while not (words[index] == "END" and words[index + 1] == name):
+        keyword = words[index]
+        if keyword == "PIN":
+            pin_name = words[index + 1]
+            macro["pins"][pin_name], index = read_pin(words, index + 2, pin_name)
+        elif keyword == "OBS":
+            while words[index] != "END":
+                index += 1
+            index += 1
+        else:
+            end = words.index(";", index)
+            values = words[index + 1:end]
+            if keyword == "SIZE":
+                if len(values) != 3 or values[1] != "BY":
+                    raise Unreadable(f"macro {name}: SIZE {' '.join(values)}")
+                macro["size"] = (float(values[0]), float(values[2]))
+            elif keyword == "ORIGIN":
+                macro["origin"] = (float(values[0]), float(values[1]))
+            index = end + 1
+    if macro["size"] is None:
+        raise Unreadable(f"macro {name}: no SIZE")
+    return macro, index + 2
+
+
+def read_pin(words, index, name):
+    pin = {"use": None, "rects": []}
+    while not (words[index] == "END" and words[index + 1] == name):
+        if words[index] == "PORT":
+            # Only rectangles are kept. A segment in a pin polygon is judged as in no known pin.
+            index += 1
+            layer = None
+            while words[index] != "END":
+                end = words.index(";", index)
+                values = words[index:end]
+                if values[0] == "LAYER":
+                    layer = values[1]
+                elif values[0] == "RECT":
+                    numbers = values[3:] if values[1] == "MASK" else values[1:]
+                    if layer is None or "ITERATE" in numbers:
+                        raise Unreadable(f"pin {name}: RECT {' '.join(values[1:])}")
+                    pin["rects"].append((layer, *rect_of(numbers, 1.0)))
+                index = end + 1
+            index += 1
+        else:
+            end = words.index(";", index)
+            if words[index] == "USE":
+                pin["use"] = words[index + 1].upper()
+            index = end + 1
+    return pin, index + 2
+
+
+def read_components(text, scale, macros):
+    """Name, master, place and orientation of each placed instance of a known master."""
+    placed = []
+    for entry in text.split(";"):
+        words = entry.replace("(", " ( ").replace(")", " ) ").split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in macros:
+            continue
+        options = parse_options(words[3:])
+        status = [key for key in ("FIXED", "PLACED", "COVER") if key in options]
+        if not status:
+            continue
+        values = options[status[0]][0]
+        if len(values) != 5 or values[0] != "(" or values[3] != ")" or values[4] not in ORIENTATIONS:
+            raise Unreadable(f"DEF component {words[1]}: placement {' '.join(values)}")
+        placed.append((words[1], words[2], float(values[1]) / scale, float(values[2]) / scale, values[4]))
+    return placed
+
+
+def place_supply_pins(nets, macros, placed):
+    """Adds the placed pin rectangles of each supply net, and counts them per master."""
+    counts = collections.Counter()
+    for component, master_name, place_x, place_y, orientation in placed:
+        macro = macros[master_name]
+        width, height = macro["size"]
+        origin_x, origin_y = macro["origin"]
+        turn = ORIENTATIONS[orientation]
+        counts[master_name, "placed"] += 1
+        for pin_name, pin in macro["pins"].items():
+            owners = [net for net in nets.values()
+                      if ("*", pin_name) in net["connections"] or (component, pin_name) in net["connections"]]
+            # A supply pin that no net names is taken by every net of its use
+            if not owners and pin["use"] in ("POWER", "GROUND"):
+                owners = [net for net in nets.values() if net["use"] == pin["use"]]
+            for layer, x0, y0, x1, y1 in pin["rects"] if owners else ():
+                corners = [turn(x + origin_x, y + origin_y, width, height) for x, y in ((x0, y0), (x1, y1))]
+                box = (place_x + min(corners[0][0], corners[1][0]), place_y + min(corners[0][1], corners[1][1]),
+                       place_x + max(corners[0][0], corners[1][0]), place_y + max(corners[0][1], corners[1][1]))
+                for net in owners:
+                    net["pins"][layer].add(min(box[2] - box[0], box[3] - box[1]), box)
+                counts[master_name, "shapes"] += 1
+    return counts
+
+
+# ----------------------------------------------------------------------
 # Currents
 # ----------------------------------------------------------------------
 
@@ -426,10 +584,16 @@ def judge_net(rows, net, layers):
             if layers[layer0].kind != "ROUTING":
                 raise Unreadable(f"line {line}: segment on {layer0}, which is not a routing layer")
             widths = list(net["wires"][layer0].holding(x0, y0, x1, y1))
-            # A segment outside every supply wire lies in a cell or macro pin, whose
-            # width the DEF does not give, so it is judged at the layer's minimum width.
-            kind = "wire" if widths else "pin"
-            width = min(widths) if widths else layers[layer0].min_width
+            kind = "wire"
+            if not widths:
+                widths = list(net["pins"][layer0].holding(x0, y0, x1, y1))
+                kind = "pin"
+            if not widths:
+                # Outside every supply wire and known pin shape the segment lies in a cell
+                # or macro whose LEF was not given. It is judged at the layer's minimum width.
+                widths = [layers[layer0].min_width]
+                kind = "pin?"
+            width = min(widths)
             if not width:
                 raise Unreadable(f"line {line}: no width for {layer0}")
             add(layer0, kind, line, (x0 + x1) / 2, (y0 + y1) / 2, current, f"{width:.2f} um",
@@ -477,7 +641,7 @@ def report(level, net_items, layers, shown):
         for item in items:
             groups[item["layer"], item["kind"]].append(item)
         order = list(layers)
-        for layer_name, kind in sorted(groups, key=lambda key: (order.index(key[0]), key[1] == "pin")):
+        for layer_name, kind in sorted(groups, key=lambda key: (order.index(key[0]), KINDS.index(key[1]))):
             group = sorted(groups[layer_name, kind], key=lambda item: item["ratio"], reverse=True)
             count_over = sum(item["ratio"] > 1.0 for item in group)
             over += count_over
@@ -501,6 +665,8 @@ def main():
     parser.add_argument("--ir", help="folder with NET.current.csv (default build/signoff/LEVEL/ir)")
     parser.add_argument("--def", dest="def_path", help="routed DEF (default build/LEVEL/final.def)")
     parser.add_argument("--lef", required=True, help="technology LEF with DCCURRENTDENSITY")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="macro or cell LEF whose supply pin shapes give the width of pin segments")
     parser.add_argument("--worst", type=int, default=WORST_SHOWN, help="items printed per layer")
     args = parser.parse_args()
     ir_folder = pathlib.Path(args.ir or f"build/signoff/{args.level}/ir")
@@ -508,7 +674,8 @@ def main():
 
     try:
         layers, lef_vias = read_tech_lef(args.lef)
-        scale, sections = def_sections(def_path, ("VIAS", "SPECIALNETS"))
+        macro_lefs = [(path, read_macro_lef(path)) for path in args.macro_lef]
+        scale, sections = def_sections(def_path, ("VIAS", "SPECIALNETS", "COMPONENTS"))
         if "SPECIALNETS" not in sections:
             raise Unreadable(f"DEF {def_path}: no SPECIALNETS")
         via_masters = {name: via for name, via in lef_vias.items() if via}
@@ -516,6 +683,9 @@ def main():
         nets = read_supply_routing(sections["SPECIALNETS"], scale, via_masters)
         if not nets:
             raise Unreadable(f"DEF {def_path}: no power or ground net")
+        macros = {name: macro for path, found in macro_lefs for name, macro in found.items()}
+        placed = read_components(sections.get("COMPONENTS", ""), scale, macros) if macros else []
+        pin_counts = place_supply_pins(nets, macros, placed)
 
         found = {path.name[:-len(".current.csv")] for path in ir_folder.glob("*.current.csv")}
         found |= {path.name[:-len(".voltage.csv")] for path in ir_folder.glob("*.voltage.csv")}
@@ -538,6 +708,11 @@ def main():
     # The IHP LEF carries the process specification's limits for 11 years at
     # 105 C. They are applied as given, with no derating for temperature.
     print(f"limits: DCCURRENTDENSITY AVERAGE of {args.lef}, without derating")
+    for path, found in macro_lefs:
+        print(f"pins: {path}: {sum(pin_counts[name, 'placed'] for name in found)} placed, "
+              f"{sum(pin_counts[name, 'shapes'] for name in found)} supply pin shapes")
+    print("pins: kind pin is judged at the width of its pin shape, kind pin? (in no known pin) "
+          "at the layer's minimum width")
     return report(args.level, net_items, layers, args.worst)
 
 
