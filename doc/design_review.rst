@@ -42,13 +42,14 @@ The findings are summarized in the table below.
                                                                                                                    contents (stream-01, passes)
    R7    turned sample buffers neither fit nor get     medium    no macro turned, buffers along the channel        floorplan check, CI's placed flow
          supply                                                  edge, banks along the far edge
-   R8    the example outline does not add up, and the  medium    every dimension derived, halos at most 20 um      first placed runs, floorplan check
-         tracker column has no room for halos
+   R8    the example outline does not add up, and the  medium    every dimension derived, halos at most 20 um      outlines of runs part-02 and top-06,
+         tracker column has no room for halos                                                                      floorplan check
    R9    the autocorrelation wraps at ``K = 32768``    low       ``INTEG_BLOCKS`` at most 16384                    write of 16385 refused
    S1    rounded alignment loses small updates at      high      dither of the bit-reversed block number           bank unit testbench long case, model
          large exponents, 36 % low                               before truncation                                 unit test (within 0.1 %)
-   S2    the 30 um channel cannot hold the chains      high      32-bit sample chain, narrow autocorrelation       top's global route (not yet run)
-         and the autocorrelation path                            path, channel of 39.06 um (40 um at most)
+   S2    the 30 um channel cannot hold the chains      high      32-bit sample chain, narrow autocorrelation       routing of runs top-05 and top-06,
+         and the autocorrelation path                            path, channel of 10 rows, 37.8 um (40 um at       DRC in top-signoff-02
+                                                                 most)
    S3    8-bit integrations saturate at half scale     high      8-bit value ``m x 2^(e+5)``, start at ``e = 0``   model unit test, bank unit testbench long
                                                                                                                    case
    S4    disabling after the input has stopped         high      zero fill of the block on stop, beats dropped     run with the input stopped in mid-block
@@ -188,12 +189,15 @@ flow's default halo of 40 um did not fit.
 
 Every dimension is now derived from areas, halos and margins, and halos are at
 most 20 um (20 um in the partition, 10 um at the top). At the estimated cell
-counts the derivation in the plan gives partition outlines of
-1954.56 x 1146.60 um in a die of 4694.88 x 2354.94 um. The tracker column is
-727.2 um wide against the 695.5 um that a macro and one halo need, because
-the macros stand flush with the core's west edge. The floorplan scripts of
-both levels redo the derivation with the measured areas of the first
-synthesized netlists, and the floorplan check holds the layout to it.
+counts the derivation gave partition outlines of 1954.56 x 1146.60 um in a
+die of 4694.88 x 2354.94 um. The floorplan scripts of both levels redo the
+derivation with the measured areas of the synthesized netlists, and the
+floorplan check holds the layout to it. The outlines in use are
+2178.72 x 1292.76 um for the partition (run part-02) and 5169.12 x 2646.00 um
+for the top (run top-06). The tracker column is 772.32 um wide beside the
+south row, against the 695.5 um that a macro and one halo need, because the
+macros stand flush with the core's west edge and 76.8 um is left beside them
+for the wires of the tracker bands.
 
 2.9 R9, autocorrelation wrap
 ----------------------------
@@ -249,8 +253,15 @@ layer, 186 in all. The rows are offset by about the keep-out's width, so the
 north and south chain hops never share a cut. The worst cut then holds one
 sample chain hop (35), one export chain hop (59), the autocorrelation path
 (34) and about 10 wires of clock, reset, scan, free and idle flags, 138 in all,
-which leaves 48 tracks (26 %). The top's global route will show the real
-demand, and has not run yet.
+which leaves 48 tracks (26 %). The outline in use has a channel of exactly
+10 rows, 37.8 um, with 90 tracks a layer and 180 in all, which leaves 42
+tracks (23 %).
+
+The top's routing has since run on that channel. In run top-05 the channel
+routed with no overflow in it, and the sign-off routing and DRC checks of that
+layout passed in run top-signoff-02. In run top-06, with the gaps between the
+partitions of a row cut to 19.2 um, global routing reached up to 153 % of
+capacity near the row gaps, and detailed routing ended with no violation.
 
 3.3 S3, 8-bit saturation at half scale
 --------------------------------------

@@ -341,52 +341,91 @@ and is 53 % at both levels. It is measured on the routed design by
 9.2 Basis of the dimensions
 ---------------------------
 
-The dimensions of 9.3 and 9.4 rest on the estimates of 17,000 cells a
-partition and 12,000 at the top, at 26 um2 a cell after scan, clock tree and
-repair. The outlines in use are derived by the same formulas from the
-measured areas of the first placed runs, in 9.7. They are derived by the formulas given, and the
-floorplan scripts of both levels apply the same formulas to the measured cell
-areas of the synthesized netlists, with their own allowance for scan, clock
-tree and repair. The inputs of the derivation are listed
-below.
+Both outlines are derived from the cell areas of the synthesized netlists,
+with every flop counted as its scan twin and an allowance for the clock tree
+and repair. The floorplan scripts of both levels apply the formulas of 9.3 and
+9.4 to the netlists.
+
+The first derivation used the estimates of 17,000 cells a partition and 12,000
+at the top, at 26 um2 a cell. The first synthesis of the partition came out
+larger, because flops hold 69 % of its cell area (the double-buffered operand
+registers with their rotating copy, and the 64-word export stage), so the
+measured areas replaced the estimates. The outlines of both derivations are
+compared below.
+
+.. table:: Outlines from the estimates and in use
+
+   =========  ======================  ======================  ==========================
+   Level      From the estimates      In use                  Run
+   =========  ======================  ======================  ==========================
+   partition  1954.56 x 1146.60 um    2178.72 x 1292.76 um    part-02, routed in part-04
+   top        4694.88 x 2354.94 um    5169.12 x 2646.00 um    top-06
+   =========  ======================  ======================  ==========================
+
+The inputs of the derivation in use are listed below.
 
 .. table:: Inputs of the derivation
 
    =====================================  ======  ==========================================
    Input                                  Symbol  Value
    =====================================  ======  ==========================================
-   cell area, partition                   A_cp    17,000 x 26 um2 = 0.442 mm2 (estimate)
-   cell area, top                         A_ct    12,000 x 26 um2 = 0.312 mm2 (estimate)
+   cell area, partition, placed           A_cp    737,776 um2, scan and tree included
+   cell area, top, with scan flops        A_ct    0.367 mm2 (about 16,100 cells)
+   clock tree and repair, top             -       15 % of A_ct
    macro area, partition                  A_mp    2 x 0.26417 + 2 x 0.09318 = 0.7147 mm2
    macro area, top                        A_mt    4 x 0.15065 = 0.6026 mm2
    utilization                            U       0.53
+   partition aspect ratio                 -       1.7
    SRAM halo, partition                   h_p     20 um
    SRAM halo, top                         h_t     10 um
    gap between the two macros of a row    -       20 um
    partition pins in the larger group     n       106
    pin pitch on the partition edge        p       1.44 um (three Metal2 tracks)
-   partition core inset                   m_p     10.08 um (21 sites)
-   top die margin                         m       10 um, rounded up to the grid
-   channel between the rows               c       10 rows (37.8 um) at least
-   gap between partitions of a row        g       38.4 um (80 sites)
+   core inset, east and west              m_x     10.08 um (21 sites), both levels
+   core inset, north and south            m_y     11.34 um (3 rows), both levels
+   channel between the rows               c       10 rows (37.80 um)
+   gap between partitions of a row        g       19.2 um (40 sites)
+   gap from ``u_part1`` to the keep-out   g_k     38.4 um (80 sites)
+   exit beside the tracker macros         e       76.8 um (160 sites)
    row height and site width              -       3.78 um and 0.48 um
    =====================================  ======  ==========================================
 
 9.3 Partition
 -------------
 
-* Core area: ``A_p = (A_cp + A_mp) / U = (0.442 + 0.7147) / 0.53 = 2.1824 mm2``.
-* Width: the larger of ``sqrt(1.7 A_p) = 1926.2 um`` and the north edge's need
-  of two sample buffers, their halos and a pin group at each end,
-  ``2 x 784.48 + 20 + 2 h_p + 2 n p = 1934.24 um``. This gives 1934.40 um on the
-  site grid.
-* Height: ``A_p / W = 1128.2 um``, which is 298 rows, 1126.44 um.
-* Outline: the core plus ``m_p`` on every side, 1954.56 x 1146.60 um.
+The partition outline is derived from the netlist of run part-02 as follows.
 
-The core is then 1934.40 x 1126.44 um (1.72 to 1, utilization 53.1 %). The
-logic band between the macro rows is ``1126.44 - 118.78 - 385.37 - 2 h_p =
-582.29 um`` high, and 271.7 um of logic width remains beside the banks at each
-end.
+* Core area: ``A_p = (A_cp + A_mp) / U = (0.7378 + 0.7147) / 0.53 = 2.7405 mm2``.
+* Width: the larger of ``sqrt(1.7 A_p) = 2158.4 um`` and the north edge's need
+  of two sample buffers, their halos and a pin group at each end,
+  ``2 x 784.48 + 20 + 2 h_p + 2 n p = 1934.24 um``. This gives 2158.56 um on the
+  site grid.
+* Height: ``A_p / W = 1269.6 um``, which is 336 rows, 1270.08 um.
+* Outline: the core plus ``m_x`` and ``m_y`` on each side, 2178.72 x 1292.76 um.
+
+The steps of the derivation are listed below.
+
+.. table:: Partition outline from measured areas
+
+   ==========================================  =====================
+   Item                                        Value
+   ==========================================  =====================
+   standard cells, synthesized (26,179)        565,180 um2
+   scan twins of 7,997 flops, added            116,078 um2
+   clock tree and repair (10 %)                56,518 um2
+   macros (two buffers, two banks)             714,696 um2
+   core at 53 % utilization                    2,740,513 um2
+   core                                        2158.56 x 1270.08 um
+   die                                         2178.72 x 1292.76 um
+   die area                                    2,816,562 um2
+   ==========================================  =====================
+
+The die area is within the limit of 2,846,000 um2 in the partition's sign-off
+configuration. The core is 1.70 to 1. The logic band between the macro rows
+is ``1270.08 - 118.78 - 385.37 - 2 h_p = 725.93 um`` high, and 383.8 um of
+logic width remains beside the banks at each end, halos included. The routed partition (run part-04,
+signed off in run part-signoff-02) holds 753,636 um2 of cells at a utilization
+of 53.6 %.
 
 The partition is drawn in its own frame with the channel-facing edge to the
 north. The placement is as follows.
@@ -430,67 +469,132 @@ drawing below shows the arrangement, not to scale.
           +-------------+--------------------+--+--------------------+---+
           | west col.   | u_part2 (R0)       |  | u_part3 (R0)       |
           | south part: |   buffers, pins N  |  |   buffers, pins N  |
-          | tracker,    |   banks            |  |   banks            |
-          | 512x32 x 4  |                    |  |                    |
+          | distributor |   banks            |  |   banks            |
+          | tracker     |                    |  |                    |
           +-------------+--------------------+--+--------------------+
 
-The top is derived from the partition outline (``W_o`` by ``H_o``) as follows.
+The top outline is derived from the partition outline (``W_o`` by ``H_o``) and
+the netlist of run top-06 as follows.
 
 * Height: the core holds both rows and the channel,
-  ``H_core = 2 H_o + c = 2331.00 um``, rounded up to 617 rows, 2332.26 um. The
-  rounding widens the channel to 39.06 um. With the margins the die is
-  2354.94 um high.
-* Keep-out side: ``k = 2354.94 / 5 = 471.0 um``, 471.36 um on the site grid,
-  measured from the die corner. Its part inside the core is 0.2122 mm2.
+  ``H_core = 2 H_o + c = 2623.32 um``, which is exactly 694 rows. With the
+  margins the die is 2646.00 um high.
+* Keep-out side: ``k = 2646.00 / 5 = 529.2 um``, 529.44 um on the site grid,
+  measured from the die corner. Its part inside the core is 269,080 um2.
 * Area outside the partitions and the keep-out:
-  ``A_f = (A_ct + A_mt) / U = (0.312 + 0.6026) / 0.53 = 1.7257 mm2``.
-* Core width: ``(4 W_o H_o + keep-out + A_f) / H_core = (8.9644 + 0.2122 +
-  1.7257) mm2 / 2332.26 um = 4674.7 um``, 4674.72 um on the site grid. The die
-  is 4694.88 um wide.
-* West column: ``u_part3`` is flush with the east core edge and ``u_part1`` ends
-  ``g`` short of the keep-out, so the column is 727.2 um wide beside the south
-  row and 227.5 um beside the north row. The tracker macros need
-  ``685.49 + h_t = 695.5 um``, since they stand flush with the core's west edge.
+  ``A_f = (1.15 A_ct + A_mt) / U = (0.422 + 0.603) / 0.53 = 1.934 mm2``.
+* Width by area: ``(4 W_o H_o + keep-out + A_f) / H_core = (11.266 + 0.269 +
+  1.934) mm2 / 2623.32 um = 5134.4 um``, a die 5154.55 um wide.
+* Width by the west column: the tracker macros stand flush with the core's
+  west edge, and the wires of their logic bands leave past the macros' east
+  side. The column beside the south row therefore needs ``685.49 + h_t + e =
+  772.29 um``, and with two partitions and one gap the core needs
+  ``772.29 + 2 W_o + g = 5148.93 um``, a die 5169.09 um wide.
+* Width: the larger of the two, 5169.12 um on the site grid.
 
-The die is then 4694.88 x 2354.94 um (about 4.69 x 2.35 mm, 1.99 to 1). The
-positions of the lower left corners, in die coordinates, are listed below.
+The outline in use is listed below. Its die area is within the limit of
+13,685,000 um2 in the top's sign-off configuration.
 
-.. table:: Top placement at the estimate
+.. table:: Top outline in use (run top-06)
 
-   ===============  ===========  ===========  ========
-   Object           x (um)       y (um)       Orient
-   ===============  ===========  ===========  ========
-   ``u_part2``      737.28       11.34        R0
-   ``u_part3``      2730.24      11.34        R0
-   ``u_part0``      237.60       1197.00      MX
-   ``u_part1``      2230.56      1197.00      MX
-   keep-out         4223.52      1883.58      -
-   ===============  ===========  ===========  ========
+   ==========================================  ==================================
+   Item                                        Value
+   ==========================================  ==================================
+   die                                         5169.12 x 2646.00 um (1.95 to 1)
+   die area                                    13,677,492 um2
+   core                                        10.08, 11.34 to 5159.04, 2634.66
+   channel between the rows                    37.80 um (10 rows)
+   keep-out                                    529.44 um square, x from 4639.68,
+                                               y from 2116.56
+   gap between the partitions of a row         19.2 um
+   gap from ``u_part1`` to the keep-out        38.4 um
+   west column beside the south row            772.32 um
+   west column beside the north row            214.56 um
+   exit beside the tracker macros              76.8 um
+   tracker band                                196.56 um
+   merger region                               x 4639.68 to 5159.04,
+                                               y 1341.90 to 2106.56
+   cells, routed                               439,330 um2
+   tracker macros                              602,601 um2
+   utilization, routed                         52.8 %
+   ==========================================  ==================================
 
-The west column holds the ingress, tracker, requantizer and distributor. The
-four tracker macros stand in its south part, not turned, as two pairs. In each
-pair the lower macro is mirrored (MX) and the upper one is in R0, so that both
-face a logic strip between them. Each strip holds one power macro and one
-autocorrelation macro of the same eight paths, and their read-modify-write
-logic. On a pitch of 59 rows (223.02 um) the four macros leave two strips of
-124.74 um, halos included. The ingress sits in the north part of the column,
-beside the input pins, and the distributor feeds ``u_part0`` and ``u_part2`` at
-the channel's west end. The merger sits below the keep-out (686.6 um of height
-remains there), beside the output pins, where the north chain leaves
-``u_part1`` and the south chain leaves ``u_part3``.
+``u_part3`` is flush with the east core edge. ``u_part1`` ends ``g_k`` short of
+the keep-out, where the channel turns north to the merger. The positions of
+the lower left corners, in die coordinates, are listed below.
+
+.. table:: Top placement
+
+   ========================  ===========  ===========  ========
+   Object                    x (um)       y (um)       Orient
+   ========================  ===========  ===========  ========
+   ``u_part0``               224.64       1341.90      MX
+   ``u_part1``               2422.56      1341.90      MX
+   ``u_part2``               782.40       11.34        R0
+   ``u_part3``               2980.32      11.34        R0
+   tracker macro 1           10.08        11.34        MX
+   tracker macro 2           10.08        430.92       R0
+   tracker macro 3           10.08        653.94       MX
+   tracker macro 4           10.08        1073.52      R0
+   keep-out                  4639.68      2116.56      -
+   ========================  ===========  ===========  ========
+
+The four tracker macros stand in the south part of the west column, not
+turned, as two pairs. In each pair the lower macro is mirrored (MX) and the
+upper one is in R0, so that both face a logic band between them. Each band
+holds one power macro and one autocorrelation macro of the same eight paths,
+and their read-modify-write logic. On a pitch of 59 rows (223.02 um) the four
+macros leave two bands of 196.56 um, halos included. The rest of the tracker
+and the autocorrelation FIFO (``u_auto_queue``) also sit in the south part.
+The 76.8 um exit lies between the macros' east side (with its halo) and
+``u_part2``, and carries the bands' wires north. The distributor sits at the top of the upper band and at the
+channel's mouth, where it feeds ``u_part0`` and ``u_part2``. The ingress and the
+requantizer sit in the north part of the column, beside the input pins. The
+merger sits below the keep-out, beside the output pins, where the north chain
+leaves ``u_part1`` and the south chain leaves ``u_part3``.
 
 The keep-out for the chip's process monitor holds no cells and no Metal1 to
 Metal5 of the top. Only the TopMetal1 and TopMetal2 straps of the grid cross it.
+
+The width was found by routing. At the width by area, with gaps of 38.4 um in
+both rows, the column had 43 um of exit, and global routing overflowed in the
+tracker bands (run top-04). That run widened the die for 120 um of exit, which
+routed, and run top-05 kept the outline. It left the utilization at 49.0 % and
+the die above its area limit. Run top-06 cut the gaps of a row to 19.2 um and
+sized the exit at 76.8 um, which leaves less than half the global overflow of
+the width by area and stays within the limit. The figures of global and
+detailed routing are listed below.
+
+.. table:: Top width against routing
+
+   ======================================  =========  =======  =================  ===========  ===========
+   Try                                     Die width  Exit     Global overflow    Detailed     Utilization
+                                           (um)       (um)     (tracks)           route
+   ======================================  =========  =======  =================  ===========  ===========
+   top-04, gaps 38.4 um, width by area     5154.72    43.2     25,823, and        not routed   -
+                                                               11,205 after pin
+                                                               and layer fixes
+   top-04 and top-05, gaps 38.4 um         5231.52    120.0    0                  clean        49.0 %
+   top-06, gaps 19.2 um, width by area     5154.72    62.4     2,348              clean        54.1 %
+   top-06, gaps 19.2 um, in use            5169.12    76.8     964                clean        52.8 %
+   ======================================  =========  =======  =================  ===========  ===========
+
+Two other floorplans tried in run top-06 overflowed far more and were dropped.
+Cutting the gap before the keep-out to 19.2 um as well overflowed by 55,082
+tracks where the channel turns north to the merger. Holding the distributor to
+the north part of the column overflowed by 137,966 tracks, because that part is
+too narrow for the ingress, the requantizer and the distributor together. The
+full account is in the run records top-04 and top-06.
 
 9.5 Channel wiring
 ------------------
 
 The channel between the rows carries the partition hops, the autocorrelation
-path and the control nets. At 39.06 um it has 186 horizontal tracks (93 each
-on Metal3 and Metal5 at 0.42 um pitch). The rows are offset by about the
-keep-out's width, so the hop of the north chain (``u_part0`` to ``u_part1``) and
-that of the south chain (``u_part2`` to ``u_part3``) lie about 500 um apart and
-never cross the same cut. The worst cut is at one hop, with the wires below.
+path and the control nets. At 37.80 um it has 180 horizontal tracks (90 each
+on Metal3 and Metal5 at 0.42 um pitch). The rows are offset by 557.76 um, so
+the hop of the north chain (``u_part0`` to ``u_part1``) and that of the south
+chain (``u_part2`` to ``u_part3``) lie that far apart and never cross the same
+cut. The worst cut is at one hop, with the wires below.
 
 .. table:: Wires at the worst cut of the channel
 
@@ -502,32 +606,36 @@ never cross the same cut. The worst cut is at one hop, with the wires below.
    autocorrelation path                            34
    clock, reset, scan, free and idle flags         10
    total                                           138
-   tracks available                                186
+   tracks available                                180
    ==============================================  =====
 
-This leaves 48 tracks (26 %) for detours and for the top's own cells in the
-channel. No supply strap runs along the channel on Metal3 or Metal5. The top's
-global route will show the real demand.
+This leaves 42 tracks (23 %) for detours and for the top's own cells in the
+channel. No supply strap runs along the channel on Metal3 or Metal5. Run
+top-05 routed the channel with no overflow in it, and the sign-off routing and
+DRC checks of that layout passed in run top-signoff-02. In run top-06, with the
+row gaps at 19.2 um, global routing reached up to 153 % of capacity near the
+row gaps, and detailed routing cleared it with no violation.
 
 9.6 Pins
 --------
 
 The top's pin sides are listed below. The north edge above the partitions
 cannot take pins, since the partitions fill the rows, so the north pins lie
-above the west column (217.5 um for 110 pins).
+above the west column (204.56 um for 110 pins).
 
 .. table:: Top pin sides
 
    ===============================================  ===========  ================================
    Ports                                            Edge         Position
    ===============================================  ===========  ================================
-   ``in_*``                                         west         between the tracker and the
-                                                                 channel
+   ``in_*``                                         west         above the tracker macros, up to
+                                                                 the middle of the north row
    ``clk``, ``rst_n``                               west         at the channel's mouth
    ``out_*``                                        east         beside the merger
-   ``s_axi_*`` (with ``s_axi_aclk``,                north        above the west column
-   ``s_axi_aresetn``), ``scan_*``, ``test_mode``
-   supply                                           TopMetal2    straps over the whole block
+   ``s_axi_*``, ``scan_*``, ``test_mode``           north        above the west column
+   supply                                           TopMetal2    pins of 6 x 10 um at the west
+                                                                 and east ends of every strap
+                                                                 (run ir-01)
    ===============================================  ===========  ================================
 
 ``clk`` and ``rst_n`` enter at the channel's mouth, where the ingress, the
@@ -535,65 +643,15 @@ distributor and the clock pins of ``u_part0`` and ``u_part2`` meet, so the core
 clock trunk runs east along the channel. ``s_axi_aclk`` and ``s_axi_aresetn``
 enter beside the register file, which is all that they clock and reset.
 
-9.7 Measured outlines
----------------------
-
-The first synthesis came out larger than the estimates, because flops hold
-69 % of the partition's cell area (the double-buffered operand registers
-with their rotating copy, and the 64-word export stage). The floorplan
-scripts therefore derive both outlines from the synthesized netlists, with
-every flop counted as its scan twin. The derivation of the partition (run
-part-02) is listed below.
-
-.. table:: Partition outline from measured areas
-
-   ==========================================  =====================
-   Item                                        Value
-   ==========================================  =====================
-   standard cells, synthesized (26,179)        565,180 um2
-   scan twins of 7,997 flops, added            116,078 um2
-   clock tree and repair (10 %)                56,518 um2
-   macros (two buffers, two banks)             714,696 um2
-   core at 53 % utilization                    2,740,513 um2
-   core                                        2158.56 x 1270.08 um
-   die                                         2178.72 x 1292.76 um
-   die area                                    2,816,587 um2
-   ==========================================  =====================
-
-The routed partition (run part-signoff-01) holds 753,636 um2 of cells at a
-utilization of 53.6 %. The top is derived in the same way from its 16,159
-synthesized cells (0.367 mm2 with scan flops, times 1.15 for the tree and
-repair), its four SRAMs (0.603 mm2) and the partition's measured outline.
-The area alone gives a die 5154.55 um wide. The first routing of that
-outline (run top-04) overflowed by 25,823 tracks in the west column, where
-the tracker bands had only 33 um to escape between the SRAMs, so the west
-column was widened until the bands route, and the width follows from the
-column, as listed below.
-
-.. table:: Top outline from measured areas
-
-   ==========================================  =====================
-   Item                                        Value
-   ==========================================  =====================
-   die                                         5231.52 x 2646.00 um
-   die area                                    13,842,602 um2
-   channel between the rows                    37.80 um
-   keep-out                                    529.44 um square
-   west column beside the south row            815.52 um
-   west column beside the north row            257.76 um
-   tracker band                                196.56 um
-   utilization, routed (run top-05)            49.0 %
-   ==========================================  =====================
-
-The routed top is below the 53 % target, because its width is set by the
-escape of the tracker bands and not by its cell area. The miss is listed
-with the open items.
-
 10. Power grid and layers
 =========================
 
 The partition routes on Metal1 to Metal5 and TopMetal1, and the top adds
-TopMetal2. The layers of the grid are listed below.
+TopMetal2. Since run top-05 the top routes signals on Metal2 to TopMetal1
+only, and TopMetal2 carries the supply straps alone. In the layout of run
+top-04, which also routed signals on TopMetal2, the kit's DRC found 25 places
+where a signal wire ran beside a 6 um strap and broke the wide-line spacing
+rule TM2.bR (run top-signoff-01). The layers of the grid are listed below.
 
 .. table:: Power grid
 
@@ -606,15 +664,20 @@ TopMetal2. The layers of the grid are listed below.
    partition   TopMetal1 (vertical)    straps, which are the partition's supply pins
    top         TopMetal1 (vertical)    straps over the top's own area
    top         TopMetal2 (horizontal)  straps over the whole die, joined to the
-                                       partitions' TopMetal1 pins by connects only
+                                       partitions' TopMetal1 pins by connects only,
+                                       a pin at each end of every strap that spans
+                                       the core
    ==========  ======================  =================================================
 
 The static IR drop limit of 2.5 % per rail is shared out between the levels,
 because a cell in a partition sees the drop of both. A partition may drop
 1.5 % from its TopMetal1 pins, and the top 1.0 % from its TopMetal2 pins to
-those of the partitions. The current density of every strap and via is held
-to the kit's DC limits by the project's own script, because the sign-off
-command reports the currents but does not judge them.
+those of the partitions. The top's share is measured with the supply fed only
+at the pins on the west and east edges, as the chip feeds it. Run ir-01 (the
+top-05 layout with these pins drawn) gives 0.27 % on ``VDD`` and 0.26 % on
+``VSS``. The current density of every strap and via is held to the kit's DC
+limits by the project's own script, because the sign-off command reports the
+currents but does not judge them.
 
 11. Clocking, scan and clock gating
 ===================================

@@ -60,8 +60,10 @@ once global placement has ended and repair can buffer the hops in place.
 The wider die changes the outline from 5154.72 x 2646.00 um to
 5231.52 x 2646.00 um. Both west columns grow by 76.8 um, to 815.52 um
 beside the south row and 257.76 um beside the north row. Utilization on
-the routed design is 49.0 %, inside the band of 53 +- 5 %. The floorplan
-check passed on the final DEF.
+the routed design is 49.0 %, 4.0 points below the target of 53 %, because
+the die width now follows the west column and not the cell area. The
+floorplan check passed on the final DEF, since its utilization item allows
+5 points either side of the target.
 
 3. Clock trees
 ==============
