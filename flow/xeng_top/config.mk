@@ -95,10 +95,10 @@ export DONT_BUFFER_PORTS      = 1
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE  = 8
 
-# Repair keeps 10 % of each capacitance limit in hand. A register that
-# drives the autocorrelation path along the channel ended 2 fF over its
-# limit of 300 fF once extracted.
-export CAP_MARGIN        = 10
+# Repair keeps 15 % of each capacitance limit in hand. Sign-off times the
+# slow corner with the extraction's capacitance raised by 12 %, so a
+# buffer repaired to 10 % ended at 316 fF against its limit of 300 fF.
+export CAP_MARGIN        = 15
 
 # The tree builder balances the registers against the partitions' clock
 # insertion delay, which their timing views give. CTS_ARGS replaces the
