@@ -111,20 +111,20 @@ one core period of the pin.
 The outline is a rectangle about twice as wide as tall, 5231.52 x 2646.00 um
 (13.84 mm2, run top-05). It is fixed from measured areas at RTL freeze, and
 the derivation is given in *Agate-XENG plan*, section 9.7.
-The pin sides are listed below.
+The pin sides and layers are listed below.
 
 .. table:: Pin sides
 
-   ======================================================  ===========================================
-   Ports                                                   Edge
-   ======================================================  ===========================================
-   ``in_*``                                                west, between the tracker and the channel
-   ``clk``, ``rst_n``                                      west, at the channel's mouth
-   ``out_*``                                               east, below the keep-out
-   ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``,         north, at the west end
+   ======================================================  ===========================================  ==================
+   Ports                                                   Edge                                         Layer
+   ======================================================  ===========================================  ==================
+   ``in_*``                                                west, between the tracker and the channel    Metal3
+   ``clk``, ``rst_n``                                      west, at the channel's mouth                 Metal3
+   ``out_*``                                               east, below the keep-out                     Metal3
+   ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``,         north, at the west end                       Metal2, Metal4
    ``scan_*``, ``test_mode``
-   ``VDD``, ``VSS``                                        TopMetal2 straps across the block
-   ======================================================  ===========================================
+   ``VDD``, ``VSS``                                        TopMetal2 straps across the block            TopMetal2
+   ======================================================  ===========================================  ==================
 
 A square keep-out for the chip's process monitor lies at the northeast corner
 of the outline. Its side is a fifth of the outline's height (529.44 um on the
@@ -134,6 +134,20 @@ layers, so that the chip's tools can place the monitor there. Only the
 block's TopMetal1 and TopMetal2 supply straps cross it. The monitor's wiring
 must enter the keep-out from the north or east edge of the outline on Metal1
 to Metal5.
+
+The partition ``xeng_part`` is handed off with views of its own. Its pins
+are listed below, as its abstract gives them before the top places it.
+
+.. table:: Partition pin sides
+
+   ======================================================  ===========================================  ==================
+   Ports                                                   Edge                                         Layer
+   ======================================================  ===========================================  ==================
+   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         north, at the west end                       Metal2
+   ``scan_in*``, ``smp_in_*``, ``exp_in_*``
+   ``smp_out_*``, ``exp_out_*``, ``scan_out*``             north, at the east end                       Metal2
+   ``VDD``, ``VSS``                                        TopMetal1 straps across the block            TopMetal1
+   ======================================================  ===========================================  ==================
 
 6. Supply
 =========
