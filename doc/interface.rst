@@ -302,12 +302,18 @@ and data, in either order. Each channel holds one transfer at a time.
    ===============  ==============  ===================================================
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. After ``rst_n`` rises, ``in_ready`` stays 0 for
-at least 3 cycles. After ``s_axi_aresetn`` rises, the AXI ready outputs stay 0
-for at least 2 cycles of ``s_axi_aclk``. SRAM contents are not cleared. The
-first beat of every channel after a start writes tracked power and
-autocorrelation without reading them, and block 0 writes every accumulator
-without reading it.
+synchronizer of its own clock. The release latency, from the rising edge of a
+reset to the first cycle in which a ready output of its domain can be 1, is
+not fixed by the interface. It can change by a cycle with the phase of the
+release against the clock, so a source or master must wait for the ready
+outputs and not count cycles. Only a lower bound is guaranteed. After
+``rst_n`` rises, ``in_ready`` stays 0 for at least 3 cycles. After
+``s_axi_aresetn`` rises, the AXI ready outputs stay 0 for at least 2 cycles
+of ``s_axi_aclk``.
+
+SRAM contents are not cleared. The first beat of every channel after a start
+writes tracked power and autocorrelation without reading them, and block 0
+writes every accumulator without reading it.
 
 8. Throughput
 =============
