@@ -75,6 +75,13 @@ step top-current        make --no-print-directory current-density LEVEL=xeng_top
 step stream-compare     make --no-print-directory stream-compare
 step four-state         make --no-print-directory four-state
 
+# ----------------------------------------------------------------------
+# Hand-off views from the signed-off databases, read back
+# ----------------------------------------------------------------------
+
+step handoff            make --no-print-directory handoff
+step handoff-check      make --no-print-directory handoff-check
+
 echo
 echo "ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC, $(( ($(date -u +%s) - begin) / 60 )) minutes"
 if [ "$failed" -gt 0 ]; then
