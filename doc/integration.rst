@@ -16,140 +16,74 @@ instantiates ``xeng_top`` once, with no parameter override. Its ports are listed
 in *Agate-XENG interface*, section 2.
 
 For simulation of the chip at RTL, ``xeng_top`` is built from its own RTL with
-the kit wrappers of the target kit (``rtl/ihp/`` for IHP SG13G2, ``rtl/sky130/``
-for the sky130 reference). The wrappers of the memories and the clock gate are
-the only files that differ between the kits. The IHP wrappers need the kit's
-SRAM models and the clock gate cell model.
+the kit wrappers of the target kit (section 8). The IHP wrappers need the
+kit's SRAM models and the clock gate cell model.
 
-2. Clocks
-=========
-
-The block has two clocks, which must come from one source. The chip makes the
-AXI clock by dividing the core clock by two, with its rising edges aligned to
-every second rising edge of the core clock. The clocks are listed below.
-
-.. table:: Clocks
-
-   ==============  =========  ==========  ==========  ==============================================
-   Port            Clock      func        shift       Relation
-   ==============  =========  ==========  ==========  ==============================================
-   ``clk``         core_clk   9.615 ns    40 ns       source
-   ``s_axi_aclk``  axi_clk    19.23 ns    40 ns       ``clk`` divided by two, rising edges aligned
-   ==============  =========  ==========  ==========  ==============================================
-
-The block times the two clocks as synchronous, so paths between them inside the
-block are single-cycle paths of the core clock and have no synchronizer. These
-paths are closed with the rising edges aligned at the two clock pins, within an
-uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew that the chip adds
-between the edges at ``clk`` and ``s_axi_aclk`` is taken from their slack. The
-largest skew that the block tolerates is the smallest slack of the paths
-between the two clocks, which the top's sign-off timing will report at the
-slow and fast corners. That run has not been made yet.
-
-In ``shift`` both clock ports are driven by the tester at 40 ns (25 MHz), with
-``scan_en`` and ``test_mode`` at 1. In functional mode both must be held at 0, because
-``test_mode`` bypasses the reset synchronizers.
-
-3. Resets
-=========
-
-Both resets are active low and may be asserted and released at any time.
-Assertion acts at once, and release passes a two-stage synchronizer of the
-reset's own clock inside the block, so the chip needs no timing relation
-between a reset and either clock. The requirements on the chip are listed
-below.
-
-.. table:: Reset requirements
-
-   ===================  ===============================  ==================================================
-   Reset                Minimum length                   After release
-   ===================  ===============================  ==================================================
-   ``rst_n``            8 cycles of ``clk``              ``in_ready`` stays 0 for at least 3 cycles
-   ``s_axi_aresetn``    4 cycles of ``s_axi_aclk``       AXI ready outputs stay 0 for at least 2 cycles
-                                                         of ``s_axi_aclk``
-   ===================  ===============================  ==================================================
-
-Each reset may be asserted alone. A core reset loses the exports in flight but
-keeps the registers, and an AXI reset clears ``ENABLE``, which stops the stream
-in an orderly way. The exact effects are specified in *Agate-XENG interface*,
-section 7. The SRAMs are not cleared by either reset, and need no
-initialization by the chip.
-
-4. Port timing
-==============
-
-The budgets below are the share of the clock period that the chip may use
-outside the block, from the launching register to the block's pin for an
-input, and from the block's pin to the capturing register for an output. They
-are counted from the mean arrival of the clock at the block's own registers.
-The outside delay may be as short as 0 ns, since the block meets hold with no
-outside delay. The block is timed with each port driven by an
-``sg13g2_buf_4`` and loaded with 20 fF.
-
-.. table:: Port budgets
-
-   ===========================  ==========  ===========  ===========  ===================
-   Ports                        Clock       Mode         Outside      Inside the block
-   ===========================  ==========  ===========  ===========  ===================
-   ``in_*`` (in and out)        core_clk    func         3.8 ns       5.815 ns
-   ``out_*`` (in and out)       core_clk    func         4.8 ns       4.815 ns
-   ``s_axi_*`` (in and out)     axi_clk     func         9.6 ns       9.63 ns
-   ``scan_*``, ``test_mode``    core_clk    func         2.40 ns      7.21 ns
-   every port                   both        shift        10 ns        30 ns
-   ===========================  ==========  ===========  ===========  ===================
-
-``in_ready`` falls under ``in_*`` and ``out_ready`` under ``out_*``. The scan and
-test ports take a quarter of the period in both modes. Every input is captured
-in a flip-flop next to its pin and every output is driven from a flip-flop, so
-the inside figures are mostly wire. ``rst_n`` and ``s_axi_aresetn`` are
-asynchronous (section 3), and their assertion reaches every register within
-one core period of the pin.
-
-5. Outline, pins and keep-out
+2. Outline, pins and keep-out
 =============================
 
-The outline is a rectangle about twice as wide as tall, 5231.52 x 2646.00 um
-(13.84 mm2, run top-05). It is fixed from measured areas at RTL freeze, and
-the derivation is given in *Agate-XENG plan*, section 9.7.
-The pin sides and layers are listed below.
+The outline is a rectangle of 5169.12 x 2646.00 um (13.68 mm2, 1.95 to 1) in
+the layout of run top-07, which is the floorplan of run top-06 rebuilt with a
+larger capacitance margin in repair. Its derivation from measured areas is
+given in *Agate-XENG plan*, sections 9.3 and 9.4. The outline is listed below
+in the block's own coordinates, with the origin at its lower left corner.
+
+.. table:: Outline (run top-07)
+
+   ==================  ==========================================================
+   Item                Value
+   ==================  ==========================================================
+   die                 0, 0 to 5169.12, 2646.00 um
+   core                10.08, 11.34 to 5159.04, 2634.66 um
+   keep-out            4639.68, 2116.56 to 5169.12, 2646.00 um (529.44 um square)
+   layers              Metal1 to TopMetal2, signals on Metal2 to TopMetal1,
+                       TopMetal2 for the supply alone
+   ==================  ==========================================================
+
+The signal pins are grouped by interface on the west, east and north edges.
+The south edge has no pins. The pins are listed below with the centres of
+their shapes in run top-07. Each signal pin is a shape 0.20 um wide and
+0.72 um deep that touches the edge.
 
 .. table:: Pin sides
 
-   ======================================================  ===========================================  ==================
-   Ports                                                   Edge                                         Layer
-   ======================================================  ===========================================  ==================
-   ``in_*``                                                west, between the tracker and the channel    Metal3
-   ``clk``, ``rst_n``                                      west, at the channel's mouth                 Metal3
-   ``out_*``                                               east, below the keep-out                     Metal3
-   ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``,         north, at the west end                       Metal2, Metal4
-   ``scan_*``, ``test_mode``
-   ``VDD``, ``VSS``                                        TopMetal2 straps across the block            TopMetal2
-   ======================================================  ===========================================  ==================
+   ===========================================  ===============  ==============================================  ======  ==============
+   Ports                                        Edge             Position (um)                                   Pins    Layer
+   ===========================================  ===============  ==============================================  ======  ==============
+   ``in_*``                                     west             y 1303.68 to 1987.44, from the channel's mouth  259     Metal3
+                                                                 to the middle of the north row
+   ``clk``, ``rst_n``                           west             y 1310.40 and 1308.72, at the channel's mouth   2       Metal3
+   ``out_*``                                    east             y 1372.56 to 1520.40, beside the merger         66      Metal3
+   ``s_axi_*``, ``scan_*``, ``test_mode``       north            x 11.52 to 213.12, above the west column        110     Metal2, Metal4
+   ``VDD``, ``VSS``                             west and east    both ends of every strap (section 3)            68, 70  TopMetal2
+   ===========================================  ===============  ==============================================  ======  ==============
 
 A square keep-out for the chip's process monitor lies at the northeast corner
-of the outline. Its side is a fifth of the outline's height (529.44 um on the
-routed outline). The block places no cells and draws no Metal1 to Metal5
-inside it, and its LEF leaves the keep-out free of obstructions on those
-layers, so that the chip's tools can place the monitor there. Only the
-block's TopMetal1 and TopMetal2 supply straps cross it. The monitor's wiring
-must enter the keep-out from the north or east edge of the outline on Metal1
-to Metal5.
+of the outline, 529.44 um on a side (a fifth of the outline's height on the
+site grid), from x 4639.68 to 5169.12 um and y 2116.56 to 2646.00 um. The
+block places no cells and draws no Metal1 to Metal5 inside it, and its LEF
+leaves the keep-out free of obstructions on those layers, so that the chip's
+tools can place the monitor there. Only the block's TopMetal1 and TopMetal2
+supply straps cross it. The TopMetal2 supply pins of six ``VDD`` and seven
+``VSS`` straps stand on the east edge beside it (section 3). The monitor's
+wiring must enter the keep-out from the north or east edge of the outline on
+Metal1 to Metal5.
 
 The partition ``xeng_part`` is handed off with views of its own. Its pins
 are listed below, as its abstract gives them before the top places it.
 
 .. table:: Partition pin sides
 
-   ======================================================  ===========================================  ==================
-   Ports                                                   Edge                                         Layer
-   ======================================================  ===========================================  ==================
-   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,         north, at the west end                       Metal2
-   ``scan_in*``, ``smp_in_*``, ``exp_in_*``
-   ``smp_out_*``, ``exp_out_*``, ``scan_out*``             north, at the east end                       Metal2
-   ``VDD``, ``VSS``                                        TopMetal1 straps across the block            TopMetal1
-   ======================================================  ===========================================  ==================
+   ==========================================================================================  ========================  ==================
+   Ports                                                                                       Edge                      Layer
+   ==========================================================================================  ========================  ==================
+   ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``smp_in_*``, ``exp_in_*``    north, at the west end    Metal2
+   ``smp_out_*``, ``exp_out_*``, ``scan_out*``                                                 north, at the east end    Metal2
+   ``VDD``, ``VSS``                                                                            TopMetal1 straps across   TopMetal1
+                                                                                               the block
+   ==========================================================================================  ========================  ==================
 
-6. Supply
+3. Supply
 =========
 
 ``VDD`` and ``VSS`` cross the block on TopMetal2 straps, 6.0 um wide at a
@@ -204,32 +138,365 @@ supply pins redrawn at the edges.
 With the west pins alone connected, the top's drop rose to 0.89 %, so a
 chip that feeds only one edge leaves the top almost no margin.
 
-7. Hand-off views
+4. Clocks
+=========
+
+The block has two clocks, which must come from one source. The chip makes the
+AXI clock by dividing the core clock by two, with its rising edges aligned to
+every second rising edge of the core clock. The clocks are listed below.
+
+.. table:: Clocks
+
+   ==============  =========  ==========  ==========  ==============================================
+   Port            Clock      func        shift       Relation
+   ==============  =========  ==========  ==========  ==============================================
+   ``clk``         core_clk   9.615 ns    40 ns       source, 104 MHz in func
+   ``s_axi_aclk``  axi_clk    19.23 ns    40 ns       ``clk`` divided by two, rising edges aligned
+   ==============  =========  ==========  ==========  ==============================================
+
+The block times the two clocks as synchronous, so paths between them inside the
+block are single-cycle paths of the core clock and have no synchronizer. These
+paths are closed with the rising edges aligned at the two clock pins, within an
+uncertainty of 0.3 ns for setup and 50 ps for hold.
+
+Each clock has its own tree inside the block. The core tree is balanced
+against the partitions' own insertion delay. The AXI tree carries a string of
+27 delay buffers at its port, so that the mean arrivals of the two trees
+agree at the fast corner (run top-06, section 1). The insertion delays are
+listed below, as the mean arrival at the top's own registers once the trees
+are built (run top-07, flow log, on estimated parasitics).
+
+.. table:: Clock insertion delay (run top-07)
+
+   ==========  ======================  ======================
+   Clock       slow (1.08 V, 125 C)    fast (1.32 V, -40 C)
+   ==========  ======================  ======================
+   core_clk    2.617 ns                1.279 ns
+   axi_clk     3.029 ns                1.306 ns
+   ==========  ======================  ======================
+
+At the slow corner the AXI tree arrives 0.41 ns after the core tree, which
+the paths between the clocks absorb with several nanoseconds of setup slack.
+
+Any skew that the chip adds between the edges at ``clk`` and ``s_axi_aclk``
+is taken from the slack of the paths between the two clocks. An edge at
+``s_axi_aclk`` that trails the edge at ``clk`` costs hold slack on paths from
+core_clk to axi_clk and setup slack on paths from axi_clk to core_clk. An
+edge that leads costs the other two. The largest skew that the block
+tolerates is therefore the smallest of these slacks, and the figure of
+record is that of the sign-off run named in the project's README. The
+sign-off timing of run top-06, whose floorplan is in use, gives the figures
+below in ``func`` with 5 % OCV. Each is the least slack of any path into
+the endpoints that the other clock reaches, so the paths between the clocks
+have at least that slack.
+
+.. table:: Paths between the clocks (run top-06, sign-off timing)
+
+   ======================  ==================================================  ============  ============
+   Direction               Endpoints                                           Setup, slow   Hold, fast
+   ======================  ==================================================  ============  ============
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +7.716 ns     +0.062 ns
+                           synchronizers
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +5.053 ns     +0.292 ns
+                           the ENABLE synchronizer and the first register
+                           after each scan lockup latch
+   ======================  ==================================================  ============  ============
+
+The worst hold path between the clocks runs from ``u_ingress.framing_err``
+into ``u_regs.u_framing_sync.stage1``, from core_clk to axi_clk, with
++0.062 ns at the fast corner. On these figures the edge at ``s_axi_aclk``
+may trail the edge at ``clk`` by at most 0.06 ns and lead it by at most
+0.29 ns, at the block's pins.
+
+5. Resets
+=========
+
+Both resets are active low and may be asserted and released at any time,
+alone or together. Assertion acts at once and reaches every register within
+one core period of the pin, which the constraints bound at 9.615 ns.
+Release passes a two-stage synchronizer of the reset's own clock inside the
+block, so the chip needs no timing relation between a reset and either
+clock. The top passes its synchronized core reset to the partitions, which
+synchronize it again. The requirements on the chip and the effect of each
+reset alone are listed below.
+
+.. table:: Resets
+
+   ===================  ==============================  ============================================  ==========================================
+   Reset                Minimum length                  Clears                                        After release
+   ===================  ==============================  ============================================  ==========================================
+   ``rst_n``            8 cycles of ``clk``             the core's state and the exports in flight,   ``in_ready`` stays 0 for at least 3
+                                                        with ``in_ready`` and ``out_valid`` held at   cycles of ``clk``
+                                                        0. The registers are kept.
+   ``s_axi_aresetn``    4 cycles of ``s_axi_aclk``      the registers, ENABLE included, with the AXI  the AXI ready outputs stay 0 for at least
+                                                        ready and valid outputs held at 0. The core   2 cycles of ``s_axi_aclk``
+                                                        stops as when ENABLE is cleared.
+   ===================  ==============================  ============================================  ==========================================
+
+Both minimum lengths are the same time, 76.92 ns. The release latency, from
+the rising edge of a reset to the first cycle in which a ready output of its
+domain can be 1, is not fixed. It can change by a cycle with the phase of the
+release against the clock, so a source or master must wait for the ready
+outputs and not count cycles. Only the lower bounds in the table are
+guaranteed. The exact effects are specified in *Agate-XENG interface*,
+section 7. The SRAMs are not cleared by either reset, and need no
+initialization by the chip.
+
+6. Port timing
+==============
+
+The budgets below are the share of the clock period that the chip may use
+outside the block, from the launching register to the block's pin for an
+input, and from the block's pin to the capturing register for an output. They
+are counted from the mean arrival of the clock at the block's own registers.
+The outside delay may be as short as 0 ns, since the block meets hold with no
+outside delay. The block is timed with every input, the clock ports included,
+driven by an ``sg13g2_buf_4``, and with every output loaded with 20 fF.
+
+.. table:: Port budgets
+
+   ===========================  ==========  ===========  ===========  ===================
+   Ports                        Clock       Mode         Outside      Inside the block
+   ===========================  ==========  ===========  ===========  ===================
+   ``in_*`` (in and out)        core_clk    func         3.8 ns       5.815 ns
+   ``out_*`` (in and out)       core_clk    func         4.8 ns       4.815 ns
+   ``s_axi_*`` (in and out)     axi_clk     func         9.6 ns       9.63 ns
+   ``scan_*``, ``test_mode``    core_clk    func         2.40 ns      7.21 ns
+   every port                   both        shift        10 ns        30 ns
+   ===========================  ==========  ===========  ===========  ===================
+
+``in_ready`` falls under ``in_*`` and ``out_ready`` under ``out_*``. The scan and
+test ports take a quarter of the period in both modes. Every input is captured
+in a flip-flop next to its pin and every output is driven from a flip-flop, so
+the inside figures are mostly wire. ``rst_n`` and ``s_axi_aresetn`` are
+asynchronous (section 5).
+
+The project's constraints take the mean arrival from the built trees. The
+handed-off SDC (section 9) holds the same budgets as plain numbers against
+one register of the final tree (``-reference_pin``), and its header lists
+that register's arrival and the spread of the tree for each clock and
+corner. When the chip times the block through its Liberty view instead of
+its netlist, an input delay grows and an output delay shrinks by the
+reference register's arrival at the corner. The insertion delays of
+section 4 show its size.
+
+7. Scan
+=======
+
+The block has full scan with muxed-D flip-flops, and four chains from
+``scan_in[k]`` to ``scan_out[k]``. The test controls of each mode are
+listed below.
+
+.. table:: Modes
+
+   ======  ===========  =============  ==========================================  =================================
+   Mode    ``scan_en``  ``test_mode``  Clocks                                      Resets
+   ======  ===========  =============  ==========================================  =================================
+   func    0            0              ``clk`` 9.615 ns, ``s_axi_aclk`` 19.23 ns   through their synchronizers
+   shift   1            1              both 40 ns (25 MHz) from the tester         straight from the ports
+   ======  ===========  =============  ==========================================  =================================
+
+In ``shift``, ``test_mode`` takes both reset ports past their synchronizers,
+so ``rst_n`` and ``s_axi_aresetn`` must be held at 1 while the chains shift.
+``scan_en`` is also the test enable of every clock gate, so every gated
+register shifts. Each ``scan_out[k]`` is the end of its chain gated by
+``scan_en``, so it is 0 in ``func``, as in the RTL. The scan ports are timed
+at a quarter of the period, 2.40 ns in ``func`` and 10 ns in ``shift``
+(section 6).
+
+Top chain ``k`` first passes a quarter of the top's AXI registers, then a
+lockup latch, a quarter of the top's core registers west of the die's
+centre, chain ``k`` of each partition and a quarter of the core registers
+east of the centre, which are nearly all the merger's. Its segments are
+listed below, from the chain files of run top-07 and of the partition that
+it places.
+
+.. table:: Segments of top chain ``k`` (run top-07)
+
+   ====  ==========================================================  ==================================
+   Step  Segment                                                     Flip-flops
+   ====  ==========================================================  ==================================
+   1     ``scan_in[k]``, then AXI registers on axi_clk               36
+   2     lockup latch ``scan_lockup_k`` (``sg13g2_dllrq_1``)         none
+   3     core registers west of the centre, on core_clk              808
+   4     chain ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and    4 x 1,999, or 4 x 2,000 in chain 3
+         ``u_part3``
+   5     core registers east of the centre, on core_clk              164 in chain 0, 165 in chains 1
+                                                                     to 3
+   6     AND with ``scan_en``, then ``scan_out[k]``                  none
+   ====  ==========================================================  ==================================
+
+The lockup latch is open while the AXI clock is low. It passes the last AXI
+bit half a cycle late, so the first core register after it keeps its hold
+against any skew between the two trees, and it adds no shift cycle. The
+lengths of the chains are listed below.
+
+.. table:: Chain lengths (run top-07)
+
+   =====  =========  ===============  ========
+   Chain  Top        Partitions       Length
+   =====  =========  ===============  ========
+   0      1,008      4 x 1,999        9,004
+   1      1,009      4 x 1,999        9,005
+   2      1,009      4 x 1,999        9,005
+   3      1,009      4 x 2,000        9,009
+   =====  =========  ===============  ========
+
+A full load of the longest chain takes 9,009 shift cycles, 360.36 us at
+25 MHz. The order of every chain is written by the stitching of each level
+to ``scan_chains.txt`` in the level's build folder, which is not among the
+hand-off views. Shift through all four chains was simulated without timing
+on the netlists of run top-05 (run top-scan-01), whose chains held 9,004 to
+9,010 flip-flops.
+
+8. Kit wrappers
+===============
+
+The SRAMs and the clock gate sit behind thin wrappers, one set for each kit,
+which are the only RTL that differs between the kits. Every SRAM wrapper has a
+read latency of one cycle. The wrappers and what each selects are listed
+below.
+
+.. table:: Kit wrappers
+
+   ==========================  ===================  ======================================  ================================================
+   Wrapper                     Use                  IHP SG13G2 (``rtl/ihp/``)               sky130 reference (``rtl/sky130/``)
+   ==========================  ===================  ======================================  ================================================
+   ``xeng_sram_1p_256x64``     sample buffer, 8     ``RM_IHPSG13_1P_256x64_c2_bm_bist``     two ``sky130_sram_1kbyte_1rw1r_32x256_8`` side
+                                                                                            by side, 32 bits each, on port 0
+   ``xeng_sram_2p_1024x32``    accumulate bank, 8   ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    two ``sky130_sram_2kbyte_1rw1r_32x512_8``, one
+                                                                                            for each half of the addresses
+   ``xeng_sram_2p_512x32``     tracker, 4           ``RM_IHPSG13_2P_512x32_c2_bm_bist``     one ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   ``xeng_clock_gate``         gated registers      ``sg13g2_slgcp_1``                      ``sky130_fd_sc_hd__sdlclkp_1``
+   ==========================  ===================  ======================================  ================================================
+
+The IHP two-port macros read on port A and write on port B. Their delay pins
+``A_DLY`` and ``B_DLY`` are tied to 1, their BIST ports are tied off, and the
+written port has every bit of its mask set. The sky130 two-port macros write
+on port 0 and read on port 1. The sky130 accumulate bank registers which of
+its two macros was read, one flip-flop more in each of the 8 banks. With
+these wrappers the block holds 20 macros on IHP and 36 on sky130
+(run stream-01). Both clock gate cells take ``scan_en`` on their test enable.
+
+The synchronizers are kit-independent RTL in ``rtl/``, built from the
+kit's ordinary flip-flops and, for the reset bypass, a multiplexer. No kit
+cell is named in them. ``xeng_sync`` is a two-stage synchronizer with an
+asynchronous reset to a set value, which carries ENABLE into the core and
+BUSY and FRAMING_ERR to the register file. ``xeng_reset_sync`` asserts its
+reset at once, releases it after two edges of its clock, and is bypassed by
+``test_mode``.
+
+The sky130 reference is synthesized flat from the checkout with
+``make sky130-synth``, with ``sky130_fd_sc_hd`` at ``ss_100C_1v60``, the
+typical views of the SRAMs and the sky130 constraints. It is not placed.
+``make ihp-synth-flat`` makes the flat IHP netlist of the same RTL, and
+``make stream-compare`` runs every testbench run on both netlists and
+compares the two output streams word by word, cycle included. ``make
+signoff`` runs the comparison as one of its steps. Run stream-01 found all
+45,696 words of its 14 runs identical.
+
+9. Hand-off views
 =================
 
-The views of the block are built by ``make handoff`` into ``build/handoff/``,
-from the routed databases of both levels. The views are listed below.
-``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``.
+The views of both levels are built by ``make handoff`` into
+``build/handoff/``, from the final databases of the partition and the top.
+``make handoff-check`` then reads them back, and ``make signoff`` ends with
+both. The views are listed below. ``LEVEL`` is ``xeng_top`` or
+``xeng_part``, ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C``
+and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``.
 
 .. table:: Hand-off views
 
    ==============  =====================================  ======================================================
    View            File                                   Content
    ==============  =====================================  ======================================================
-   GDS             ``xeng_top.gds``                       full layout, partitions and SRAMs merged
-   LEF             ``xeng_top.lef``                       abstract with pins, supply straps and obstructions
-   Liberty         ``xeng_top_CORNER.lib``                one timing view per corner, each written with only
-                                                          that corner loaded
-   netlist         ``xeng_top.v``                         routed netlist of the top, with ``xeng_part`` as a
-                                                          module of its own
-   SPEF            ``xeng_top_CORNER.spef``,              extracted parasitics of each level per corner
-                   ``xeng_part_CORNER.spef``
-   SDC             ``xeng_top.func.sdc``,                 the block's constraints by mode
-                   ``xeng_top.shift.sdc``
+   GDS             ``LEVEL.gds``                          layout of the level, the top's with the partitions
+                                                          and SRAMs merged
+   LEF             ``LEVEL.lef``                          abstract with signal and supply pins and obstructions
+   Liberty         ``LEVEL_CORNER.lib``                   one timing view per corner, each written with only
+                                                          that corner's libraries loaded
+   netlist         ``xeng_top.v``, ``xeng_part.v``        routed netlist of each level without fill and decap
+                                                          cells, with its antenna diodes
+   SPEF            ``LEVEL_CORNER.spef``                  parasitics of the level, written for each corner
+   SDC             ``LEVEL.MODE.sdc``                     constraints of the mode as plain commands
+   checksums       ``SHA256SUMS``                         SHA-256 of every view
+   logs            ``logs/``                              sessions that wrote the views, the constraints as
+                                                          first written, and the read-back results
    ==============  =====================================  ======================================================
 
-The SPEF of the partitions is read with ``-path`` for each instance, so that the
-chip can time the block flat. Views made before the block is signed off are
-marked so in the project's README, which also gives the sign-off status of
-each level.
+The two netlists are separate files. ``xeng_top.v`` instantiates
+``xeng_part`` four times, and only ``xeng_part.v`` defines it. The antenna
+diodes stay in both, because the SPEF connects them. The partition's LEF
+and Liberty views are those that its own flow writes from its final
+database, and they are refused if older than it. The top's
+Liberty views are written from its functional SDC without the driving
+cell, with the partitions' views of the same corner. The fast views of the
+SRAMs are characterized at -55 C. The SPEF files of the partition are read
+with ``-path`` for each instance ``u_part0`` to ``u_part3``, so that the chip
+can time the block flat.
+
+Each SDC stands alone. It sources no file and calls no procedure. Every port
+delay counts from the clock arrival at one register of the final tree
+(``-reference_pin``). The header names the database that the file was
+written from and the reference registers, and lists the arrivals at them and
+over each tree at every corner. The three SPEF files of a level are the same
+extraction, because the kit's extraction rules hold one model (section 10).
+
+``make handoff-check`` reads each level's netlist, SPEF and SDC in the open
+timer and compares the slack with the layout program on the same database
+and with the flow's own report. It reads each LEF into a new floorplan and
+holds its pins to the tables *Pin sides* and *Partition pin sides* of
+section 2, every port of the netlist to a pin and to each timing view, and
+the keep-out to no obstruction on Metal1 to Metal5.
+
+10. Known limitations
+=====================
+
+The views and figures in this document come from the runs named with them
+and in the project's README, which states the sign-off status of each
+level. The layout in use, run top-07, has no sign-off figures here. The
+supply figures are those of the top-05 layout (run ir-01), and the figures
+of the paths between the clocks those of the top-06 layout.
+
+The three SPEF files of a level are one extraction with the kit's nominal
+RC model, written once for each corner. Sign-off takes the maximum and
+minimum from it by scaling its capacitance by 1.12 and 0.88 (run top-06).
+The chip's timing must apply the same scaling, or it times the block at
+nominal capacitance at every corner.
+
+The top's IR figure treats each partition as one supply node that joins
+all of its TopMetal1 pins (run ir-01). The current that crosses a
+partition from one side to the other is therefore counted at neither
+level. An estimate by hand that leaves that path out bounds the top's own
+drop at about 0.7 % with both edges fed, against 0.27 % from the solver
+and a share of 1.0 %. The abstract's TopMetal2 obstruction covers the
+whole outline, the supply pins included, and whether the chip's router
+connects to the pins through it was not checked (run ir-01).
+
+Saturation of an accumulator cannot be reached from the ports at a legal
+``K`` of up to 16384. The largest sum is 6,422,528 at 4 bits, against a
+ceiling of 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20
+(*Agate-XENG design review*, section 2.4). Only the accumulate bank's unit
+testbench drives the saturation logic, and a chip test cannot make an
+output word with ``sat`` at 1.
+
+The top's mutant check caught 26 of 30 mutants, and 19 of 20 in control
+logic. Of its five survivors, four cannot change any output and one moves
+only the release latency of the core reset, which the interface leaves
+free (run mutants-01). The four survivors of the partition's own check
+were not examined.
+
+The hold margins at the fast corner are thin. The worst hold slack was
++0.048 ns at the top (run top-signoff-02), +0.036 ns in the sign-off
+timing of the top-06 layout, into a tracker SRAM's data input, and
++0.066 ns in the partition (run part-signoff-02). The flow of run top-07
+gives +0.085 ns on its own extraction. Skew that the chip adds between
+``clk`` and ``s_axi_aclk`` (section 4), and hold uncertainty that its timing
+adds to the block's 50 ps, come out of this margin.
+
+Flat timing across the hierarchy was last run on the layouts of runs
+top-04 and part-04 (run flat-01). Its worst setup slack was +0.740 ns in
+``func`` and +0.057 ns in ``shift``, where ``test_mode`` takes ``rst_n``
+straight to every register within the bound of 9.615 ns. The hand-off
+read-back times the top with the partitions' timing views and was not run
+flat.
