@@ -364,6 +364,39 @@ current-density:
 .PHONY: current-density
 
 # ----------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------
+
+# Sources of the hold strings in a level's final database. A string on an
+# asynchronous reset or set pin, or on a partition's reset port, fails.
+HOLD_RESET_PINS ?= */RESET_B */SET_B u_part*/rst_n
+
+hold-buffers:
+	mkdir -p build/$(LEVEL)
+	HOLD_DB=build/$(LEVEL)/final.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
+	  HOLD_REPORT=build/$(LEVEL)/hold_buffers.rpt \
+	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL)/hold_buffers.log 2>&1 \
+	  || { tail -20 build/$(LEVEL)/hold_buffers.log; exit 1; }
+	cat build/$(LEVEL)/hold_buffers.rpt
+	grep -q "^hold buffers: PASS" build/$(LEVEL)/hold_buffers.rpt
+
+.PHONY: hold-buffers hold-buffers-negative
+
+# The check must fail on a database with a delay cell planted on the
+# first partition's reset port
+hold-buffers-negative:
+	mkdir -p build/$(LEVEL)/hold_negative
+	HOLD_DB=build/$(LEVEL)/final.odb HOLD_BAD_DB=build/$(LEVEL)/hold_negative/planted.odb \
+	  $(PNR_SCRIPT) tests/cases/hold_buffers/plant_reset_hold.tcl > build/$(LEVEL)/hold_negative/plant.log 2>&1 \
+	  || { tail -20 build/$(LEVEL)/hold_negative/plant.log; exit 1; }
+	HOLD_DB=build/$(LEVEL)/hold_negative/planted.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
+	  HOLD_REPORT=build/$(LEVEL)/hold_negative/hold_buffers.rpt \
+	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL)/hold_negative/check.log 2>&1 \
+	  || { tail -20 build/$(LEVEL)/hold_negative/check.log; exit 1; }
+	sed -n '/^strings/,$$p' build/$(LEVEL)/hold_negative/hold_buffers.rpt
+	grep -q "^hold buffers: FAIL" build/$(LEVEL)/hold_negative/hold_buffers.rpt
+
+# ----------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------
 

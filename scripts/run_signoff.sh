@@ -67,6 +67,9 @@ step top-floorplan      make --no-print-directory top-floorplan-check
 step constraint-pairs   python3 scripts/pair_constraints.py
 step part-current       make --no-print-directory current-density LEVEL=xeng_part
 step top-current        make --no-print-directory current-density LEVEL=xeng_top
+step part-hold          make --no-print-directory hold-buffers LEVEL=xeng_part
+step top-hold           make --no-print-directory hold-buffers LEVEL=xeng_top
+step top-hold-negative  make --no-print-directory hold-buffers-negative LEVEL=xeng_top
 
 # ----------------------------------------------------------------------
 # Kit comparison and four-state run
@@ -81,6 +84,7 @@ step four-state         make --no-print-directory four-state
 
 step handoff            make --no-print-directory handoff
 step handoff-check      make --no-print-directory handoff-check
+step handoff-negative   make --no-print-directory handoff-check-negative
 
 echo
 echo "ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC, $(( ($(date -u +%s) - begin) / 60 )) minutes"
