@@ -34,7 +34,7 @@ def read_text(path):
 # ----------------------------------------------------------------------
 
 def read_table(path, title):
-    """Rows of the named simple table: (port patterns, edge, layers)."""
+    """Rows of the named simple table: (port patterns, edges, layers)."""
     lines = read_text(path).splitlines()
     start = next((index for index, line in enumerate(lines) if line.strip() == f".. table:: {title}"), None)
     if start is None:
@@ -65,12 +65,13 @@ def read_table(path, title):
     table = []
     for cells in rows:
         patterns = re.findall(r"``([^`]+)``", cells[0])
-        edge_text = cells[header.index("Edge")]
+        # Edges come before the first comma, which may start a place ("north, at the west end")
+        edge_text = cells[header.index("Edge")].split(",")[0]
         edges = [word for word in re.findall(r"[a-z]+", edge_text) if word in EDGES]
         layers = re.findall(r"(?:Top)?Metal\d", cells[header.index("Layer")])
         if not patterns or not edges or not layers:
             raise CheckError(f"{path}: row of '{title}' not understood: {' | '.join(cells)}")
-        table.append((patterns, edges[0], layers))
+        table.append((patterns, edges, layers))
     return table
 
 
@@ -204,17 +205,17 @@ def check(level, table, size, pins, obstructions, ports, liberties, keepout):
             failures.append(f"pin {name} is in no row of the table")
             continue
         rows[index].append(name)
-        _, edge, layers = table[index]
+        _, edges, layers = table[index]
         found = edges_of(shapes, size)
-        if edge not in found:
-            failures.append(f"pin {name} is on {'/'.join(sorted(found)) or 'no edge'}, not {edge}")
+        if found != set(edges):
+            failures.append(f"pin {name} is on {'/'.join(sorted(found)) or 'no edge'}, not {'/'.join(sorted(edges))}")
         wrong = sorted({shape[0] for shape in shapes} - set(layers))
         if wrong:
             failures.append(f"pin {name} is on {', '.join(wrong)}, not {' or '.join(layers)}")
 
-    for index, (patterns, edge, layers) in enumerate(table):
+    for index, (patterns, edges, layers) in enumerate(table):
         names = ", ".join(patterns)
-        print(f"{level:9} {names[:44]:44} {edge:6} {'/'.join(layers):16} {len(rows[index]):4} pins")
+        print(f"{level:9} {names[:44]:44} {'/'.join(edges):10} {'/'.join(layers):16} {len(rows[index]):4} pins")
         if not rows[index]:
             failures.append(f"no pin for the row {names}")
 

@@ -63,6 +63,8 @@ PIN_FAULTS = {
     "keep-out blocked": ("obstruction Metal1 100.000 180.000 280.000 200.000",
                          "obstruction Metal1 100.000 180.000 300.000 200.000", "reaches into the keep-out"),
     "no block size": ("block xeng_top 200.000 100.000\n", "", "no block size"),
+    "supply on one edge": ("pin VSS TopMetal2 290.000 130.000 300.000 133.000\n", "",
+                           "pin VSS is on west, not east/west"),
 }
 
 
