@@ -70,7 +70,8 @@
       "+test=axi_reset",
       "+test=resets",
       "+test=control",
-      "+test=k20"
+      "+test=k20",
+      "+test=export_hold"
     ]
   },
   "spec": "doc/plan.rst",

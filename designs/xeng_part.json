@@ -58,7 +58,8 @@
       "+test=axi_reset",
       "+test=resets",
       "+test=control",
-      "+test=k20"
+      "+test=k20",
+      "+test=export_hold"
     ],
     "instance": "dut.u_part0"
   },

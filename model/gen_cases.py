@@ -220,6 +220,12 @@ def build_cases(capmax=None):
         "k20", 11, regs(integ_blocks=20, track_shift=5, burst_level=11000, gain_target=40, cap8=2),
         mixed_channels(11, special_slots=(7,), loud=loud), stream_beats=39 * 256 + 100,
         note="K 20, every slot exported once, output stalled for two blocks and during the drain"))
+    # At K 16 partition 0 exports slot 15 from local channel 15, the last
+    # channel of block 31
+    cases.append(Case(
+        "export_hold", 13, regs(integ_blocks=16, track_shift=4, burst_level=0xFFFF, gain_target=20, cap8=5),
+        mixed_channels(13), stream_beats=33 * 256,
+        note="K 16, output slow up to block 31, then stalled with the exports of block 31 held"))
     cases.append(Case(
         "restart", 12, regs(integ_blocks=16, track_shift=4, burst_level=13000, gain_target=25, cap8=3),
         mixed_channels(12, special_slots=(0,)), stream_beats=2 * 256 + 30, junk_beats=2,

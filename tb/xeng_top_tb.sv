@@ -241,7 +241,8 @@ module xeng_top_tb;
     // ------------------------------------------------------------------
     // Output backpressure
     // ------------------------------------------------------------------
-    // Mode 0 always ready, 1 random, 2 random with stalls of hundreds of cycles
+    // Mode 0 always ready, 1 random, 2 random with stalls of hundreds of cycles,
+    // 3 ready in one cycle of three on average
 
     int stall_left = 0;
     int forced_stall = 0;
@@ -253,6 +254,7 @@ module xeng_top_tb;
         end else case (out_ready_mode)
             0: out_ready <= 1'b1;
             1: out_ready <= (random_next() % 4) != 0;
+            3: out_ready <= (random_next() % 3) == 0;
             default: begin
                 if (stall_left > 0) begin
                     stall_left <= stall_left - 1;
@@ -1154,6 +1156,27 @@ module xeng_top_tb;
         run_case("restart", 1'b1);
     endtask
 
+    // Export stage full: the output is slow up to block 31, so the partitions
+    // stop at every step of the schedule, rotation steps included. It is then
+    // stalled while partition 0 ends block 31 with its last export held.
+    task automatic test_export_hold();
+        watchdog_cycles = 160000;
+        out_ready_mode = 3;
+        start_case("export_hold");
+        fork
+            drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
+            begin
+                wait (accepted >= 31 * 256 + 200);
+                out_ready_mode = 0;
+                wait (accepted >= 32 * 256 + 16);
+                forced_stall = 5000;
+            end
+        join
+        stop_and_check(60000);
+        check_quiet(50);
+        words_open = 1'b0;
+    endtask
+
     // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
@@ -1172,6 +1195,7 @@ module xeng_top_tb;
             "resets":       test_resets();
             "control":      test_control();
             "k20":          test_k20();
+            "export_hold":  test_export_hold();
             default:        error({"unknown test ", test_name});
         endcase
         $display("%s: %0d cycles", test_name, cycle);
