@@ -317,7 +317,7 @@ def check_utilization(report, design, masters, core, level):
     passed = abs(utilization - UTILIZATION) <= UTILIZATION_BAND
     report.item("utilization", passed,
                 f"{utilization:.1f} % (cells {cell_area / 1e6:.3f} + macros {macro_area / 1e6:.3f} mm2 "
-                f"in {free / 1e6:.3f} mm2; target {UTILIZATION:.0f} +- {UTILIZATION_BAND:.0f})")
+                f"in {free / 1e6:.3f} mm2; target {UTILIZATION:.0f} %, accepted within {UTILIZATION_BAND:.0f} points)")
 
 
 def check_keepout(report, design, masters):
