@@ -18,16 +18,16 @@ xeng_part,wire_length_um,2.25604e+06
 xeng_top,bench_cycles_per_beat,8
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
-xeng_top,cell_area_um2,447729
-xeng_top,core_area_um2,1.36711e+07
-xeng_top,die_area_um2,1.38426e+07
+xeng_top,cell_area_um2,444829
+xeng_top,core_area_um2,1.35074e+07
+xeng_top,die_area_um2,1.36775e+07
 xeng_top,excepted_endpoints,1614
 xeng_top,exceptions,8
-xeng_top,hold_slack_ns,0.047685
+xeng_top,hold_slack_ns,0.071779
 xeng_top,max_delays_ns,9.615
 xeng_top,period_ns,9.615
-xeng_top,power_mw,151.33
-xeng_top,setup_slack_ns,0.053251
+xeng_top,power_mw,151.394
+xeng_top,setup_slack_ns,0.879579
 xeng_top,synth_cells,16113
 xeng_top,timed_endpoints,19006
-xeng_top,wire_length_um,1.93362e+06
+xeng_top,wire_length_um,1.9763e+06
