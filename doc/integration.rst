@@ -119,24 +119,28 @@ sources, and a partition's share with the partition fed at its own
 TopMetal1 straps. The drop of the chip's grid up to the pins is part of
 the chip's own budget. The figures from the sign-off power and IR checks
 are listed below, at the typical corner (1.20 V, 25 C) with the
-workload's activity. Run ir-01 measured the top-05 layout with its
-supply pins redrawn at the edges.
+workload's activity. The drop is that of the clean sign-off run
+signoff-01 on the layout in use. The currents through the pins were
+measured in run ir-01 on the top-05 layout with its supply pins redrawn
+at the edges, at the same power within 0.1 mW.
 
 .. table:: Supply figures
 
    ===================================  ===========  ===========  ================
    Figure                               ``VDD``      ``VSS``      Run
    ===================================  ===========  ===========  ================
-   power of the block                   151.3 mW                  top-signoff-02
-   current per rail                     126 mA       126 mA       top-signoff-02
+   power of the block                   151.4 mW                  signoff-01
+   current per rail                     126 mA       126 mA       signoff-01
    current through the west pins        74 mA        75 mA        ir-01
    current through the east pins        52 mA        51 mA        ir-01
    largest current through one pin      5.8 mA       5.1 mA       ir-01
-   top's drop, west and east pins       0.27 %       0.26 %       ir-01
+   top's drop, west and east pins       0.30 %       0.31 %       signoff-01
+   partition's drop, own straps         0.041 %      0.035 %      signoff-01
    ===================================  ===========  ===========  ================
 
-With the west pins alone connected, the top's drop rose to 0.89 %, so a
-chip that feeds only one edge leaves the top almost no margin.
+With the west pins alone connected, the top-05 layout's drop rose to
+0.89 % (run ir-01), so a chip that feeds only one edge leaves the top
+almost no margin.
 
 4. Clocks
 =========
@@ -163,20 +167,21 @@ Each clock has its own tree inside the block. The core tree is balanced
 against the partitions' own insertion delay. The AXI tree carries a string of
 27 delay buffers at its port, so that the mean arrivals of the two trees
 agree at the fast corner (run top-06, section 1). The insertion delays are
-listed below, as the mean arrival at the top's own registers once the trees
-are built (run top-07, flow log, on estimated parasitics).
+listed below, as the mean arrival at the top's own registers in the
+sign-off timing of run signoff-01, on extracted parasitics.
 
-.. table:: Clock insertion delay (run top-07)
+.. table:: Clock insertion delay (run signoff-01)
 
-   ==========  ======================  ======================
-   Clock       slow (1.08 V, 125 C)    fast (1.32 V, -40 C)
-   ==========  ======================  ======================
-   core_clk    2.617 ns                1.279 ns
-   axi_clk     3.029 ns                1.306 ns
-   ==========  ======================  ======================
+   ==========  ======================  ======================  ======================
+   Clock       slow (1.08 V, 125 C)    typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
+   ==========  ======================  ======================  ======================
+   core_clk    2.745 ns                1.767 ns                1.216 ns
+   axi_clk     3.035 ns                1.899 ns                1.296 ns
+   ==========  ======================  ======================  ======================
 
-At the slow corner the AXI tree arrives 0.41 ns after the core tree, which
+At the slow corner the AXI tree arrives 0.29 ns after the core tree, which
 the paths between the clocks absorb with several nanoseconds of setup slack.
+The clock skew over the top's registers is 0.231 ns in the same run.
 
 Any skew that the chip adds between the edges at ``clk`` and ``s_axi_aclk``
 is taken from the slack of the paths between the two clocks. An edge at
@@ -185,28 +190,30 @@ core_clk to axi_clk and setup slack on paths from axi_clk to core_clk. An
 edge that leads costs the other two. The largest skew that the block
 tolerates is therefore the smallest of these slacks, and the figure of
 record is that of the sign-off run named in the project's README. The
-sign-off timing of run top-06, whose floorplan is in use, gives the figures
-below in ``func`` with 5 % OCV. Each is the least slack of any path into
-the endpoints that the other clock reaches, so the paths between the clocks
-have at least that slack.
+hand-off views of run signoff-01, read by the open timer with the
+handed-off SDC (5 % OCV, nominal parasitics) in ``make
+handoff-clock-paths``, give the figures below in ``func``. Each is the least slack of any path from a register of one
+clock to a register of the other.
 
-.. table:: Paths between the clocks (run top-06, sign-off timing)
+.. table:: Paths between the clocks (run signoff-01, hand-off views)
 
    ======================  ==================================================  ============  ============
    Direction               Endpoints                                           Setup, slow   Hold, fast
    ======================  ==================================================  ============  ============
-   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +7.716 ns     +0.062 ns
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +8.075 ns     +0.118 ns
                            synchronizers
-   axi_clk to core_clk     59, the core's copies of the stream registers,      +5.053 ns     +0.292 ns
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +5.632 ns     +0.402 ns
                            the ENABLE synchronizer and the first register
                            after each scan lockup latch
    ======================  ==================================================  ============  ============
 
 The worst hold path between the clocks runs from ``u_ingress.framing_err``
 into ``u_regs.u_framing_sync.stage1``, from core_clk to axi_clk, with
-+0.062 ns at the fast corner. On these figures the edge at ``s_axi_aclk``
-may trail the edge at ``clk`` by at most 0.06 ns and lead it by at most
-0.29 ns, at the block's pins.
++0.118 ns at the fast corner. On these figures the edge at ``s_axi_aclk``
+may trail the edge at ``clk`` by at most 0.11 ns and lead it by at most
+0.40 ns, at the block's pins. Sign-off scales the capacitance by 1.12 and
+0.88 (section 10), which these figures leave out, so the chip should keep
+the skew at the pins within 0.1 ns.
 
 5. Resets
 =========
@@ -346,8 +353,8 @@ A full load of the longest chain takes 9,009 shift cycles, 360.36 us at
 25 MHz. The order of every chain is written by the stitching of each level
 to ``scan_chains.txt`` in the level's build folder, which is not among the
 hand-off views. Shift through all four chains was simulated without timing
-on the netlists of run top-05 (run top-scan-01), whose chains held 9,004 to
-9,010 flip-flops.
+on the routed netlists of run signoff-01, whose chains hold the lengths
+above, with 1,041 bits compared at the outputs and none wrong.
 
 8. Kit wrappers
 ===============
@@ -454,9 +461,9 @@ the keep-out to no obstruction on Metal1 to Metal5.
 
 The views and figures in this document come from the runs named with them
 and in the project's README, which states the sign-off status of each
-level. The layout in use, run top-07, has no sign-off figures here. The
-supply figures are those of the top-05 layout (run ir-01), and the figures
-of the paths between the clocks those of the top-06 layout.
+level. The layout in use is that of run top-07 with the partition of run
+part-05, rebuilt and signed off in run signoff-01. The currents through
+the supply pins are those of the top-05 layout (run ir-01).
 
 The three SPEF files of a level are one extraction with the kit's nominal
 RC model, written once for each corner. Sign-off takes the maximum and
@@ -468,10 +475,11 @@ The top's IR figure treats each partition as one supply node that joins
 all of its TopMetal1 pins (run ir-01). The current that crosses a
 partition from one side to the other is therefore counted at neither
 level. An estimate by hand that leaves that path out bounds the top's own
-drop at about 0.7 % with both edges fed, against 0.27 % from the solver
-and a share of 1.0 %. The abstract's TopMetal2 obstruction covers the
-whole outline, the supply pins included, and whether the chip's router
-connects to the pins through it was not checked (run ir-01).
+drop at about 0.7 % with both edges fed, against 0.31 % from the solver
+(run signoff-01) and a share of 1.0 %. The abstract's TopMetal2
+obstruction covers the whole outline, the supply pins included, and
+whether the chip's router connects to the pins through it was not
+checked (run ir-01).
 
 Saturation of an accumulator cannot be reached from the ports at a legal
 ``K`` of up to 16384. The largest sum is 6,422,528 at 4 bits, against a
@@ -480,23 +488,30 @@ ceiling of 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20
 testbench drives the saturation logic, and a chip test cannot make an
 output word with ``sat`` at 1.
 
-The top's mutant check caught 26 of 30 mutants, and 19 of 20 in control
-logic. Of its five survivors, four cannot change any output and one moves
-only the release latency of the core reset, which the interface leaves
-free (run mutants-01). The four survivors of the partition's own check
-were not examined.
+The top's mutant check in run signoff-01 caught 26 of 30 mutants, and 19
+of 20 in control logic. Of its five survivors, four cannot change any
+output and one moves only the release latency of the core reset, which
+the interface leaves free (run mutants-01). The partition's check, with
+the bench run ``export_hold`` added, catches 29 of 30 and 18 of 20 (run
+mutants-02). Of its three survivors, one cannot change any output. Two
+can, but only with two export runs of one bank in flight or after 128
+exports of one slot (2,064 blocks at ``K = 16``), which no bench run
+reaches, so those two behaviours are not tested.
 
-The hold margins at the fast corner are thin. The worst hold slack was
-+0.048 ns at the top (run top-signoff-02), +0.036 ns in the sign-off
-timing of the top-06 layout, into a tracker SRAM's data input, and
-+0.066 ns in the partition (run part-signoff-02). The flow of run top-07
-gives +0.085 ns on its own extraction. Skew that the chip adds between
-``clk`` and ``s_axi_aclk`` (section 4), and hold uncertainty that its timing
-adds to the block's 50 ps, come out of this margin.
+The sign-off's equivalence check of the top's RTL against its netlist
+decided 13,859 of its 13,889 compare points by proof. The other 30, in the
+tracker's stage-2 power registers (``u_tracker.s2_pow_high``), rest on
+20,000 random cycles.
 
-Flat timing across the hierarchy was last run on the layouts of runs
-top-04 and part-04 (run flat-01). Its worst setup slack was +0.740 ns in
-``func`` and +0.057 ns in ``shift``, where ``test_mode`` takes ``rst_n``
-straight to every register within the bound of 9.615 ns. The hand-off
-read-back times the top with the partitions' timing views and was not run
-flat.
+The hold margins at the fast corner are thin. The worst hold slack in
+run signoff-01 is +0.072 ns at the top and +0.066 ns in the partition,
+and flat timing across the hierarchy gives +0.066 ns (run flat-02). Skew
+that the chip adds between ``clk`` and ``s_axi_aclk`` (section 4), and
+hold uncertainty that its timing adds to the block's 50 ps, come out of
+this margin.
+
+Flat timing of the layout in use (run flat-02) gives +0.879 ns of setup
+in ``func`` and +1.380 ns in ``shift``, where ``test_mode`` takes
+``rst_n`` straight to every register within the bound of 9.615 ns. The
+hand-off read-back times the top with the partitions' timing views and
+was not run flat.

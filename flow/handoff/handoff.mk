@@ -52,7 +52,7 @@ handoff_run   = $(if $(filter xeng_part,$(1)),$(HANDOFF_PART_RUN),$(HANDOFF_TOP_
 # end of its log on failure
 handoff_session = $(PNR_SCRIPT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-check handoff-timing-check handoff-pin-check handoff-check-negative
+.PHONY: handoff handoff-check handoff-timing-check handoff-pin-check handoff-check-negative handoff-clock-paths
 
 # ----------------------------------------------------------------------
 # Layout and the partition's own views
@@ -219,6 +219,20 @@ handoff-pin-check: $(HANDOFF_VIEWS)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_pins,$(level))$(newline))
 	@if [ -e $(HANDOFF_CHECK_LOGS)/pins.failed ]; then echo "hand-off abstract pins: FAIL"; exit 1; fi
 	@echo "hand-off abstract pins: PASS"
+
+# Slack between the two clocks of the top, for the skew that the
+# integration notes allow at the clock pins (a report, not a check)
+handoff-clock-paths: $(HANDOFF_VIEWS)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  libs="$(call handoff_libs,xeng_top,slow_1p08V_125C,$(HANDOFF))"; \
+	  case $$corner in fast*) libs="$(call handoff_libs,xeng_top,fast_1p32V_m40C,$(HANDOFF))";; esac; \
+	  echo "corner $$corner"; \
+	  CLOCK_PATHS_LIBS="$$libs" CLOCK_PATHS_NETLIST=$(HANDOFF)/xeng_top.v CLOCK_PATHS_SDC=$(HANDOFF)/xeng_top.func.sdc \
+	  CLOCK_PATHS_SPEF=$(HANDOFF)/xeng_top_$$corner.spef \
+	  $(PINNED) sta -no_splash -exit flow/handoff/clock_paths.tcl > $(HANDOFF_LOGS)/clock_paths_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/clock_paths_$$corner.log; exit 1; }; \
+	  grep " endpoints \| no path" $(HANDOFF_LOGS)/clock_paths_$$corner.log; \
+	done
 
 # ----------------------------------------------------------------------
 # Both read-backs
