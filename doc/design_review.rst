@@ -47,8 +47,8 @@ The findings are summarized in the table below.
    R9    the autocorrelation wraps at ``K = 32768``    low       ``INTEG_BLOCKS`` at most 16384                    write of 16385 refused
    S1    rounded alignment loses small updates at      high      dither of the bit-reversed block number           bank unit testbench long case, model
          large exponents, 36 % low                               before truncation                                 unit test (within 0.1 %)
-   S2    the 30 um channel cannot hold the chains      high      32-bit sample chain, narrow autocorrelation       routing of runs top-05 and top-06,
-         and the autocorrelation path                            path, channel of 10 rows, 37.8 um (40 um at       DRC in top-signoff-02
+   S2    the 30 um channel cannot hold the chains      high      32-bit sample chain, narrow autocorrelation       routing of runs top-06 and signoff-01,
+         and the autocorrelation path                            path, channel of 10 rows, 37.8 um (40 um at       DRC in signoff-01 and drc-extra-01
                                                                  most)
    S3    8-bit integrations saturate at half scale     high      8-bit value ``m x 2^(e+5)``, start at ``e = 0``   model unit test, bank unit testbench long
                                                                                                                    case
@@ -262,6 +262,9 @@ routed with no overflow in it, and the sign-off routing and DRC checks of that
 layout passed in run top-signoff-02. In run top-06, with the gaps between the
 partitions of a row cut to 19.2 um, global routing reached up to 153 % of
 capacity near the row gaps, and detailed routing ended with no violation.
+The same floorplan, rebuilt from a clean checkout in run signoff-01, passed
+the sign-off routing, DRC and LVS checks, and the kit's extra rules on the
+merged GDS (run drc-extra-01).
 
 3.3 S3, 8-bit saturation at half scale
 --------------------------------------

@@ -577,6 +577,7 @@ detailed routing are listed below.
    top-04 and top-05, gaps 38.4 um         5231.52    120.0    0                  clean        49.0 %
    top-06, gaps 19.2 um, width by area     5154.72    62.4     2,348              clean        54.1 %
    top-06, gaps 19.2 um, in use            5169.12    76.8     964                clean        52.8 %
+   signoff-01, the same, repair margin 15  5169.12    76.8     1,282              clean        53.1 %
    ======================================  =========  =======  =================  ===========  ===========
 
 Two other floorplans tried in run top-06 overflowed far more and were dropped.
@@ -614,7 +615,8 @@ channel. No supply strap runs along the channel on Metal3 or Metal5. Run
 top-05 routed the channel with no overflow in it, and the sign-off routing and
 DRC checks of that layout passed in run top-signoff-02. In run top-06, with the
 row gaps at 19.2 um, global routing reached up to 153 % of capacity near the
-row gaps, and detailed routing cleared it with no violation.
+row gaps, and detailed routing cleared it with no violation. That floorplan
+passed the sign-off routing and DRC checks in run signoff-01.
 
 9.6 Pins
 --------
@@ -673,9 +675,8 @@ The static IR drop limit of 2.5 % per rail is shared out between the levels,
 because a cell in a partition sees the drop of both. A partition may drop
 1.5 % from its TopMetal1 pins, and the top 1.0 % from its TopMetal2 pins to
 those of the partitions. The top's share is measured with the supply fed only
-at the pins on the west and east edges, as the chip feeds it. Run ir-01 (the
-top-05 layout with these pins drawn) gives 0.27 % on ``VDD`` and 0.26 % on
-``VSS``. The current density of every strap and via is held to the kit's DC
+at the pins on the west and east edges, as the chip feeds it. Run signoff-01
+gives 0.30 % on ``VDD`` and 0.31 % on ``VSS``. The current density of every strap and via is held to the kit's DC
 limits by the project's own script, because the sign-off command reports the
 currents but does not judge them.
 
