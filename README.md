@@ -6,49 +6,74 @@ correlator chip. It takes 64 frequency channels of 16 signal paths, forms the
 and autocorrelation per channel and path, and exports block floating point
 accumulators on a 64-bit stream once per integration. This repository is its
 implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
-synthesized reference.
+synthesized reference. The block is one hard macro, `xeng_top`, of
+5169.12 x 2646.00 um with four `xeng_part` partitions and 20 SRAMs.
 
-![Routed top level (run top-05): four partitions in staggered rows, tracker
+![Routed top level (run signoff-01): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
-## Targets and results
+## Release 1.0
 
-The sign-off command gives **SIGNOFF PASS at both levels**: the partition
-`xeng_part` in run part-signoff-02 and the top `xeng_top` in run
-top-signoff-02, each on its final routed GDS. The design is **not yet signed
-off as a whole**, because one of the project's own checks is open (the top's
-routed utilization of 49.0 % against 53 %), and the two passes came from
-separate runs, not from one `make signoff` on a clean checkout. The RTL is frozen at commit
-`d8470e0`; later RTL changes need a reason from a report, a review or a
-failing test. The table gives each target against the latest figure and the
-run that gave it (records in [runs/](runs/runs.rst)).
+Release 1.0 is commit `11c6432`. From a clean checkout,
+`make signoff SIGNOFF_FLAGS=--release` (run
+[release-01](runs/release-01.rst), 49 minutes) gave **SIGNOFF PASS at both
+levels** under the sign-off command's release bars, and all 20 of its steps
+passed: both levels rebuilt from RTL to GDS, both sign-off runs, flat
+timing, scan shift, floorplan, current density and hold buffer checks, the
+kit comparison, the four-state run, and the hand-off views with their
+read-back and its bad-input cases. **The design is signed off.** Later
+commits add only run records, documents and one report target. The table
+gives each target against the figure of that run.
 
-| Target | Specification | Partition | Top | Runs |
+| Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.053 ns | part-signoff-02, top-signoff-02 |
-| hold, fast corner, 50 ps uncertainty | >= 0 | +0.066 ns | +0.048 ns | part-signoff-02, top-signoff-02 |
-| flat timing across the hierarchy, both modes | >= 0 | - | +0.740 ns func, +0.057 ns shift (top-05 before its last repair margin) | flat-01 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | top-signoff-02 |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` (28,011 with 8) | 16,113 | part-02, top-signoff-02 |
-| utilization, routed | 53 % | 53.6 % | 49.0 % (open) | part-signoff-02, top-05 |
-| outline | about 2:1 | 2178.72 x 1292.76 um | 5231.52 x 2646.00 um | part-02, top-05 |
-| channel between partitions | at most 40 um | - | 37.80 um | top-05 |
-| static IR drop | 1.5 % partition, 1.0 % top | 0.041 % | 0.107 % (fed over every strap) | part-signoff-02, top-signoff-02 |
-| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.409 of the limit | current-01 |
-| DRC, LVS, antenna | clean | clean, extra rules included | clean, main rules | part-signoff-02, top-signoff-02 |
-| IHP and sky130 netlists | identical output streams | - | 45,696 words identical | stream-01 |
-| no control output unknown after reset | four-state run | - | passes, RTL and netlist | four-state-01 |
-| scan shift through every chain | pattern out equals pattern in | 1,031 bits, none wrong | four chains of about 9,000 flops through all partitions, 1,045 bits, none wrong | part-04, top-scan-01 |
-| coverage, mutants | 90 %; 85 % and 70 % | 99.1 % lines, 98.5 % branches | 99.4 %, 99.1 %; 26 of 30 and 19 of 20 caught | part-signoff-02, top-signoff-02 |
-| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | part-signoff-02, top-signoff-02 |
+| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-01 |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-01 |
+| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-01 |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-01 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-01 |
+| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-01 |
+| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % | release-01 |
+| channel between partition rows | at most 40 um | - | 37.80 um | release-01 |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-01 |
+| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-01 |
+| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01) | release-01 |
+| hold buffers on reset nets | none | none | none of 1,080 | release-01 |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-01 |
+| IHP and sky130 netlists | identical output streams | - | 64,192 words identical over 16 runs | release-01 |
+| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-01 |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-01 |
+| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 18 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-01 |
+| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-01 |
 
-Open items with their figures are listed in
-[signoff/pending](signoff/pending). The specification is
-[doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review findings and their tests
-in [doc/design_review.rst](doc/design_review.rst), the constraints in
+Closed: every check of the sign-off command at both levels, the outline
+goals of both levels (the top within 13,685,000 um2 at 53.1 % routed
+utilization), the kit's extra DRC rules on the merged top (run
+drc-extra-01) and every project check above. Nothing is listed in
+[signoff/pending](signoff/pending).
+
+Open, with no check failing, and listed in the integration notes' known
+limitations:
+
+- Two survivors of the partition's mutant check (95 and 102) can change an
+  output, but only with two export runs of one bank in flight or after 128
+  exports of one slot, which no bench run reaches (run mutants-02).
+- The top's equivalence check decides 30 of 13,889 compare points, in the
+  tracker's stage-2 power registers, by random cycles and not by proof.
+- Hold margins are thin: +0.066 ns in the partition and flat, +0.072 ns at
+  the top. The AXI clock may trail the core clock at the pins by at most
+  0.11 ns.
+- The currents through the top's edge supply pins were measured on the
+  earlier top-05 layout (run ir-01), and the partition-crossing current is
+  counted at neither level; an estimate by hand bounds the top's own drop
+  at about 0.7 % against its 1.0 % share.
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the review findings and their
+tests in [doc/design_review.rst](doc/design_review.rst), the constraints in
 [doc/constraints.rst](doc/constraints.rst) and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst).
+integration in [doc/integration.rst](doc/integration.rst). Every run that
+decided something is in [runs/runs.rst](runs/runs.rst), with its record.
 
 ## Build and test
 
@@ -57,24 +82,35 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model and script tests, the accumulate bank's unit testbench,
-the sign-off command's lock, design, bench, coverage and mutant checks on the top, the
-partition's flow through global placement with its floorplan, early
+the sign-off command's lock, design, bench, coverage and mutant checks on the
+top, the partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
 pairing of the IHP and sky130 constraints. It prints one line a check and
 closes with the count of checks passed and failed.
+
+The release is made by:
+
+    make signoff SIGNOFF_FLAGS=--release
+
+It rebuilds both levels from RTL to GDS, runs the sign-off command on the
+partition and then on the top, runs the project's own checks on the
+signed-off databases, writes the hand-off views and reads them back. Each
+step prints PASS or FAIL, and the run ends with the count of steps passed.
+It took 49 minutes on ten cores in run release-01.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make part-place`, `make top-place` | placed partition and top under `build/` |
-| `make part-picture`, `make top-picture` | layout pictures |
-| `make ci-flow` | partition through global placement, its checks and equivalence |
-| `make bank-bench` | accumulate bank unit testbench |
-| `make top-early` | early constraint check of the top |
 | `make part-final part-abstract`, `make top-final` | routed GDS of each level, partition views |
-| `make signoff` | both levels to GDS, both sign-offs, and the project's own checks (not yet run end to end) |
-| `make part-scan-sim`, `make top-scan-sim`, `make stream-compare`, `make four-state`, `make flat-timing`, `make current-density` | the project's own checks |
+| `make part-place`, `make top-place`, `make part-picture`, `make top-picture` | placed levels and their pictures |
+| `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels in `build/handoff/`, their read-back, and the read-back on bad views |
+| `make handoff-clock-paths` | slack between the two clocks from the hand-off views |
+| `make sky130-synth`, `make ihp-synth-flat`, `make stream-compare` | sky130 reference netlist, flat IHP netlist, and the comparison of their output streams |
+| `make flat-timing` | both levels timed flat, both modes, slow and fast |
+| `make part-scan-sim`, `make top-scan-sim` | scan shift through every chain of the routed netlists |
+| `make four-state`, `make current-density LEVEL=...`, `make hold-buffers LEVEL=...` | four-state run after reset, supply current density, hold buffer sources |
+| `make ci-flow`, `make bank-bench`, `make top-early` | partition through global placement, bank testbench, early checks of the top |
 
 `build/` is the build folder; every result in it is rebuilt from the
 committed files, and a stage is redone when the content of its inputs
@@ -85,5 +121,5 @@ changes.
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3.11 with NumPy and
 pytest, and the sign-off command `signoff`, which alone decides sign-off.
-The synthesis, layout, simulation and equivalence programs and their
-versions are listed in [tools/README.rst](tools/README.rst).
+The synthesis, layout, simulation and equivalence programs, their versions
+and the step that each runs are listed in [tools/README.rst](tools/README.rst).
