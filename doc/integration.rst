@@ -122,7 +122,11 @@ are listed below, at the typical corner (1.20 V, 25 C) with the
 workload's activity. The drop is that of the clean sign-off run
 signoff-01 on the layout in use. The currents through the pins were
 measured in run ir-01 on the top-05 layout with its supply pins redrawn
-at the edges, at the same power within 0.1 mW.
+at the edges, at the same power within 0.1 mW. The current report of the
+IR check of run release-01, summed over the end segment of every
+TopMetal2 strap, gives the same currents within 1 mA (``VDD`` 74.7 mA
+west and 52.0 mA east, ``VSS`` 75.5 mA and 50.6 mA, at most 5.8 mA
+through one pin).
 
 .. table:: Supply figures
 
@@ -462,8 +466,7 @@ the keep-out to no obstruction on Metal1 to Metal5.
 The views and figures in this document come from the runs named with them
 and in the project's README, which states the sign-off status of each
 level. The layout in use is that of run top-07 with the partition of run
-part-05, rebuilt and signed off in run signoff-01. The currents through
-the supply pins are those of the top-05 layout (run ir-01).
+part-05, rebuilt and signed off in runs signoff-01 and release-01.
 
 The three SPEF files of a level are one extraction with the kit's nominal
 RC model, written once for each corner. Sign-off takes the maximum and

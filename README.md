@@ -63,10 +63,9 @@ limitations:
 - Hold margins are thin: +0.066 ns in the partition and flat, +0.072 ns at
   the top. The AXI clock may trail the core clock at the pins by at most
   0.11 ns.
-- The currents through the top's edge supply pins were measured on the
-  earlier top-05 layout (run ir-01), and the partition-crossing current is
-  counted at neither level; an estimate by hand bounds the top's own drop
-  at about 0.7 % against its 1.0 % share.
+- The IR check counts the current that crosses a partition from one side
+  to the other at neither level; an estimate by hand bounds the top's own
+  drop at about 0.7 % against its 1.0 % share (run ir-01).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings and their
