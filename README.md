@@ -33,7 +33,7 @@ gives each target against the figure of that run.
 | flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-01 |
 | throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-01 |
 | outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-01 |
-| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % | release-01 |
+| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % (floorplan check on the final DEF, identical in both runs) | signoff-01 |
 | channel between partition rows | at most 40 um | - | 37.80 um | release-01 |
 | static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-01 |
 | DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-01 |
