@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=control",
       "+test=k20",
-      "+test=export_hold"
+      "+test=export_hold",
+      "+test=export_overlap"
     ]
   },
   "spec": "doc/plan.rst",

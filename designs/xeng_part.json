@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=control",
       "+test=k20",
-      "+test=export_hold"
+      "+test=export_hold",
+      "+test=export_overlap"
     ],
     "instance": "dut.u_part0"
   },

@@ -226,6 +226,13 @@ def build_cases(capmax=None):
         "export_hold", 13, regs(integ_blocks=16, track_shift=4, burst_level=0xFFFF, gain_target=20, cap8=5),
         mixed_channels(13), stream_beats=33 * 256,
         note="K 16, output slow up to block 31, then stalled with the exports of block 31 held"))
+    # The workload channels keep every partition behind the input, so each
+    # partition starts the export of its local channel 0 while that of its
+    # channel 15 in the block before is still leaving
+    cases.append(Case(
+        "export_overlap", 14, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
+        workload_channels(capmax), stream_beats=33 * 256,
+        note="K 16, workload channels, output ready 3 cycles in 4, two export runs of a bank in flight"))
     cases.append(Case(
         "restart", 12, regs(integ_blocks=16, track_shift=4, burst_level=13000, gain_target=25, cap8=3),
         mixed_channels(12, special_slots=(0,)), stream_beats=2 * 256 + 30, junk_beats=2,

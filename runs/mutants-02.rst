@@ -53,9 +53,10 @@ previous run of the bank still in flight.
 ===========
 
 The verdict of each survivor is listed below. Survivor 105 is killed by
-the new run ``export_hold``. Survivor 3 cannot change any output. Survivors
-95 and 102 can change an output, but the bench never reaches the state
-they need, and no test for them was found.
+the new run ``export_hold`` and survivor 95 by the new run
+``export_overlap``. Survivor 3 cannot change any output. Survivor 102 can
+change an output, but only after a stream far longer than the bench's
+limit, and no test for it was written.
 
 .. table:: Verdicts
 
@@ -64,8 +65,8 @@ they need, and no test for them was found.
    ======  ======================  ======================================================
    3       cannot differ           the extra reads change read data only in cycles
                                    whose data is never captured
-   95      can differ, not killed  needs two runs of a bank in flight, which no run
-                                   produces
+   95      killed                  ``export_overlap`` puts two runs of a bank in
+                                   flight and fails on the mutant
    102     can differ, not killed  needs sequence number 128 or more, at least 2,064
                                    blocks at K = 16
    105     killed                  ``export_hold`` fails on the mutant with 30 wrong
@@ -117,9 +118,41 @@ channel is the first of the following block (for ``u_part0`` local channels
 already buffered. ``export_hold`` stalls the output for 5,000 cycles during
 block 31 to reach this state, but the input stopped with the output, so
 ``u_part0`` started channel 0 about 1,160 cycles after the last word of
-channel 15 had left (3,000 cycles gave the same result). The comment at
-lines 45 to 49 of ``xeng_export.sv`` expects two runs in flight, but no
-input that produces them was found.
+channel 15 had left (3,000 cycles gave the same result).
+
+The state is reachable. ``run_start`` (``xeng_sequencer.sv`` line 208)
+needs only ``advance``, which is ``!hold``, and the first issue of an
+exporting channel. ``hold`` (``xeng_export.sv`` line 146) keeps the words
+of a bank that are reserved or queued below the FIFO depth of 32 and does
+not look at ``info_rd`` or ``info_wr``, so a run starts as soon as its
+bank has a free slot, with up to 31 words of the run before still queued,
+as the comment at lines 45 to 49 expects. Channels 15 and 0 run back to
+back when the next block is already in the other sample buffer, which
+happens when the partition is slower than the input. With mostly 4-bit
+channels a block takes 1,280 cycles in the partition against 2,048 of
+input, so the partition waits for every block. The workload's three 8-bit
+channels a partition take 2,000 cycles a block, so the partition falls
+behind, and in the workload run channel 0 starts 4 cycles after the last
+word of channel 15 has left, because the output is always ready. In
+``export_hold`` the stalled output also stops the input, because the
+ingress takes no exporting beat while two autocorrelation groups wait
+(``xeng_ingress.sv`` lines 79 and 85).
+
+The new run ``export_overlap`` uses the workload channels (seed 14,
+``K = 16``, 33 blocks without gaps) with the output ready three cycles in
+four at random. It gives 9,248 words in 69,780 cycles. Every partition
+meets the state once, with 9 to 15 words of the older run still queued
+(``u_part3`` at cycle 43,123, ``u_part0`` at cycle 67,694). The mutant in
+``u_part0`` alone fails the run with 16 words wrong, in each other
+partition alone with 20 to 27, and in all four with 87. The good RTL
+passes, also from random start states (seeds 2 to 4) and in the
+four-state simulator.
+
+.. code-block:: text
+
+   ERROR at 651056000 (cycle 67705): unexpected word 001080a2016bff90 in export_overlap (chan 0 i 2 j 10 kind 0 seq 1)
+   export_overlap: 9232 words received, 16 missing, 16 unexpected, 0 after block 32
+   BENCH FAIL (10 errors)
 
 3.3 Survivor 102
 ----------------
@@ -198,6 +231,25 @@ mutants and caught 105, as quoted below.
    note: survivor 95 (control): rtl/part/xeng_sequencer.sv:208: 'issue_slot == 2'd0' inverted ...
    note: survivor 102 (control): rtl/part/xeng_export.sv:119: bit 1 of 'info[info_wr] <= run_info' inverted ...
 
+
+The run ``export_overlap`` was added the same way (section 3.2), and the
+partition's and the top's bench, coverage, gate-level and mutant checks
+were run again with both new runs, on the netlists of run signoff-01
+(``--only bench,coverage,mutants,gatesim``). Every gate-level run passed
+from all start states. The partition's check caught 95 as well, and the
+top's kept its figures.
+
+.. code-block:: text
+
+   xeng_part  PASS  bench 12 of 12, coverage 3 of 3, gatesim 18 of 18, mutants 2 of 2
+   mutants all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   note: survivor 3 (all): rtl/part/xeng_operands.sv:146: ...
+   note: survivor 102 (control): rtl/part/xeng_export.sv:119: ...
+   xeng_top   PASS  bench 13 of 13, coverage 3 of 3, gatesim 18 of 18, mutants 2 of 2
+   mutants all 86.667 % (at least 85), 26 of 30 caught
+   mutants control 95 % (at least 70), 19 of 20 caught
+
 5. Runs
 =======
 
@@ -235,13 +287,14 @@ The new run gave the results below.
 
 .. table:: Before and after
 
-   ==========================  ==========================  ==========================
-   Figure                      partition check             with ``export_hold``
-   ==========================  ==========================  ==========================
-   survivors with an answer    0 of 4                      4 of 4, 1 by test
-   survivors killed by a test  0                           1 (105)
-   control mutants caught      17 of 20 (85 %)             18 of 20 (90 %)
-   ==========================  ==========================  ==========================
+   ==========================  ===================  ===================  ===================
+   Figure                      partition check      with                 with both new runs
+                               (signoff-01)         ``export_hold``
+   ==========================  ===================  ===================  ===================
+   survivors with an answer    0 of 4               4 of 4               4 of 4
+   survivors killed by a test  0                    1 (105)              2 (105, 95)
+   control mutants caught      17 of 20 (85 %)      18 of 20 (90 %)      19 of 20 (95 %)
+   ==========================  ===================  ===================  ===================
 
 6. Not checked
 ==============
@@ -250,14 +303,15 @@ The new run gave the results below.
   so its mutants act in all four partitions, not only in ``u_part0``. The
   hand copies switched the mutants on in ``u_part0`` only, and runs with
   all four partitions mutated were not made.
-* Survivors 95 and 102 stay open. Each can change an output, and no
-  test reaches the state that it needs within the bench's limit of 30
-  seconds a run.
+* Survivor 102 stays open. It can change an output, and no test reaches
+  the state that it needs within the bench's limit of 30 seconds a run.
+* ``export_overlap`` meets its state with a margin of 9 to 15 queued
+  words under a fixed pattern of output readiness, so a change of the
+  partition's timing can move the run away from it. It was generated and
+  run for the build of 6 cells only.
 * The hand runs started from all ones only. Random starts were not run.
 * Mutant 3 was not run with ``export_hold``, and mutant 102 only with the
   first version of its stall (3,000 cycles).
-* Whether any legal input puts two runs of a bank in flight, as survivor
-  95 needs, was not decided.
 * A stream of 2,064 blocks or more for survivor 102 was not run.
 * The reasons of section 3 are read from the RTL and were not proved by a
   tool.

@@ -1177,6 +1177,22 @@ module xeng_top_tb;
         words_open = 1'b0;
     endtask
 
+    // Two export runs of a bank in flight. The workload channels keep every
+    // partition behind the input, so the next block is already buffered when
+    // the last channel of a block ends. Partition p exports its local channels
+    // 15 and 0 in blocks 19 + 4 (3 - p) and 20 + 4 (3 - p), and with the output
+    // ready three cycles in four the first run is still leaving when the
+    // second starts.
+    task automatic test_export_overlap();
+        watchdog_cycles = 120000;
+        out_ready_mode = 1;
+        start_case("export_overlap");
+        drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
+        stop_and_check(60000);
+        check_quiet(50);
+        words_open = 1'b0;
+    endtask
+
     // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
@@ -1188,15 +1204,16 @@ module xeng_top_tb;
         random_state = 32'h9E37_79B9 ^ {24'd0, 8'(test_name.len())};
         startup();
         case (test_name)
-            "workload":     test_workload();
-            "k17":          test_k17();
-            "core_reset":   test_core_reset();
-            "axi_reset":    test_axi_reset();
-            "resets":       test_resets();
-            "control":      test_control();
-            "k20":          test_k20();
-            "export_hold":  test_export_hold();
-            default:        error({"unknown test ", test_name});
+            "workload":       test_workload();
+            "k17":            test_k17();
+            "core_reset":     test_core_reset();
+            "axi_reset":      test_axi_reset();
+            "resets":         test_resets();
+            "control":        test_control();
+            "k20":            test_k20();
+            "export_hold":    test_export_hold();
+            "export_overlap": test_export_overlap();
+            default:          error({"unknown test ", test_name});
         endcase
         $display("%s: %0d cycles", test_name, cycle);
         finish_run();
