@@ -494,12 +494,12 @@ output word with ``sat`` at 1.
 The top's mutant check in run signoff-01 caught 26 of 30 mutants, and 19
 of 20 in control logic. Of its five survivors, four cannot change any
 output and one moves only the release latency of the core reset, which
-the interface leaves free (run mutants-01). The partition's check, with
-the bench run ``export_hold`` added, catches 29 of 30 and 18 of 20 (run
-mutants-02). Of its three survivors, one cannot change any output. Two
-can, but only with two export runs of one bank in flight or after 128
-exports of one slot (2,064 blocks at ``K = 16``), which no bench run
-reaches, so those two behaviours are not tested.
+the interface leaves free (run mutants-01). The partition's check, with the bench runs
+``export_hold`` and ``export_overlap`` added, catches 29 of 30 and 19 of
+20 (run mutants-02). Of its two survivors, one cannot change any output.
+The other can, but only after 128 exports of one slot (2,064 blocks at
+``K = 16``), which no bench run reaches, so that behaviour (bit 7 of the
+sequence number in the second entry of a bank's run queue) is not tested.
 
 The sign-off's equivalence check of the top's RTL against its netlist
 decided 13,859 of its 13,889 compare points by proof. The other 30, in the

@@ -49,4 +49,6 @@ and of global routing for routed runs.
    drc-extra-01  2026-12-23  xeng_top   DRC, extra rules      -       -       -       -         0          -          merged top of signoff-01, 862 rules
    release-01    2026-12-23  xeng_part  release make signoff  +1.011  0.000   +0.066  0         0          1,468,332  SIGNOFF PASS, release bars, commit 11c6432
    release-01    2026-12-23  xeng_top   release make signoff  +0.880  0.000   +0.072  1,282     0          1,047,430  SIGNOFF PASS, release bars, 20 of 20 steps
+   release-02    2026-12-23  xeng_part  release make signoff  +1.011  0.000   +0.066  0         0          1,468,332  SIGNOFF PASS, release bars, commit c99cf22
+   release-02    2026-12-23  xeng_top   release make signoff  +0.880  0.000   +0.072  1,282     0          1,047,430  SIGNOFF PASS, bench with export_overlap
    ============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

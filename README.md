@@ -14,37 +14,37 @@ SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_r
 
 ## Release 1.0
 
-Release 1.0 is commit `11c6432`. From a clean checkout,
+Release 1.0 is commit `c99cf22`. From a clean checkout,
 `make signoff SIGNOFF_FLAGS=--release` (run
-[release-01](runs/release-01.rst), 49 minutes) gave **SIGNOFF PASS at both
+[release-02](runs/release-02.rst), 40 minutes) gave **SIGNOFF PASS at both
 levels** under the sign-off command's release bars, and all 20 of its steps
 passed: both levels rebuilt from RTL to GDS, both sign-off runs, flat
 timing, scan shift, floorplan, current density and hold buffer checks, the
 kit comparison, the four-state run, and the hand-off views with their
 read-back and its bad-input cases. **The design is signed off.** Later
-commits add only run records, documents and one report target. The table
+commits add only run records and documents. The table
 gives each target against the figure of that run.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-01 |
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-01 |
-| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-01 |
-| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-01 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-01 |
-| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-01 |
+| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-02 |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-02 |
+| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-02 |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-02 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-02 |
+| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-02 |
 | utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % (floorplan check on the final DEF, identical in both runs) | signoff-01 |
-| channel between partition rows | at most 40 um | - | 37.80 um | release-01 |
-| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-01 |
-| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-01 |
-| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01) | release-01 |
-| hold buffers on reset nets | none | none | none of 1,080 | release-01 |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-01 |
-| IHP and sky130 netlists | identical output streams | - | 64,192 words identical over 16 runs | release-01 |
-| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-01 |
-| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-01 |
-| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 18 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-01 |
-| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-01 |
+| channel between partition rows | at most 40 um | - | 37.80 um | release-02 |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-02 |
+| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-02 |
+| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01) | release-02 |
+| hold buffers on reset nets | none | none | none of 1,080 | release-02 |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-02 |
+| IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs | release-02 |
+| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-02 |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-02 |
+| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-02 |
+| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-02 |
 
 Closed: every check of the sign-off command at both levels, the outline
 goals of both levels (the top within 13,685,000 um2 at 53.1 % routed
@@ -55,9 +55,9 @@ drc-extra-01) and every project check above. Nothing is listed in
 Open, with no check failing, and listed in the integration notes' known
 limitations:
 
-- Two survivors of the partition's mutant check (95 and 102) can change an
-  output, but only with two export runs of one bank in flight or after 128
-  exports of one slot, which no bench run reaches (run mutants-02).
+- One survivor of the partition's mutant check (102) can change an output,
+  but only after 128 exports of one slot (2,064 blocks at K = 16), far
+  beyond the bench's limit of 30 seconds a run (run mutants-02).
 - The top's equivalence check decides 30 of 13,889 compare points, in the
   tracker's stage-2 power registers, by random cycles and not by proof.
 - Hold margins are thin: +0.066 ns in the partition and flat, +0.072 ns at
@@ -95,7 +95,7 @@ It rebuilds both levels from RTL to GDS, runs the sign-off command on the
 partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
-It took 49 minutes on ten cores in run release-01.
+It took 40 minutes on ten cores in run release-02.
 
 Other targets:
 
