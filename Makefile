@@ -397,6 +397,59 @@ hold-buffers-negative:
 	grep -q "^hold buffers: FAIL" build/$(LEVEL)/hold_negative/hold_buffers.rpt
 
 # ----------------------------------------------------------------------
+# Antennas across the partitions' edges
+# ----------------------------------------------------------------------
+
+# The kit's antenna deck decides once per net, over all metals, whether a
+# gate has a diode, so a diode that a net reaches only through a higher
+# metal protects it at the lower ones too. The top joins the partitions'
+# pins on such nets. A stricter copy of the deck, written into the build
+# folder by scripts/antenna_strict.py, runs on the merged top (about half
+# an hour) and fails on any gate over a ratio of 220.
+ANTENNA_DECK    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_WORK    ?= build/antenna
+ANTENNA_GDS     ?= build/xeng_top/final.gds
+ANTENNA_THREADS ?= $(TOOL_THREADS)
+
+$(ANTENNA_WORK)/strict.drc: scripts/antenna_strict.py $(ANTENNA_DECK)
+	mkdir -p $(@D)
+	python3 scripts/antenna_strict.py deck --kit-deck $(ANTENNA_DECK) --output $@
+
+top-antenna: $(ANTENNA_WORK)/strict.drc
+	rm -f $(ANTENNA_WORK)/xeng_top.lyrdb
+	$(PINNED) klayout -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=xeng_top \
+	  -rd report=$(abspath $(ANTENNA_WORK))/xeng_top.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  -rd log=$(abspath $(ANTENNA_WORK))/xeng_top.drc.log > $(ANTENNA_WORK)/xeng_top.out 2>&1 \
+	  || { tail -20 $(ANTENNA_WORK)/xeng_top.out; exit 1; }
+	python3 scripts/antenna_strict.py judge --report $(ANTENNA_WORK)/xeng_top.lyrdb | tee $(ANTENNA_WORK)/xeng_top.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+# The strict deck must flag both gates of the test layout, the one whose
+# diode joins only through Metal3 included, and the kit's deck only the
+# gate without a diode.
+ANTENNA_NEGATIVE = $(ANTENNA_WORK)/negative
+
+# $(call antenna_case,DECK,NAME)
+antenna_case = klayout -b -r $(1) -rd input=$(abspath $(ANTENNA_NEGATIVE))/cases.gds -rd topcell=top -rd threads=1 \
+  -rd report=$(abspath $(ANTENNA_NEGATIVE))/$(2).lyrdb > $(ANTENNA_NEGATIVE)/$(2).out 2>&1 \
+  || { tail -20 $(ANTENNA_NEGATIVE)/$(2).out; exit 1; }
+
+antenna-negative: $(ANTENNA_WORK)/strict.drc
+	mkdir -p $(ANTENNA_NEGATIVE)
+	klayout -b -r tests/cases/antenna/make_gds.py -rd output=$(abspath $(ANTENNA_NEGATIVE))/cases.gds
+	$(call antenna_case,$<,strict)
+	$(call antenna_case,$(ANTENNA_DECK),kit)
+	! python3 scripts/antenna_strict.py judge --report $(ANTENNA_NEGATIVE)/strict.lyrdb > $(ANTENNA_NEGATIVE)/strict.rpt
+	cat $(ANTENNA_NEGATIVE)/strict.rpt
+	grep -q "^  gate in joined_above at" $(ANTENNA_NEGATIVE)/strict.rpt
+	grep -q "^  gate in bare at" $(ANTENNA_NEGATIVE)/strict.rpt
+	! python3 scripts/antenna_strict.py judge --report $(ANTENNA_NEGATIVE)/kit.lyrdb > $(ANTENNA_NEGATIVE)/kit.rpt
+	grep -q "^  gate in bare at" $(ANTENNA_NEGATIVE)/kit.rpt
+	! grep -q "^  gate in joined_above at" $(ANTENNA_NEGATIVE)/kit.rpt
+
+.PHONY: top-antenna antenna-negative
+
+# ----------------------------------------------------------------------
 # Full rebuild and sign-off
 # ----------------------------------------------------------------------
 

@@ -47,6 +47,7 @@ check part-early        signoff run signoff/xeng_part.toml --early build/xeng_pa
                             --out build/checks/early_part
 check top-early         make --no-print-directory top-early
 check constraint-pairs  python3 scripts/pair_constraints.py
+check antenna-negative  make --no-print-directory antenna-negative
 
 echo
 if [ "$failed" -gt 0 ]; then

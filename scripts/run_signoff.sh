@@ -70,6 +70,8 @@ step top-current        make --no-print-directory current-density LEVEL=xeng_top
 step part-hold          make --no-print-directory hold-buffers LEVEL=xeng_part
 step top-hold           make --no-print-directory hold-buffers LEVEL=xeng_top
 step top-hold-negative  make --no-print-directory hold-buffers-negative LEVEL=xeng_top
+step antenna-negative   make --no-print-directory antenna-negative
+step top-antenna        make --no-print-directory top-antenna
 
 # ----------------------------------------------------------------------
 # Kit comparison and four-state run
