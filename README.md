@@ -37,7 +37,7 @@ gives each target against the figure of that run.
 | channel between partition rows | at most 40 um | - | 37.80 um | release-02 |
 | static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-02 |
 | DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-02 |
-| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01) | release-02 |
+| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01; strict antenna deck on the merged GDS in antenna-01, no gate over a ratio of 220) | release-02 |
 | hold buffers on reset nets | none | none | none of 1,080 | release-02 |
 | synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-02 |
 | IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs | release-02 |
@@ -49,7 +49,9 @@ gives each target against the figure of that run.
 Closed: every check of the sign-off command at both levels, the outline
 goals of both levels (the top within 13,685,000 um2 at 53.1 % routed
 utilization), the kit's extra DRC rules on the merged top (run
-drc-extra-01) and every project check above. Nothing is listed in
+drc-extra-01), a stricter copy of the kit's antenna deck on the merged top
+(run antenna-01, added to `make signoff` after release-02) and every
+project check above. Nothing is listed in
 [signoff/pending](signoff/pending).
 
 Open, with no check failing, and listed in the integration notes' known
@@ -109,6 +111,7 @@ Other targets:
 | `make flat-timing` | both levels timed flat, both modes, slow and fast |
 | `make part-scan-sim`, `make top-scan-sim` | scan shift through every chain of the routed netlists |
 | `make four-state`, `make current-density LEVEL=...`, `make hold-buffers LEVEL=...` | four-state run after reset, supply current density, hold buffer sources |
+| `make top-antenna`, `make antenna-negative` | strict antenna deck on the merged top, and its test layout that must fail |
 | `make ci-flow`, `make bank-bench`, `make top-early` | partition through global placement, bank testbench, early checks of the top |
 
 `build/` is the build folder; every result in it is rebuilt from the
