@@ -453,6 +453,15 @@ written from and the reference registers, and lists the arrivals at them and
 over each tree at every corner. The three SPEF files of a level are the same
 extraction, because the kit's extraction rules hold one model (section 10).
 
+The top's LEF carries antenna values for the chip's router: a gate area
+on each of its 322 inputs that reach a gate (the two low address bits of
+each AXI address, which the block ignores, reach none) and a diffusion area
+on each of its 111 outputs. Inside the block, an antenna diode stands
+beside each partition input and beside each gate that a partition drives.
+A stricter copy of the kit's antenna deck, which looks up a net's diode
+layer by layer, found no gate over its ratio on the merged top (run
+antenna-01, ``make top-antenna``).
+
 ``make handoff-check`` reads each level's netlist, SPEF and SDC in the open
 timer and compares the slack with the layout program on the same database
 and with the flow's own report. It reads each LEF into a new floorplan and
