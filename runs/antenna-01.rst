@@ -21,8 +21,12 @@ partitions' pins on such nets, and the partition's abstract carries no
 antenna values, so the router's repair at the top cannot see the gates
 inside a partition. The top's flow puts an antenna diode beside each
 partition input and beside each gate that a partition drives
-(``flow/xeng_top/antenna_diodes.tcl``), and no check had yet shown that
-these suffice. This run checked the merged GDS once with a stricter deck.
+(``flow/xeng_top/antenna_diodes.tcl``). A stricter deck had run once by
+hand on the merged GDS of the earlier layout top-04 and found no marker
+(run top-signoff-01, section 4), but neither that deck nor its run was
+part of the project, and the final layout had not been checked. This run
+checked the merged GDS of the final layout with a stricter deck that
+``make`` now writes and judges.
 
 2. Method
 =========
