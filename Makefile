@@ -397,6 +397,46 @@ hold-buffers-negative:
 	grep -q "^hold buffers: FAIL" build/$(LEVEL)/hold_negative/hold_buffers.rpt
 
 # ----------------------------------------------------------------------
+# Sequence numbers past 127
+# ----------------------------------------------------------------------
+
+# The top testbench's run seq_wrap takes every slot past sequence number
+# 127 (4.3 million cycles, far beyond the sign-off bench's 30 s a run), on
+# the two-state bench with every bit starting at 1. seq-wrap-mutant runs it
+# on a copy of the RTL with survivor 102 of the partition's mutant check
+# applied (tests/cases/seq_wrap/mutant_102.patch), and must fail.
+SEQ_WRAP_WORK  ?= build/seq_wrap
+SEQ_WRAP_BENCH := tb/xeng_tb_pkg.sv tb/xeng_top_tb.sv
+
+# $(call seq_wrap_run,RTL_ROOT,WORK)
+define seq_wrap_run
+	mkdir -p $(2)
+	python3 scripts/gate_models.py --liberty $(IHP_CELL_LIB) --cell sg13g2_slgcp_1 --output $(2)/clock_gates.v
+	printf '%s\n' +define+FUNCTIONAL $(abspath $(2))/clock_gates.v $(IHP_SRAM_MODELS) \
+	  $(addprefix $(abspath $(1))/,$(IHP_RTL)) $(abspath $(SEQ_WRAP_BENCH)) > $(2)/files.f
+	$(PINNED) $(call build_bench,$(2)/files.f,xeng_top_tb,$(abspath $(2))/obj) > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; exit 1; }
+	$(PINNED) $(2)/obj/bench $(bench_ones) +test=seq_wrap > $(2)/run.log 2>&1; \
+	  echo "bench exit status $$?" >> $(2)/run.log
+	grep -E "^(ERROR|seq_wrap|BENCH|bench exit)" $(2)/run.log | head -20
+endef
+
+seq-wrap-bench:
+	$(call seq_wrap_run,.,$(SEQ_WRAP_WORK)/rtl)
+	grep -qx "BENCH PASS" $(SEQ_WRAP_WORK)/rtl/run.log
+	grep -q "^seq_wrap second stream: .* highest seq 129$$" $(SEQ_WRAP_WORK)/rtl/run.log
+
+seq-wrap-mutant:
+	rm -rf $(SEQ_WRAP_WORK)/mutant_102
+	mkdir -p $(SEQ_WRAP_WORK)/mutant_102
+	cp -r rtl $(SEQ_WRAP_WORK)/mutant_102/
+	patch -s -p1 -d $(SEQ_WRAP_WORK)/mutant_102 < tests/cases/seq_wrap/mutant_102.patch
+	$(call seq_wrap_run,$(SEQ_WRAP_WORK)/mutant_102,$(SEQ_WRAP_WORK)/mutant_102)
+	grep -q "^BENCH FAIL" $(SEQ_WRAP_WORK)/mutant_102/run.log
+
+.PHONY: seq-wrap-bench seq-wrap-mutant
+
+# ----------------------------------------------------------------------
 # Antennas across the partitions' edges
 # ----------------------------------------------------------------------
 

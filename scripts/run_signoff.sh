@@ -74,11 +74,13 @@ step antenna-negative   make --no-print-directory antenna-negative
 step top-antenna        make --no-print-directory top-antenna
 
 # ----------------------------------------------------------------------
-# Kit comparison and four-state run
+# Kit comparison, four-state run and the long bench run
 # ----------------------------------------------------------------------
 
 step stream-compare     make --no-print-directory stream-compare
 step four-state         make --no-print-directory four-state
+step seq-wrap           make --no-print-directory seq-wrap-bench
+step seq-wrap-mutant    make --no-print-directory seq-wrap-mutant
 
 # ----------------------------------------------------------------------
 # Hand-off views from the signed-off databases, read back

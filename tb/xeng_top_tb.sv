@@ -122,6 +122,13 @@ module xeng_top_tb;
     int          show_words = 5;
     bit          print_words = 1'b0;
 
+    // Header check of long streams (test seq_wrap)
+    localparam int WORDS_PER_EXPORT = 136;
+    bit          header_only = 1'b0;
+    int          header_runs [64];
+    int          header_words [64];
+    int          header_seq [64];
+
     int          accepted = 0;
     longint      accept_cycle [$];
     bit          beats_abort = 1'b0;
@@ -314,6 +321,10 @@ module xeng_top_tb;
             error($sformatf("output word %016h outside a checked stream", word));
             return;
         end
+        if (header_only) begin
+            take_header(word);
+            return;
+        end
         if (!expected_index.exists(word)) begin
             unexpected_count++;
             if (unexpected_count <= show_words)
@@ -349,6 +360,74 @@ module xeng_top_tb;
         end
         $display("%s: %0d words received, %0d missing, %0d unexpected, %0d after block %0d",
                  case_name, received_count, missing, unexpected_count, late, last_block);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Header check of long streams
+    // ------------------------------------------------------------------
+    // A stream too long for expected words is checked by its headers: each
+    // export of a channel leaves as one run of 136 words (120 cross, 16 auto)
+    // that all carry the export's sequence number, and the n-th export of a
+    // channel in a stream (n from 0) carries n modulo 256. Runs of one
+    // channel are K blocks apart, so they never mix.
+
+    function automatic void header_reset();
+        foreach (header_runs[channel]) begin
+            header_runs[channel] = 0;
+            header_words[channel] = 0;
+            header_seq[channel] = -1;
+        end
+        received_count = 0;
+        unexpected_count = 0;
+    endfunction
+
+    function automatic void take_header(logic [63:0] word);
+        int channel;
+        int seq;
+        channel = int'(word[45:40]);
+        seq = int'(word[59:52]);
+        received_count++;
+        if (header_words[channel] > 0 && header_words[channel] < WORDS_PER_EXPORT
+                && seq == header_seq[channel]) begin
+            header_words[channel]++;
+            return;
+        end
+        if (header_runs[channel] > 0 && header_words[channel] != WORDS_PER_EXPORT) begin
+            unexpected_count++;
+            error($sformatf("channel %0d: export %0d (seq %0d) ended after %0d words; next word %016h has seq %0d",
+                            channel, header_runs[channel] - 1, header_seq[channel], header_words[channel],
+                            word, seq));
+        end
+        if (seq != header_runs[channel] % 256) begin
+            unexpected_count++;
+            error($sformatf("channel %0d: export %0d begins with seq %0d in word %016h",
+                            channel, header_runs[channel], seq, word));
+        end
+        header_seq[channel] = seq;
+        header_words[channel] = 1;
+        header_runs[channel]++;
+    endfunction
+
+    // Every channel must have made one export for each of its boundaries
+    // from block K on, up to the last block, each of them complete
+    task automatic header_check_counts(int last_block, int integ_blocks);
+        int offset;
+        int expected;
+        int highest;
+        highest = -1;
+        for (int channel = 0; channel < 64; channel++) begin
+            offset = (slot_of(channel) * integ_blocks) / 16;
+            expected = (last_block >= offset + integ_blocks) ? (last_block - offset) / integ_blocks : 0;
+            if (header_runs[channel] != expected)
+                error($sformatf("channel %0d: %0d exports, expected %0d up to block %0d",
+                                channel, header_runs[channel], expected, last_block));
+            else if (expected > 0 && header_words[channel] != WORDS_PER_EXPORT)
+                error($sformatf("channel %0d: last export has %0d words", channel, header_words[channel]));
+            if (header_runs[channel] - 1 > highest)
+                highest = header_runs[channel] - 1;
+        end
+        $display("%s: %0d words received in %0d blocks, %0d runs out of order, highest seq %0d",
+                 case_name, received_count, last_block + 1, unexpected_count, highest);
     endtask
 
     // ------------------------------------------------------------------
@@ -1193,6 +1272,50 @@ module xeng_top_tb;
         words_open = 1'b0;
     endtask
 
+    // One stream of whole blocks, checked by its headers
+    task automatic header_stream(int blocks);
+        header_reset();
+        header_only = 1'b1;
+        accepted = 0;
+        accept_cycle.delete();
+        beats_abort = 1'b0;
+        words_open = 1'b1;
+        stop_written = 1'b0;
+        write_expect(REG_CTRL, 32'd1, OKAY);
+        drive_beats(0, 0, blocks * 256, 1'b0);
+        write_expect(REG_CTRL, 32'd0, OKAY);
+        stop_written = 1'b1;
+        wait_not_busy(20000);
+        header_check_counts((accepted - 1) / 256, int'(settings[SET_K]));
+        check_quiet(50);
+        words_open = 1'b0;
+        header_only = 1'b0;
+    endtask
+
+    // Sequence numbers past 127. Each bank of a partition's export stage
+    // queues the information of its runs, sequence number included, in two
+    // entries that it fills in turn. At K = 16 every partition exports one
+    // channel a block, so each bank starts one run a block from block 16 on.
+    // A first stream of 17 blocks makes one run in each bank, so that in the
+    // second stream the run of block 2064, the first whose sequence number
+    // has bit 7 set (slot 0, seq 128), goes into the second entry after a run
+    // with bit 7 clear in the first. The second stream of 2081 blocks takes
+    // every slot past seq 127. Words are checked by their headers only. At
+    // 4.3 million cycles this run is far longer than a run of the sign-off
+    // bench may be, and it runs on its own (make seq-wrap-bench).
+    task automatic test_seq_wrap();
+        watchdog_cycles = 4_500_000;
+        out_ready_mode = 0;
+        load_case("workload");
+        if (int'(settings[SET_K]) != 16)
+            error("seq_wrap needs a case at K = 16");
+        program_case();
+        case_name = "seq_wrap first stream";
+        header_stream(17);
+        case_name = "seq_wrap second stream";
+        header_stream(2081);
+    endtask
+
     // ------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------
@@ -1213,6 +1336,7 @@ module xeng_top_tb;
             "k20":            test_k20();
             "export_hold":    test_export_hold();
             "export_overlap": test_export_overlap();
+            "seq_wrap":       test_seq_wrap();
             default:          error({"unknown test ", test_name});
         endcase
         $display("%s: %0d cycles", test_name, cycle);
