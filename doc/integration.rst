@@ -507,8 +507,10 @@ the interface leaves free (run mutants-01). The partition's check, with the benc
 ``export_hold`` and ``export_overlap`` added, catches 29 of 30 and 19 of
 20 (run mutants-02). Of its two survivors, one cannot change any output.
 The other can, but only after 128 exports of one slot (2,064 blocks at
-``K = 16``), which no bench run reaches, so that behaviour (bit 7 of the
-sequence number in the second entry of a bank's run queue) is not tested.
+``K = 16``), which no run of the sign-off bench reaches in its 30 seconds.
+The project's long run ``seq_wrap`` (``make seq-wrap-bench``, 4.3 million
+cycles) reaches sequence number 129 in every slot, checks the word
+headers, and fails on that mutant (run mutants-03).
 
 The sign-off's equivalence check of the top's RTL against its netlist
 decided 13,859 of its 13,889 compare points by proof. The other 30, in the

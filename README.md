@@ -57,9 +57,12 @@ project check above. Nothing is listed in
 Open, with no check failing, and listed in the integration notes' known
 limitations:
 
-- One survivor of the partition's mutant check (102) can change an output,
-  but only after 128 exports of one slot (2,064 blocks at K = 16), far
-  beyond the bench's limit of 30 seconds a run (run mutants-02).
+- One survivor of the sign-off command's partition mutant check (102) can
+  change an output only after 128 exports of one slot (2,064 blocks at
+  K = 16), far beyond that bench's limit of 30 seconds a run, so the
+  command still counts it as a survivor. The project's own long run
+  `make seq-wrap-bench` (4.3 million cycles) passes on the RTL and fails
+  on the mutant (run mutants-03).
 - The top's equivalence check decides 30 of 13,889 compare points, in the
   tracker's stage-2 power registers, by random cycles and not by proof.
 - Hold margins are thin: +0.066 ns in the partition and flat, +0.072 ns at
@@ -112,6 +115,7 @@ Other targets:
 | `make part-scan-sim`, `make top-scan-sim` | scan shift through every chain of the routed netlists |
 | `make four-state`, `make current-density LEVEL=...`, `make hold-buffers LEVEL=...` | four-state run after reset, supply current density, hold buffer sources |
 | `make top-antenna`, `make antenna-negative` | strict antenna deck on the merged top, and its test layout that must fail |
+| `make seq-wrap-bench`, `make seq-wrap-mutant` | long run past sequence number 127 on the RTL, and on the RTL with partition mutant 102, which must fail |
 | `make ci-flow`, `make bank-bench`, `make top-early` | partition through global placement, bank testbench, early checks of the top |
 
 `build/` is the build folder; every result in it is rebuilt from the
