@@ -475,7 +475,8 @@ the keep-out to no obstruction on Metal1 to Metal5.
 The views and figures in this document come from the runs named with them
 and in the project's README, which states the sign-off status of each
 level. The layout in use is that of run top-07 with the partition of run
-part-05, rebuilt and signed off in runs signoff-01 and release-01.
+part-05, rebuilt and signed off in runs signoff-01, release-01, release-02
+and release-04.
 
 The three SPEF files of a level are one extraction with the kit's nominal
 RC model, written once for each corner. Sign-off takes the maximum and

@@ -12,45 +12,50 @@ synthesized reference. The block is one hard macro, `xeng_top`, of
 ![Routed top level (run signoff-01): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `c99cf22`. From a clean checkout,
+Release 1.0.1 is commit `999614d`. From a clean checkout,
 `make signoff SIGNOFF_FLAGS=--release` (run
-[release-02](runs/release-02.rst), 40 minutes) gave **SIGNOFF PASS at both
-levels** under the sign-off command's release bars, and all 20 of its steps
+[release-04](runs/release-04.rst), 67 minutes) gave **SIGNOFF PASS at both
+levels** under the sign-off command's release bars, and all 24 of its steps
 passed: both levels rebuilt from RTL to GDS, both sign-off runs, flat
 timing, scan shift, floorplan, current density and hold buffer checks, the
-kit comparison, the four-state run, and the hand-off views with their
-read-back and its bad-input cases. **The design is signed off.** Later
-commits add only run records and documents. The table
-gives each target against the figure of that run.
+strict antenna deck on the merged top, the kit comparison, the four-state
+run, the long run past sequence number 127 with its mutant case, and the
+hand-off views with their read-back and its bad-input cases. **The design
+is signed off.** Release 1.0.1 has the RTL, constraints and layout of
+release 1.0 (commit `c99cf22`, run [release-02](runs/release-02.rst), 20 of
+20 steps): the routed DEF files of both runs are identical, and release
+1.0.1 adds the antenna check, the long bench run and records. Later
+commits add only run records and documents. The table gives each target
+against the figure of run release-04.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-02 |
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-02 |
-| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-02 |
-| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-02 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-02 |
-| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-02 |
+| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-04 |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-04 |
+| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-04 |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-04 |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-04 |
+| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-04 |
 | utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % (floorplan check on the final DEF, identical in both runs) | signoff-01 |
-| channel between partition rows | at most 40 um | - | 37.80 um | release-02 |
-| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-02 |
-| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-02 |
-| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01; strict antenna deck on the merged GDS in antenna-01, no gate over a ratio of 220) | release-02 |
-| hold buffers on reset nets | none | none | none of 1,080 | release-02 |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-02 |
-| IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs | release-02 |
-| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-02 |
-| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-02 |
-| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-02 |
-| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-02 |
+| channel between partition rows | at most 40 um | - | 37.80 um | release-04 |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-04 |
+| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-04 |
+| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01; strict antenna deck on the merged GDS, no gate over a ratio of 220, also in antenna-01) | release-04 |
+| hold buffers on reset nets | none | none | none of 1,080 | release-04 |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-04 |
+| IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs | release-04 |
+| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-04 |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-04 |
+| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-04 |
+| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-04 |
 
 Closed: every check of the sign-off command at both levels, the outline
 goals of both levels (the top within 13,685,000 um2 at 53.1 % routed
 utilization), the kit's extra DRC rules on the merged top (run
 drc-extra-01), a stricter copy of the kit's antenna deck on the merged top
-(run antenna-01, added to `make signoff` after release-02) and every
+(run antenna-01, and a step of `make signoff` since release-04) and every
 project check above. Nothing is listed in
 [signoff/pending](signoff/pending).
 
@@ -89,7 +94,8 @@ It runs the model and script tests, the accumulate bank's unit testbench,
 the sign-off command's lock, design, bench, coverage and mutant checks on the
 top, the partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
-pairing of the IHP and sky130 constraints. It prints one line a check and
+pairing of the IHP and sky130 constraints, and the strict antenna deck on
+its test layout. It prints one line a check and
 closes with the count of checks passed and failed.
 
 The release is made by:
@@ -100,7 +106,7 @@ It rebuilds both levels from RTL to GDS, runs the sign-off command on the
 partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
-It took 40 minutes on ten cores in run release-02.
+It took 67 minutes on ten cores in run release-04.
 
 Other targets:
 
