@@ -1,4 +1,4 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# constraints as the layout program writes them (header line left out)
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
