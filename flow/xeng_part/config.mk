@@ -66,6 +66,12 @@ export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE  = 8
 
+# Repair keeps 20 % of each capacitance and slew limit in hand. Sign-off
+# raises the extracted wire capacitance by 12 % at the slow corner, and a
+# net repaired to 80 % of its limit ends below 90 % there.
+export CAP_MARGIN        = 20
+export SLEW_MARGIN       = 20
+
 # CTS_ARGS replaces the flow's own tree options, so the cluster size is
 # repeated here. Without a skew bound the tree builder spends skew on
 # timing, and port budgets count from the mean arrival.

@@ -95,10 +95,11 @@ export DONT_BUFFER_PORTS      = 1
 export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE  = 8
 
-# Repair keeps 15 % of each capacitance limit in hand. Sign-off times the
-# slow corner with the extraction's capacitance raised by 12 %, so a
-# buffer repaired to 10 % ended at 316 fF against its limit of 300 fF.
-export CAP_MARGIN        = 15
+# Repair keeps 20 % of each capacitance and slew limit in hand. Sign-off
+# raises the extracted wire capacitance by 12 % at the slow corner, and a
+# net repaired to 80 % of its limit ends below 90 % there.
+export CAP_MARGIN        = 20
+export SLEW_MARGIN       = 20
 
 # The tree builder balances the registers against the partitions' clock
 # insertion delay, which their timing views give. CTS_ARGS replaces the
