@@ -115,7 +115,7 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 # Routing and finishing
 # ----------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Decap cells break rule M1.b next to some cells, so only plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# pre_global_route.tcl
+# Routing capacity and partition antenna diodes
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] channel_capacity.tcl]
+source [file join [file dirname [info script]] antenna_diodes.tcl]
