@@ -163,9 +163,20 @@ every second rising edge of the core clock. The clocks are listed below.
    ==============  =========  ==========  ==========  ==============================================
 
 The block times the two clocks as synchronous, so paths between them inside the
-block are single-cycle paths of the core clock and have no synchronizer. These
-paths are closed with the rising edges aligned at the two clock pins, within an
-uncertainty of 0.3 ns for setup and 50 ps for hold.
+block are single-cycle paths of the core clock and have no synchronizer. The
+constraints of both kits give these paths, in both directions, an uncertainty
+0.5 ns larger than that of either clock, as listed below. The flow repairs them
+to that uncertainty, so the edge at ``s_axi_aclk`` may trail or lead the edge
+at ``clk`` by 0.5 ns at the block's pins.
+
+.. table:: Clock uncertainty
+
+   =============================================  ==========  ==========
+   Paths                                          Setup       Hold
+   =============================================  ==========  ==========
+   within core_clk, within axi_clk                0.300 ns    0.050 ns
+   core_clk to axi_clk, axi_clk to core_clk       0.800 ns    0.550 ns
+   =============================================  ==========  ==========
 
 Each clock has its own tree inside the block. The core tree is balanced
 against the partitions' own insertion delay. The AXI tree carries a string of
@@ -189,35 +200,62 @@ The clock skew over the top's registers is 0.231 ns in the same run.
 
 Any skew that the chip adds between the edges at ``clk`` and ``s_axi_aclk``
 is taken from the slack of the paths between the two clocks. An edge at
-``s_axi_aclk`` that trails the edge at ``clk`` costs hold slack on paths from
-core_clk to axi_clk and setup slack on paths from axi_clk to core_clk. An
-edge that leads costs the other two. The largest skew that the block
-tolerates is therefore the smallest of these slacks, and the figure of
-record is that of the sign-off run named in the project's README. The
-hand-off views of run signoff-01, read by the open timer with the
-handed-off SDC (5 % OCV, nominal parasitics) in ``make
-handoff-clock-paths``, give the figures below in ``func``. Each is the least slack of any path from a register of one
-clock to a register of the other.
+``s_axi_aclk`` that trails the edge at ``clk`` by some time moves every edge
+of axi_clk, the divided ones included, later by that time. It costs as much
+hold slack on paths from core_clk to axi_clk and setup slack on paths from
+axi_clk to core_clk, and adds as much to the other two. An edge that leads does
+the reverse. Timed with each clock's own uncertainty, the block therefore
+tolerates a trailing edge up to the smaller of the first two slacks, and a
+leading edge up to the smaller of the other two.
 
-.. table:: Paths between the clocks (run signoff-01, hand-off views)
+These paths lie inside the block, and its Liberty views do not carry them.
+``make handoff-clock-paths`` times them from the hand-off netlist, SPEF and
+SDC of the top, with the partitions' timing views, in both modes at the slow
+and fast corners. Each session scales the capacitance of the SPEF by 1.12 at
+the slow corner and by 0.88 at the fast one, as sign-off does (section 10),
+and sets the uncertainty between the clocks back to that of each clock. The
+check fails where the skew tolerated either way is below 0.5 ns, and where a
+mode or corner has no path in one direction or cannot be timed. Run window-01
+gives the window below.
+
+.. table:: Skew tolerated at the clock pins (run window-01)
+
+   =====  ======================  ==================  ==================
+   Mode   Corner                  ``s_axi_aclk``      ``s_axi_aclk``
+                                  trails              leads
+   =====  ======================  ==================  ==================
+   func   slow (1.08 V, 125 C)    1.861 ns            1.742 ns
+   func   fast (1.32 V, -40 C)    0.709 ns            0.719 ns
+   shift  slow (1.08 V, 125 C)    1.861 ns            1.742 ns
+   shift  fast (1.32 V, -40 C)    0.709 ns            0.719 ns
+   =====  ======================  ==================  ==================
+
+The sign-off's own extraction, whose via resistance is higher than that of
+the hand-off SPEF, gives 0.769 ns trailing and 0.647 ns leading at the fast
+corner on the same layout (run window-01).
+
+The paths between the clocks are listed below with their least slack in
+``func``, setup at the slow corner and hold at the fast one, each timed with
+the clocks' own uncertainty.
+
+.. table:: Paths between the clocks (run window-01, hand-off views)
 
    ======================  ==================================================  ============  ============
    Direction               Endpoints                                           Setup, slow   Hold, fast
    ======================  ==================================================  ============  ============
-   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +8.075 ns     +0.118 ns
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.359 ns     +0.709 ns
                            synchronizers
-   axi_clk to core_clk     59, the core's copies of the stream registers,      +5.632 ns     +0.402 ns
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.799 ns     +0.719 ns
                            the ENABLE synchronizer and the first register
                            after each scan lockup latch
    ======================  ==================================================  ============  ============
 
-The worst hold path between the clocks runs from ``u_ingress.framing_err``
-into ``u_regs.u_framing_sync.stage1``, from core_clk to axi_clk, with
-+0.118 ns at the fast corner. On these figures the edge at ``s_axi_aclk``
-may trail the edge at ``clk`` by at most 0.11 ns and lead it by at most
-0.40 ns, at the block's pins. Sign-off scales the capacitance by 1.12 and
-0.88 (section 10), which these figures leave out, so the chip should keep
-the skew at the pins within 0.1 ns.
+The window is narrowest at the fast corner, where the BUSY synchronizer's
+first stage (``u_regs.u_busy_sync.stage1``) bounds a trailing edge and the
+core's copy of the burst level (``u_ingress.burst_level[15]``) a leading
+one. The chip must keep the skew between the edges at ``clk`` and
+``s_axi_aclk`` within 0.5 ns either way at the block's pins, in both modes
+and at every corner.
 
 5. Resets
 =========

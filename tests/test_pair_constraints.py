@@ -65,3 +65,12 @@ def test_case_analysis_pairs_in_signoff_mode_only(tmp_path):
     unpaired = [line for line in run.stdout.splitlines() if "UNPAIRED" in line]
     assert len(unpaired) == 1
     assert unpaired[0].endswith("(SIGNOFF_MODE=func)")
+
+
+def test_changed_window_uncertainty_fails(tmp_path):
+    copy = edited_copy(tmp_path, "-to [get_clocks core_clk] -hold  0.550", "-to [get_clocks core_clk] -hold  0.050")
+    run = pair("--pair", str(REFERENCE), str(copy))
+    assert run.returncode == 1
+    unpaired = [line for line in run.stdout.splitlines() if "UNPAIRED clock" in line]
+    assert len(unpaired) == 2
+    assert all("set_clock_uncertainty -hold -from @get_clocks[]{axi_clk}" in line for line in unpaired)

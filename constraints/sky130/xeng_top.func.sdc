@@ -20,6 +20,15 @@ create_clock -name axi_clk  -period $axi_period  [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 0.300 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
+# Paths between the two clocks take 0.5 ns more than the base values, in
+# both directions: 0.300 + 0.500 = 0.800 ns for setup and 0.050 + 0.500 =
+# 0.550 ns for hold. The edge at s_axi_aclk may then trail or lead the
+# edge at clk by 0.5 ns at the block's pins.
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk]  -setup 0.800
+set_clock_uncertainty -from [get_clocks axi_clk]  -to [get_clocks core_clk] -setup 0.800
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk]  -hold  0.550
+set_clock_uncertainty -from [get_clocks axi_clk]  -to [get_clocks core_clk] -hold  0.550
+
 # ----------------------------------------------------------------------
 # Variation and port environment
 # ----------------------------------------------------------------------

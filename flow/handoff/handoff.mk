@@ -220,19 +220,8 @@ handoff-pin-check: $(HANDOFF_VIEWS)
 	@if [ -e $(HANDOFF_CHECK_LOGS)/pins.failed ]; then echo "hand-off abstract pins: FAIL"; exit 1; fi
 	@echo "hand-off abstract pins: PASS"
 
-# Slack between the two clocks of the top, for the skew that the
-# integration notes allow at the clock pins (a report, not a check)
-handoff-clock-paths: $(HANDOFF_VIEWS)
-	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  libs="$(call handoff_libs,xeng_top,slow_1p08V_125C,$(HANDOFF))"; \
-	  case $$corner in fast*) libs="$(call handoff_libs,xeng_top,fast_1p32V_m40C,$(HANDOFF))";; esac; \
-	  echo "corner $$corner"; \
-	  CLOCK_PATHS_LIBS="$$libs" CLOCK_PATHS_NETLIST=$(HANDOFF)/xeng_top.v CLOCK_PATHS_SDC=$(HANDOFF)/xeng_top.func.sdc \
-	  CLOCK_PATHS_SPEF=$(HANDOFF)/xeng_top_$$corner.spef \
-	  $(PINNED) sta -no_splash -exit flow/handoff/clock_paths.tcl > $(HANDOFF_LOGS)/clock_paths_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_LOGS)/clock_paths_$$corner.log; exit 1; }; \
-	  grep " endpoints \| no path" $(HANDOFF_LOGS)/clock_paths_$$corner.log; \
-	done
+# Skew window between the two clocks
+include flow/handoff/clock_paths.mk
 
 # ----------------------------------------------------------------------
 # Both read-backs
