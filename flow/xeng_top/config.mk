@@ -104,7 +104,10 @@ export SLEW_MARGIN       = 20
 # The tree builder balances the registers against the partitions' clock
 # insertion delay, which their timing views give. CTS_ARGS replaces the
 # flow's own tree options, so the cluster size is repeated here.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -repair_clock_nets -max_skew 0.15
+# A leaf cluster is held to 100 um across: one sink placed 268 um from the
+# other five of its leaf left a clock slew of 164 ps at a clock pin.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 100 \
+                  -repair_clock_nets -max_skew 0.15
 
 # Timing is repaired in the hook, after the constraints are read again
 # on the built trees

@@ -6,7 +6,8 @@
 # Rows of full density keep a share of Metal3, Metal5 and TopMetal1 for
 # pin access and the router's detours. The channel between the partition
 # rows holds only repeaters at a low density, and the tracker SRAMs leave
-# no pin below TopMetal1, so both carry straight runs on all their tracks:
+# no pin below TopMetal1 and no row in their halos, so both carry
+# straight runs on all their tracks:
 # the chains and the autocorrelation path past the row gaps, and the
 # tracker column's wires over the SRAMs.
 source $::env(TOP_FLOORPLAN_TCL)
@@ -30,8 +31,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" && [$master getName] ne "xeng_part"} {
         set box [$inst getBBox]
-        lappend srams [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                           [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        lappend srams [list [expr {max($core_x0, [$box xMin] / double($dbu) - $floorplan_halo)}] \
+                           [expr {max($core_y0, [$box yMin] / double($dbu) - $floorplan_halo)}] \
+                           [expr {[$box xMax] / double($dbu) + $floorplan_halo}] \
+                           [expr {[$box yMax] / double($dbu) + $floorplan_halo}]]
     }
 }
 set srams [lsort -real -index 1 $srams]
