@@ -364,6 +364,39 @@ current-density:
 .PHONY: current-density
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spare cells of a level's final DEF by region and kind, each checked in
+# place, tied, open and present in the final netlist and GDS (make
+# spare-cells LEVEL=xeng_top). Every spare and its place is listed in
+# spare_cells.csv. The keep-out is a fifth of the top's height.
+SPARE_LEFS     = $(if $(filter xeng_top,$(LEVEL)),$(TOP_LEFS),$(PART_LEFS))
+SPARE_OPTIONS  = $(if $(filter xeng_top,$(LEVEL)),--keepout-share 0.2)
+SPARE_REMOVED ?= $(if $(filter xeng_top,$(LEVEL)),merger,export)
+
+# $(call spare_report,DEF,OUT_DIR,VIEWS) exits with the report's status
+spare_report = ( python3 scripts/spare_cells.py --level $(LEVEL) --def $(1) --settings flow/$(LEVEL)/config.mk \
+  $(foreach lef,$(SPARE_LEFS),--lef $(lef)) $(SPARE_OPTIONS) $(3) --table $(2)/spare_cells.rst > $(2)/spare_cells.rpt; \
+  status=$$?; cat $(2)/spare_cells.rpt; exit $$status )
+
+spare-cells:
+	$(call spare_report,build/$(LEVEL)/final.def,build/$(LEVEL),--netlist build/$(LEVEL)/final.v \
+	  --gds build/$(LEVEL)/final.gds --list build/$(LEVEL)/spare_cells.csv)
+
+# The report must fail on the final database with the spares of one
+# region taken out
+spare-cells-negative:
+	mkdir -p build/$(LEVEL)/spare_negative
+	SPARE_DB=build/$(LEVEL)/final.odb SPARE_REMOVED=$(SPARE_REMOVED) SPARE_BAD_DEF=build/$(LEVEL)/spare_negative/final.def \
+	  $(PNR_SCRIPT) tests/cases/spare_cells/remove_region.tcl > build/$(LEVEL)/spare_negative/remove.log 2>&1 \
+	  || { tail -20 build/$(LEVEL)/spare_negative/remove.log; exit 1; }
+	$(call spare_report,build/$(LEVEL)/spare_negative/final.def,build/$(LEVEL)/spare_negative,); test $$? -eq 1
+	grep -q "^  region $(SPARE_REMOVED): no spare cells" build/$(LEVEL)/spare_negative/spare_cells.rpt
+
+.PHONY: spare-cells spare-cells-negative
+
+# ----------------------------------------------------------------------
 # Hold buffers
 # ----------------------------------------------------------------------
 

@@ -57,6 +57,12 @@ export TNS_END_PERCENT        = 100
 # Scan chains and port buffers follow the first global placement
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW)/scan_stitch.tcl
 
+# Spare groups join after the chains are stitched, so scan leaves them
+# out. 32 groups of ten are 1 % of the 31,296 cells of release 1.0.1.
+export SPARE_GROUP   = sg13g2_sdfrbp_1 sg13g2_sdfrbp_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+                       sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1
+export SPARE_REGIONS = operands:u_operands:10 cells:g_cell:6 banks:g_bank:6 writer:u_writer:3 export:u_export:7
+
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------

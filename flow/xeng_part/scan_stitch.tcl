@@ -107,3 +107,6 @@ close $report
 
 # Every port, the scan ports among them, gets its buffer
 source [file join [file dirname [info script]] .. common port_buffers.tcl]
+
+# Spare gates, outside the chains
+source [file join [file dirname [info script]] .. common spare_cells.tcl]

@@ -86,6 +86,14 @@ export MAX_ROUTING_LAYER      = TopMetal1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_done.tcl
 export DONT_BUFFER_PORTS      = 1
 
+# Spare groups join after the chains are stitched, so scan leaves them
+# out. 22 groups of ten are 1 % of the 22,026 cells of release 1.0.1.
+# The register file's group is clocked by the AXI clock.
+export SPARE_GROUP            = sg13g2_sdfrbp_1 sg13g2_sdfrbp_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+                                sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1
+export SPARE_REGIONS          = tracker:u_tracker,u_auto_queue:7 requantizer:u_requant,u_ingress:7 \
+                                registers:u_regs:1:s_axi_aclk distributor:u_distrib:4 merger:u_merger:3
+
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # global_place_done.tcl
-# Channel opened for repair, then scan chains and port buffers
+# Channel opened for repair, then scan chains, port buffers and spares
 # ----------------------------------------------------------------------
 
 # The density cap on the channel only steers global placement. Detailed
@@ -14,3 +14,6 @@ foreach blockage [$block getBlockages] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare gates, outside the chains
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
