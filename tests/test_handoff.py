@@ -217,3 +217,187 @@ def test_sdc_fails_on_helper_left(tmp_path):
     raw = (CASES / "written.sdc").read_text() + "source /opt/signoff/sdc.tcl\n"
     status, output, _ = write_sdc(tmp_path, raw=raw)
     assert status == 1
+
+
+# ----------------------------------------------------------------------
+# Pin access
+# ----------------------------------------------------------------------
+
+FACTS = (CASES / "access.facts").read_text()
+
+
+def check_access(tmp_path, facts=FACTS, drc=""):
+    return run("handoff_access.py", "check", "--level", "xeng_top", "--facts", written(tmp_path, "access.facts", facts),
+               "--drc", written(tmp_path, "access.drc", drc))
+
+
+def test_access_pass(tmp_path):
+    status, output = check_access(tmp_path)
+    assert status == 0, output
+    assert "2 of    2 wired from outside the outline (Metal2 1, Metal3 1)" in output
+    assert "1 of    1 VDD on TopMetal2 west" in output
+    assert "1 of    1 VSS on TopMetal2 east" in output
+    assert "xeng_top pin access: PASS" in output
+
+
+ACCESS_FAULTS = {
+    "wire short of the pin": ("wire in_valid 3 Metal3 0.380 70.000 50.580", "wire in_valid 3 Metal3 0.380 70.000 49.580",
+                              "net in_valid is open between its port and the block's pin"),
+    "via left out": ("wire s_axi_awvalid 8 Via2 110.005 119.905 110.195 120.095\n"
+                     "wire s_axi_awvalid 8 Metal3 109.900 119.900 110.300 120.100\n", "",
+                     "net s_axi_awvalid is open"),
+    "no wire": ("wire in_valid 3 Metal3 0.380 70.000 50.580 70.200\n", "", "net in_valid has no wire"),
+    "no port": ("port in_valid 1 Metal3 0.000 70.000 0.720 70.200\n", "", "net in_valid lacks its port"),
+    "strap short of the pin": ("strap VDD 13 TopMetal2 20.000 60.000 60.000", "strap VDD 13 TopMetal2 20.000 60.000 50.000",
+                               "supply pin VDD on TopMetal2 at 50.00 60.00 60.00 66.00 is reached by no strap"),
+    "strap on another net": ("strap VSS 16 TopMetal2 140.000", "strap VDD 16 TopMetal2 140.000",
+                             "supply pin VSS on TopMetal2 at 140.00"),
+    "straps apart": ("strap VDD 14 TopVia2 21.000 61.000 25.000 65.000\n", "strap VDD 18 TopVia2 21.000 61.000 25.000 65.000\n",
+                     "the chip's straps of VDD fall into 2 parts"),
+    "grid open": ("grid VSS whole", "grid VSS open PSM-0069", "the grid check finds VSS open PSM-0069"),
+    "grid verdict missing": ("grid VSS whole\n", "", "no verdict of the grid check on VSS"),
+    "no supply pins": ("supply_pin VDD 10 TopMetal2 50.000 60.000 60.000 66.000\n"
+                       "supply_pin VSS 11 TopMetal2 140.000 80.000 150.000 86.000\n", "", "the block has no supply pins"),
+    "line not understood": ("net in_valid\n", "net in_valid Metal3\n", "line not understood"),
+    "no outline": ("block xeng_top 50.000 50.000 150.000 100.000\n", "", "no block outline"),
+}
+
+
+@pytest.mark.parametrize("fault", ACCESS_FAULTS)
+def test_access_fail(tmp_path, fault):
+    old, new, message = ACCESS_FAULTS[fault]
+    status, output = check_access(tmp_path, changed(FACTS, old, new))
+    assert status == 1, output
+    assert message in output
+    assert "xeng_top pin access: FAIL" in output
+
+
+def test_access_fails_on_rule_violation(tmp_path):
+    status, output = check_access(tmp_path, drc=(CASES / "short.drc").read_text())
+    assert status == 1, output
+    assert "rule check       1 violations" in output
+    assert "Short of net:in_valid inst:u_block on Metal3" in output
+
+
+def test_access_fails_on_violation_not_understood(tmp_path):
+    status, output = check_access(tmp_path, drc="violation type: Short\n\tsrcs: net:in_valid\n")
+    assert status == 1, output
+    assert "a violation not understood" in output
+
+
+def test_access_fails_without_facts(tmp_path):
+    status, output = run("handoff_access.py", "check", "--level", "xeng_top", "--facts", tmp_path / "none",
+                         "--drc", written(tmp_path, "access.drc", ""))
+    assert status == 1, output
+    assert "not read" in output
+
+
+def test_bury_moves_pins_in_from_their_edge(tmp_path):
+    out = tmp_path / "bad.lef"
+    status, output = run("handoff_access.py", "bury", "--lef", CASES / "block.lef", "--out", out,
+                         "--pin", "VDD", "--pin", "in_valid")
+    assert status == 0, output
+    text = out.read_text()
+    assert "RECT  1 10 11 16 ;" in text
+    assert "RECT  90 10 100 16 ;" in text
+    assert "RECT  1 20 1.72 20.2 ;" in text
+
+
+def test_bury_refuses_pin_off_the_edge(tmp_path):
+    status, output = run("handoff_access.py", "bury", "--lef", CASES / "block.lef", "--out", tmp_path / "bad.lef",
+                         "--pin", "spare")
+    assert status == 1
+    assert "touches no edge" in output
+
+
+# ----------------------------------------------------------------------
+# Timing views at the ports
+# ----------------------------------------------------------------------
+
+def test_port_constraints_count_from_clock_ports(tmp_path):
+    out = tmp_path / "slow.sdc"
+    status, output = run("handoff_ports.py", "sdc", "--sdc", CASES / "ports.sdc", "--corner", "slow",
+                         "--free", "scan_en", "--out", out)
+    assert status == 0, output
+    text = out.read_text()
+    assert "-reference_pin" not in text
+    assert "set_driving_cell" not in text
+    assert "set_case_analysis 1 [get_ports {scan_en}]" not in text
+    assert "set_case_analysis 1 [get_ports {test_mode}]" in text
+    assert "set_timing_derate -late 1.0500" in text
+    assert "set_input_delay 12.6780 -clock [get_clocks {core_clk}] -max -add_delay [get_ports { in_data[0]" in text
+    assert "set_input_delay 2.4230 -clock [get_clocks {core_clk}] -min" in text
+    assert "set_output_delay 7.5770 -clock [get_clocks {core_clk}] -max" in text
+    assert "set_output_delay -2.6780 -clock [get_clocks {core_clk}] -min" in text
+
+
+def test_port_constraints_need_the_corner(tmp_path):
+    status, output = run("handoff_ports.py", "sdc", "--sdc", CASES / "ports.sdc", "--corner", "typ",
+                         "--out", tmp_path / "typ.sdc")
+    assert status == 1
+    assert "no arrival of core_clk at typ" in output
+
+
+def test_port_constraints_need_the_header_reference(tmp_path):
+    sdc = changed((CASES / "ports.sdc").read_text(), "#   reference of core_clk", "#   register of core_clk")
+    status, output = run("handoff_ports.py", "sdc", "--sdc", written(tmp_path, "ports.sdc", sdc), "--corner", "slow",
+                         "--out", tmp_path / "slow.sdc")
+    assert status == 1
+    assert "is not the header's reference of core_clk" in output
+
+
+def test_wrapper_holds_one_instance(tmp_path):
+    out = tmp_path / "wrapper.v"
+    status, output = run("handoff_ports.py", "wrapper", "--netlist", CASES / "top.v", "--out", out)
+    assert status == 0, output
+    text = out.read_text()
+    assert text.startswith("module xeng_top_view (clk, rst_n, in_valid, in_data,")
+    assert "  input [1:0] in_data;" in text
+    assert "  output in_ready;" in text
+    assert "xeng_top u_view (.clk(clk), .rst_n(rst_n)," in text
+
+
+VIEW_PORTS = (CASES / "view.ports").read_text()
+FLOW_PORTS = (CASES / "flow.ports").read_text()
+
+
+def check_ports(tmp_path, view=VIEW_PORTS, flow=FLOW_PORTS):
+    corner = f"slow:{written(tmp_path, 'view.ports', view)}:{written(tmp_path, 'flow.ports', flow)}"
+    return run("handoff_ports.py", "check", "--level", "xeng_top", "--mode", "shift", "--sdc", CASES / "ports.sdc",
+               "--corner", corner)
+
+
+def test_ports_pass(tmp_path):
+    status, output = check_ports(tmp_path)
+    assert status == 0, output
+    assert "xeng_top  shift slow    3 ports  worst setup   -3 ps (in_data[0], +27.692 against +27.695)" in output
+    assert "setup of asynchronous input rst_n: +3.945 in the view against +3.310 (+635 ps)" in output
+    assert "xeng_top shift view ports: PASS" in output
+
+
+PORT_FAULTS = {
+    "slack apart": ("port in_ready output setup 28.1470", "port in_ready output setup 28.1100",
+                    "setup of port in_ready: +28.110 in the view against +28.149 (-39 ps)"),
+    "reset beyond the tree": ("port rst_n input setup 3.9450", "port rst_n input setup 6.5000",
+                              "setup of port rst_n: +6.500 in the view against +3.310"),
+    "reset pessimistic": ("port rst_n input setup 3.9450", "port rst_n input setup 3.0000",
+                          "setup of port rst_n: +3.000 in the view against +3.310"),
+    "check only in the view": ("port scan_en input setup none", "port scan_en input setup 30.0000",
+                               "setup of port scan_en is timed only in the view"),
+    "port missing": ("port in_data[1] input setup 27.7010 hold 0.3160\n", "",
+                     "port in_data[1] is timed only on the database"),
+    "session cut short": ("ports done\n", "", "did not finish its list of ports"),
+    "warning in the view": ("ports done\n", "Warning: view.lib line 12, unknown attribute.\nports done\n",
+                            "warnings or errors in reading the view"),
+    "line not understood": ("port in_ready output setup 28.1470 hold 0.9300", "port in_ready output 28.1470",
+                            "line not understood"),
+}
+
+
+@pytest.mark.parametrize("fault", PORT_FAULTS)
+def test_ports_fail(tmp_path, fault):
+    old, new, message = PORT_FAULTS[fault]
+    status, output = check_ports(tmp_path, view=changed(VIEW_PORTS, old, new))
+    assert status == 1, output
+    assert message in output
+    assert "xeng_top shift view ports: FAIL" in output

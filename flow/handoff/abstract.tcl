@@ -22,10 +22,11 @@ extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-s
 # Views
 # ----------------------------------------------------------------------
 
-# The chip adds its own source latency
+# The chip adds its own source latency. The library's name carries the
+# mode where it is not the functional one, and the cell's never does.
 set_clock_latency -source 0 [all_clocks]
 set level $::env(HANDOFF_LEVEL)
-write_timing_model -library_name ${level}_$::env(HANDOFF_CORNER) -cell_name $level $::env(HANDOFF_LIB)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $level $::env(HANDOFF_LIB)
 
 if {![info exists ::env(HANDOFF_LEF)]} {
     exit

@@ -33,16 +33,27 @@ HANDOFF_BLOCKS := u_part*
 handoff_cells = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
 handoff_srams = $(foreach m,$(2),$(SRAM_REF)/lib/$(m)_$(subst m40C,m55C,$(1)).lib)
 
-# $(call handoff_libs,LEVEL,CORNER,PARTITION_VIEWS). The top's partitions
-# enter as their timing views.
+# Timing view of a level in a mode: $(call handoff_view,FOLDER,LEVEL,MODE,CORNER).
+# The functional views keep the names that the top's flow reads.
+handoff_view = $(1)/$(2)_$(if $(filter shift,$(3)),shift_)$(4).lib
+
+# $(call handoff_libs,LEVEL,CORNER,PARTITION_VIEWS[,MODE]). The top's
+# partitions enter as their timing views of the mode, func by default.
 handoff_libs = $(call handoff_cells,$(2)) \
   $(if $(filter xeng_part,$(1)),$(call handoff_srams,$(2),$(PART_SRAMS)), \
-    $(call handoff_srams,$(2),$(TOP_SRAM)) $(3)/xeng_part_$(2).lib)
+    $(call handoff_srams,$(2),$(TOP_SRAM)) $(call handoff_view,$(3),xeng_part,$(4),$(2)))
 
-# Libraries of every corner, for the sessions that load all three
-handoff_corner_env = HANDOFF_SLOW_LIBS="$(call handoff_libs,$(1),slow_1p08V_125C,$(2))" \
-  HANDOFF_TYP_LIBS="$(call handoff_libs,$(1),typ_1p20V_25C,$(2))" \
-  HANDOFF_FAST_LIBS="$(call handoff_libs,$(1),fast_1p32V_m40C,$(2))"
+# Libraries of every corner, for the sessions that load all three:
+# $(call handoff_corner_env,LEVEL,PARTITION_VIEWS[,MODE])
+handoff_corner_env = HANDOFF_SLOW_LIBS="$(call handoff_libs,$(1),slow_1p08V_125C,$(2),$(3))" \
+  HANDOFF_TYP_LIBS="$(call handoff_libs,$(1),typ_1p20V_25C,$(2),$(3))" \
+  HANDOFF_FAST_LIBS="$(call handoff_libs,$(1),fast_1p32V_m40C,$(2),$(3))"
+
+# The flow's sessions on the final databases read the partition's own
+# functional views, and its shift views as the hand-off writes them
+handoff_part_views = $(if $(filter shift,$(1)),$(HANDOFF),$(HANDOFF_PART))
+handoff_block_views = $(if $(filter xeng_top,$(1)), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(call handoff_part_views,$(2)),xeng_part,$(2),$(corner))))
 
 # Final database of each level, and its build folder
 handoff_build = $(if $(filter xeng_part,$(1)),$(HANDOFF_PART),$(HANDOFF_TOP))
@@ -52,7 +63,8 @@ handoff_run   = $(if $(filter xeng_part,$(1)),$(HANDOFF_PART_RUN),$(HANDOFF_TOP_
 # end of its log on failure
 handoff_session = $(PNR_SCRIPT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
-.PHONY: handoff handoff-check handoff-timing-check handoff-pin-check handoff-check-negative handoff-clock-paths
+.PHONY: handoff handoff-check handoff-timing-check handoff-view-check handoff-pin-check handoff-access-check \
+  handoff-check-negative handoff-clock-paths
 
 # ----------------------------------------------------------------------
 # Layout and the partition's own views
@@ -81,7 +93,21 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_PART_ABSTRACTS)): $(HANDOFF)/%: $(HANDOFF_PART
 
 # The constraints are read on the final trees with all three corners and
 # written as plain commands. The flow's slack of each corner is kept
-# beside them for the read-back.
+# beside them for the read-back. $(call handoff_constraints,LEVEL,MODE)
+define handoff_constraints
+$(HANDOFF)/$(1).$(2).sdc: $(call handoff_build,$(1))/final.gds constraints/$(1).$(2).sdc flow/handoff/constraints.tcl \
+  scripts/handoff_sdc.py $(call handoff_block_views,$(1),$(2))
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_corner_env,$(1),$(call handoff_part_views,$(2)),$(2)) HANDOFF_DB=$(call handoff_build,$(1))/final.odb \
+	  $(if $(filter xeng_top,$(1)),HANDOFF_BLOCKS="$(HANDOFF_BLOCKS)") \
+	  HANDOFF_MODE=$(2) HANDOFF_SDC=$(abspath constraints/$(1)).$(2).sdc \
+	  HANDOFF_RAW_SDC=$(HANDOFF_LOGS)/$(1).$(2).written.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(1).$(2).figures \
+	  $$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/$(1).$(2).constraints.log)
+	python3 scripts/handoff_sdc.py --raw $(HANDOFF_LOGS)/$(1).$(2).written.sdc \
+	  --figures $(HANDOFF_LOGS)/$(1).$(2).figures --level $(1) --mode $(2) --run "$(call handoff_run,$(1))" --out $$@
+
+endef
+
 define handoff_level
 $(HANDOFF)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: \
   $(call handoff_build,$(1))/final.gds flow/handoff/parasitics.tcl
@@ -90,16 +116,7 @@ $(HANDOFF)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).
 	  HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef)" \
 	  $$(call handoff_session,flow/handoff/parasitics.tcl,$(HANDOFF_LOGS)/$(1).parasitics.log)
 
-$(HANDOFF)/$(1).%.sdc: $(call handoff_build,$(1))/final.gds constraints/$(1).%.sdc flow/handoff/constraints.tcl \
-  scripts/handoff_sdc.py $(if $(filter xeng_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/xeng_part_$(corner).lib))
-	mkdir -p $(HANDOFF_LOGS)
-	$(call handoff_corner_env,$(1),$(HANDOFF_PART)) HANDOFF_DB=$(call handoff_build,$(1))/final.odb \
-	  $(if $(filter xeng_top,$(1)),HANDOFF_BLOCKS="$(HANDOFF_BLOCKS)") \
-	  HANDOFF_MODE=$$* HANDOFF_SDC=$(abspath constraints/$(1)).$$*.sdc \
-	  HANDOFF_RAW_SDC=$(HANDOFF_LOGS)/$(1).$$*.written.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(1).$$*.figures \
-	  $$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/$(1).$$*.constraints.log)
-	python3 scripts/handoff_sdc.py --raw $(HANDOFF_LOGS)/$(1).$$*.written.sdc \
-	  --figures $(HANDOFF_LOGS)/$(1).$$*.figures --level $(1) --mode $$* --run "$(call handoff_run,$(1))" --out $$@
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(1),$(mode)))
 
 # The flow's final report read again on the same database, so that a
 # difference in the reading of the constraints can be told from one in
@@ -115,21 +132,41 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # ----------------------------------------------------------------------
-# Timing views and abstract of the top
+# Timing views and abstract of the top, shift views of both levels
 # ----------------------------------------------------------------------
 
-$(HANDOFF_LOGS)/xeng_top.abstract.sdc: constraints/xeng_top.func.sdc
+# Constraints of a level and mode without the driving cell, such as
+# xeng_top.shift.abstract.sdc
+$(HANDOFF_LOGS)/%.abstract.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF_LOGS)
 	grep -v "^set_driving_cell" $< > $@
 
 # One session for each corner, with only its libraries, the partition's
 # views of that corner included
 $(HANDOFF)/xeng_top_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF_PART)/xeng_part_%.lib \
-  $(HANDOFF_LOGS)/xeng_top.abstract.sdc flow/handoff/abstract.tcl
+  $(HANDOFF_LOGS)/xeng_top.func.abstract.sdc flow/handoff/abstract.tcl
 	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_top,$*,$(HANDOFF_PART))" \
-	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_top.abstract.sdc HANDOFF_LEVEL=xeng_top HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
-	  $(if $(findstring slow,$*),HANDOFF_LEF=$(HANDOFF)/xeng_top.lef) \
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_top.func.abstract.sdc HANDOFF_LEVEL=xeng_top HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=xeng_top_$* HANDOFF_LIB=$@ $(if $(findstring slow,$*),HANDOFF_LEF=$(HANDOFF)/xeng_top.lef) \
 	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_top_$*.abstract.log)
+
+# Shift views of the partition from its final database, beside the
+# functional views that its own flow writes and the top's flow reads
+$(HANDOFF)/xeng_part_shift_%.lib: $(HANDOFF_PART)/final.gds $(HANDOFF_LOGS)/xeng_part.shift.abstract.sdc \
+  flow/handoff/abstract.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DB=$(HANDOFF_PART)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_part,$*)" \
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_part.shift.abstract.sdc HANDOFF_LEVEL=xeng_part HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=xeng_part_shift_$* HANDOFF_LIB=$@ \
+	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_part_shift_$*.abstract.log)
+
+# Shift views of the top, with the partitions' shift views inside
+$(HANDOFF)/xeng_top_shift_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF)/xeng_part_shift_%.lib \
+  $(HANDOFF_LOGS)/xeng_top.shift.abstract.sdc flow/handoff/abstract.tcl
+	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_top,$*,$(HANDOFF),shift)" \
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_top.shift.abstract.sdc HANDOFF_LEVEL=xeng_top HANDOFF_CORNER=$* \
+	  HANDOFF_LIBRARY=xeng_top_shift_$* HANDOFF_LIB=$@ \
+	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_top_shift_$*.abstract.log)
 
 $(HANDOFF)/xeng_top.lef: $(HANDOFF)/xeng_top_slow_1p08V_125C.lib
 
@@ -139,7 +176,8 @@ $(HANDOFF)/xeng_top.lef: $(HANDOFF)/xeng_top_slow_1p08V_125C.lib
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS), \
   $(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_shift_$(corner).lib \
+    $(HANDOFF)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 
 handoff: $(HANDOFF_VIEWS)
@@ -169,8 +207,8 @@ define handoff_readback
 	@echo "read-back of $(1) in $(2)"
 	@READBACK_TOP=$(1) READBACK_NETLISTS=$(HANDOFF_CHECK_VIEWS)/$(1).v READBACK_SDC=$(HANDOFF_CHECK_VIEWS)/$(1).$(2).sdc \
 	  $(if $(filter xeng_top,$(1)),READBACK_BLOCKS="$(HANDOFF_BLOCKS)") \
-	  READBACK_SLOW_LIBS="$(call handoff_libs,$(1),slow_1p08V_125C,$(HANDOFF_CHECK_PART_VIEWS))" \
-	  READBACK_FAST_LIBS="$(call handoff_libs,$(1),fast_1p32V_m40C,$(HANDOFF_CHECK_PART_VIEWS))" \
+	  READBACK_SLOW_LIBS="$(call handoff_libs,$(1),slow_1p08V_125C,$(HANDOFF_CHECK_PART_VIEWS),$(2))" \
+	  READBACK_FAST_LIBS="$(call handoff_libs,$(1),fast_1p32V_m40C,$(HANDOFF_CHECK_PART_VIEWS),$(2))" \
 	  READBACK_SLOW_SPEF=$(HANDOFF_CHECK_VIEWS)/$(1)_slow_1p08V_125C.spef \
 	  READBACK_FAST_SPEF=$(HANDOFF_CHECK_VIEWS)/$(1)_fast_1p32V_m40C.spef \
 	  $(PINNED) sta -no_splash -exit flow/handoff/readback.tcl > $(HANDOFF_CHECK_LOGS)/$(1).$(2).log 2>&1 \
@@ -188,6 +226,67 @@ handoff-timing-check: $(HANDOFF_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HANDO
 	    || status=1; \
 	done; \
 	echo "hand-off read-back timing: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# ----------------------------------------------------------------------
+# Read-back of the timing views at the ports
+# ----------------------------------------------------------------------
+
+# Each timing view stands in a netlist of its own as one instance, and its
+# port slack is compared with that of the final database at the same
+# corner, under the handed-off constraints with every port delay counted
+# from the clock port. The database's figures do not depend on the views
+# under check and are kept. The functional views are written with scan_en
+# free, as the flow reads it, so it stays free on both sides.
+HANDOFF_PORTS       := $(HANDOFF_LOGS)/ports
+HANDOFF_CHECK_PORTS ?= $(HANDOFF_CHECK_LOGS)/ports
+
+handoff_short = $(firstword $(subst _, ,$(1)))
+
+# $(call handoff_ports_flow,LEVEL,MODE,CORNER)
+define handoff_ports_flow
+$(HANDOFF_PORTS)/$(1).$(2).$(3).flow: $(call handoff_build,$(1))/final.gds $(HANDOFF)/$(1).$(2).sdc \
+  flow/handoff/ports.tcl scripts/handoff_ports.py $(call handoff_block_views,$(1),$(2))
+	mkdir -p $(HANDOFF_PORTS)
+	python3 scripts/handoff_ports.py sdc --sdc $(HANDOFF)/$(1).$(2).sdc --corner $(call handoff_short,$(3)) \
+	  $(if $(filter func,$(2)),--free scan_en) --out $$@.sdc
+	PORTS_LIBS="$(call handoff_libs,$(1),$(3),$(call handoff_part_views,$(2)),$(2))" \
+	  PORTS_DB=$(call handoff_build,$(1))/final.odb PORTS_SDC=$$@.sdc \
+	  $(PNR_SCRIPT) flow/handoff/ports.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+
+endef
+
+HANDOFF_PORT_FIGURES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORTS)/$(level).$(mode).$(corner).flow)))
+
+$(eval $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_ports_flow,$(level),$(mode),$(corner))))))
+
+# $(call handoff_ports_view,LEVEL,MODE,CORNER)
+define handoff_ports_view
+	@PORTS_LIBS=$(call handoff_view,$(HANDOFF_CHECK_VIEWS),$(1),$(2),$(3)) \
+	  PORTS_NETLIST=$(HANDOFF_CHECK_PORTS)/$(1).wrapper.v PORTS_TOP=$(1)_view \
+	  PORTS_SDC=$(HANDOFF_PORTS)/$(1).$(2).$(3).flow.sdc \
+	  $(PINNED) sta -no_splash -exit flow/handoff/ports.tcl > $(HANDOFF_CHECK_PORTS)/$(1).$(2).$(3).view 2>&1 \
+	  || echo "view session ended with $$?" >> $(HANDOFF_CHECK_PORTS)/$(1).$(2).$(3).view
+endef
+
+handoff-view-check: $(HANDOFF_VIEWS) $(HANDOFF_PORT_FIGURES)
+	@mkdir -p $(HANDOFF_CHECK_PORTS)
+	@rm -f $(HANDOFF_CHECK_PORTS)/failed
+	@for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/handoff_ports.py wrapper --netlist $(HANDOFF_CHECK_VIEWS)/$$level.v \
+	    --out $(HANDOFF_CHECK_PORTS)/$$level.wrapper.v || echo $$level >> $(HANDOFF_CHECK_PORTS)/failed; \
+	done
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_ports_view,$(level),$(mode),$(corner))$(newline))))
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
+	  python3 scripts/handoff_ports.py check --level $$level --mode $$mode --sdc $(HANDOFF)/$$level.$$mode.sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner):$(HANDOFF_CHECK_PORTS)/$$level.$$mode.$(corner).view:$(HANDOFF_PORTS)/$$level.$$mode.$(corner).flow) \
+	    || echo $$level >> $(HANDOFF_CHECK_PORTS)/failed; \
+	done; done
+	@if [ -e $(HANDOFF_CHECK_PORTS)/failed ]; then echo "hand-off view ports: FAIL"; exit 1; fi
+	@echo "hand-off view ports: PASS"
 
 # ----------------------------------------------------------------------
 # Read-back of the abstracts
@@ -220,17 +319,53 @@ handoff-pin-check: $(HANDOFF_VIEWS)
 	@if [ -e $(HANDOFF_CHECK_LOGS)/pins.failed ]; then echo "hand-off abstract pins: FAIL"; exit 1; fi
 	@echo "hand-off abstract pins: PASS"
 
+# ----------------------------------------------------------------------
+# Access to every pin of the abstracts
+# ----------------------------------------------------------------------
+
+# Each abstract is placed as a fixed block in a die 50.4 um larger on
+# every side. The router wires a port on the die's edge to every signal
+# pin, and the grid generator lays a ring and straps of the chip that
+# reach every supply pin. The rule check and the script then judge the
+# frame, which the session also writes as a DEF. The frame takes the
+# tracks of both levels' own layouts.
+handoff_access_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(HANDOFF_CHECK_VIEWS)/$(1).lef
+
+# $(call handoff_access,LEVEL)
+define handoff_access
+	@echo "abstract of $(1) in a frame with the chip's wires and straps"
+	@rm -f $(HANDOFF_CHECK_LOGS)/$(1).access.facts $(HANDOFF_CHECK_LOGS)/$(1).access.drc
+	@ACCESS_LEFS="$(call handoff_access_lefs,$(1))" ACCESS_BLOCK=$(1) ACCESS_SITE=CoreSite \
+	  ACCESS_TRACKS=flow/xeng_part/tracks.tcl ACCESS_LAYERS=Metal2-Metal5 \
+	  ACCESS_ROUTE_DRC=$(HANDOFF_CHECK_LOGS)/$(1).access.route.drc ACCESS_DRC=$(HANDOFF_CHECK_LOGS)/$(1).access.drc \
+	  ACCESS_DEF=$(HANDOFF_CHECK_LOGS)/$(1).access.def ACCESS_FACTS=$(HANDOFF_CHECK_LOGS)/$(1).access.facts \
+	  $(PNR_SCRIPT) flow/handoff/access.tcl > $(HANDOFF_CHECK_LOGS)/$(1).access.log 2>&1 \
+	  || tail -5 $(HANDOFF_CHECK_LOGS)/$(1).access.log
+	@python3 scripts/handoff_access.py check --level $(1) --facts $(HANDOFF_CHECK_LOGS)/$(1).access.facts \
+	  --drc $(HANDOFF_CHECK_LOGS)/$(1).access.drc || echo $(1) >> $(HANDOFF_CHECK_LOGS)/access.failed
+endef
+
+handoff-access-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@rm -f $(HANDOFF_CHECK_LOGS)/access.failed
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_access,$(level))$(newline))
+	@if [ -e $(HANDOFF_CHECK_LOGS)/access.failed ]; then echo "hand-off pin access: FAIL"; exit 1; fi
+	@echo "hand-off pin access: PASS"
+
 # Skew window between the two clocks
 include flow/handoff/clock_paths.mk
 
 # ----------------------------------------------------------------------
-# Both read-backs
+# All read-backs
 # ----------------------------------------------------------------------
 
 handoff-check:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-timing-check || status=1; \
+	$(MAKE) --no-print-directory handoff-view-check || status=1; \
 	$(MAKE) --no-print-directory handoff-pin-check || status=1; \
+	$(MAKE) --no-print-directory handoff-access-check || status=1; \
 	echo "hand-off check: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # ----------------------------------------------------------------------
@@ -242,11 +377,15 @@ handoff-check:
 # placement stage stands for a netlist of another run. The partition's
 # timing views are those of HANDOFF_BAD_PART_VIEWS, the build folder of
 # another partition layout, or else the handed-off views with the slow
-# and fast corners swapped.
+# and fast corners swapped. The shift case hands off the top's functional
+# views under the shift views' names. For the access cases the first
+# shape of one pin is moved 1 um in from its edge, so that the abstract's
+# obstruction lies across its access.
 HANDOFF_NEGATIVE       := $(HANDOFF_LOGS)/negative
 HANDOFF_BAD_NETLIST    ?= $(HANDOFF_TOP)/placed.v
 HANDOFF_BAD_PART_VIEWS ?=
 HANDOFF_BAD_PIN        ?= in_valid
+HANDOFF_BAD_SUPPLY     ?= VDD
 
 handoff_swapped = $(if $(findstring slow,$(1)),fast_1p32V_m40C,$(if $(findstring fast,$(1)),slow_1p08V_125C,$(1)))
 handoff_bad_lib = $(if $(HANDOFF_BAD_PART_VIEWS),$(abspath $(HANDOFF_BAD_PART_VIEWS))/xeng_part_$(1).lib, \
@@ -268,3 +407,6 @@ handoff-check-negative: $(HANDOFF_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HAN
 	$(call handoff_negative,netlist,handoff-timing-check,rm xeng_top.v && ln -s $(abspath $(HANDOFF_BAD_NETLIST)) xeng_top.v)
 	$(call handoff_negative,liberty,handoff-timing-check,$(foreach corner,$(HANDOFF_CORNERS),rm xeng_part_$(corner).lib && ln -s $(strip $(call handoff_bad_lib,$(corner))) xeng_part_$(corner).lib &&) true)
 	$(call handoff_negative,lef,handoff-pin-check,rm xeng_top.lef && sed '/^  PIN $(HANDOFF_BAD_PIN)$$/$(comma)/^  END $(HANDOFF_BAD_PIN)$$/d' $(HANDOFF)/xeng_top.lef > xeng_top.lef)
+	$(call handoff_negative,shift-liberty,handoff-view-check,$(foreach corner,$(HANDOFF_CORNERS),rm xeng_top_shift_$(corner).lib && ln -s $(HANDOFF)/xeng_top_$(corner).lib xeng_top_shift_$(corner).lib &&) true)
+	$(call handoff_negative,access-supply,handoff-access-check,rm xeng_top.lef && python3 $(CURDIR)/scripts/handoff_access.py bury --lef $(HANDOFF)/xeng_top.lef --out xeng_top.lef --pin $(HANDOFF_BAD_SUPPLY))
+	$(call handoff_negative,access-signal,handoff-access-check,rm xeng_top.lef && python3 $(CURDIR)/scripts/handoff_access.py bury --lef $(HANDOFF)/xeng_top.lef --out xeng_top.lef --pin $(HANDOFF_BAD_PIN))
