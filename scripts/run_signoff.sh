@@ -71,6 +71,9 @@ step part-hold          make --no-print-directory hold-buffers LEVEL=xeng_part
 step top-hold           make --no-print-directory hold-buffers LEVEL=xeng_top
 step top-hold-negative  make --no-print-directory hold-buffers-negative LEVEL=xeng_top
 step antenna-negative   make --no-print-directory antenna-negative
+step part-spares        make --no-print-directory spare-cells LEVEL=xeng_part
+step top-spares         make --no-print-directory spare-cells LEVEL=xeng_top
+step spares-negative    make --no-print-directory spare-cells-negative LEVEL=xeng_top
 step top-antenna        make --no-print-directory top-antenna
 
 # ----------------------------------------------------------------------
@@ -89,6 +92,8 @@ step seq-wrap-mutant    make --no-print-directory seq-wrap-mutant
 step handoff            make --no-print-directory handoff
 step handoff-check      make --no-print-directory handoff-check
 step handoff-negative   make --no-print-directory handoff-check-negative
+step clock-window       make --no-print-directory handoff-clock-paths
+step window-negative    make --no-print-directory handoff-clock-paths-negative
 
 echo
 echo "ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC, $(( ($(date -u +%s) - begin) / 60 )) minutes"
