@@ -155,7 +155,11 @@ def derive(sizes, counts):
     band = math.floor((column_top - core_y0 - 4 * sram_pitch) / 2 / ROW_HEIGHT) * ROW_HEIGHT
     if band < 2 * HALO + 40:
         sys.exit(f"floorplan: tracker logic band of {band:.1f} um is too narrow")
-    sram_x = core_x0
+    # The SRAMs stand against the south row's halo, so that the corridor
+    # beside them lies under the ingress column, where their bands' wires
+    # go on north without crossing the column's top.
+    sram_x = core_x0 + math.floor((part2_x - HALO - sram_width - core_x0) / SITE_WIDTH) * SITE_WIDTH
+    sram_x = round(sram_x, 3)
     sram_y = [core_y0]
     for gap in (band, 0.0, band):
         sram_y.append(round(sram_y[-1] + sram_pitch + gap, 3))

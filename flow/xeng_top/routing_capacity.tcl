@@ -53,7 +53,9 @@ foreach sram $srams {
     }
     set y $sram_y1
 }
-lappend boxes [list $core_x0 $y $core_x1 $channel_y0]
+if {$channel_y0 > $y} {
+    lappend boxes [list $core_x0 $y $core_x1 $channel_y0]
+}
 lappend boxes [list $core_x0 $channel_y0 $channel_x0 $channel_y1]
 
 foreach box $boxes {
