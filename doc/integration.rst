@@ -43,7 +43,8 @@ in the block's own coordinates, with the origin at its lower left corner.
 The signal pins are grouped by interface on the west, east and north edges.
 The south edge has no pins. The pins are listed below with the centres of
 their shapes in run top-07. Each signal pin is a shape 0.20 um wide and
-0.72 um deep that touches the edge.
+0.72 um deep that touches the edge. The router reaches every one of them
+from outside the outline on its own layer (section 9.2).
 
 .. table:: Pin sides
 
@@ -92,7 +93,10 @@ edge. TopMetal2 is the kit's top layer, so the chip can reach the block's
 grid only where its own straps or ring meet these straps at the outline.
 Each strap therefore ends in a supply pin on both the west and the east
 edge, and the block has no other supply pins. The chip must connect every
-pin on both edges, and must not route other nets over the block. The pins
+pin on both edges, and must not route other nets over the block. A chip
+strap meets a pin on TopMetal2 and covers its full depth of 10 um. A grid
+generator that ends its straps short of the block needs such a join drawn
+for each pin, as the hand-off's access check does (section 9.2). The pins
 are listed below, with their positions as given in the block's LEF.
 
 .. table:: Supply pins
@@ -462,8 +466,10 @@ and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``.
    GDS             ``LEVEL.gds``                          layout of the level, the top's with the partitions
                                                           and SRAMs merged
    LEF             ``LEVEL.lef``                          abstract with signal and supply pins and obstructions
-   Liberty         ``LEVEL_CORNER.lib``                   one timing view per corner, each written with only
-                                                          that corner's libraries loaded
+   Liberty, func   ``LEVEL_CORNER.lib``                   timing view of the functional mode, one per corner,
+                                                          each written with only that corner's libraries loaded
+   Liberty, shift  ``LEVEL_shift_CORNER.lib``             timing view of scan shift, one per corner, written
+                                                          in the same way
    netlist         ``xeng_top.v``, ``xeng_part.v``        routed netlist of each level without fill and decap
                                                           cells, with its antenna diodes
    SPEF            ``LEVEL_CORNER.spef``                  parasitics of the level, written for each corner
@@ -476,13 +482,25 @@ and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``.
 The two netlists are separate files. ``xeng_top.v`` instantiates
 ``xeng_part`` four times, and only ``xeng_part.v`` defines it. The antenna
 diodes stay in both, because the SPEF connects them. The partition's LEF
-and Liberty views are those that its own flow writes from its final
-database, and they are refused if older than it. The top's
-Liberty views are written from its functional SDC without the driving
-cell, with the partitions' views of the same corner. The fast views of the
-SRAMs are characterized at -55 C. The SPEF files of the partition are read
-with ``-path`` for each instance ``u_part0`` to ``u_part3``, so that the chip
-can time the block flat.
+and functional Liberty views are those that its own flow writes from its
+final database, and they are refused if older than it. Every other timing
+view is written by the hand-off from the level's final database and the
+project SDC of its mode without the driving cell. The top's views of each
+mode are written with the partitions' views of the same mode and corner.
+A shift view keeps the cell name of its level (``xeng_top`` or
+``xeng_part``), and its library name carries the mode, such as
+``xeng_top_shift_slow_1p08V_125C``. The fast views of the SRAMs are
+characterized at -55 C. The SPEF files of the partition are read with
+``-path`` for each instance ``u_part0`` to ``u_part3``, so that the chip can
+time the block flat.
+
+The functional views are written with ``scan_en`` free, as the flow reads
+the functional SDC, so they carry the scan ports' arcs as well. With
+``test_mode`` at 1 the reset ports reach the registers past their
+synchronizers, so the shift views differ from the functional ones in the
+arcs of ``rst_n`` and ``s_axi_aresetn``. Under the shift SDC the two views
+of the top agree within 4 ps at every other port (run handoff-02). The chip
+times scan shift with the shift views and the shift SDC.
 
 Each SDC stands alone. It sources no file and calls no procedure. Every port
 delay counts from the clock arrival at one register of the final tree
@@ -500,12 +518,132 @@ A stricter copy of the kit's antenna deck, which looks up a net's diode
 layer by layer, found no gate over its ratio on the merged top (run
 antenna-01, ``make top-antenna``).
 
-``make handoff-check`` reads each level's netlist, SPEF and SDC in the open
-timer and compares the slack with the layout program on the same database
-and with the flow's own report. It reads each LEF into a new floorplan and
-holds its pins to the tables *Pin sides* and *Partition pin sides* of
-section 2, every port of the netlist to a pin and to each timing view, and
-the keep-out to no obstruction on Metal1 to Metal5.
+9.1 Read-back of the timing views
+---------------------------------
+
+``make handoff-check`` reads the views back in four steps. The first two
+are timing. The read-back of the netlists reads each level's netlist, SPEF
+and SDC of each mode in the open timer and compares the slack with the
+layout program on the same database and, in ``func``, with the flow's own
+report. At the top the partitions enter as their timing views of the
+mode. The second step, ``make handoff-view-check``, places each timing
+view of each mode and corner as the one instance of a netlist of its own
+and times its ports in the open timer. The layout program times the same
+ports on the final database at the same corner. Both read the handed-off
+SDC of the mode with every port delay moved to the clock port by the
+reference register's arrival from its header, without the driving cell,
+and in ``func`` with ``scan_en`` free, as the views were written. The
+worst slack of each port for setup and hold must agree within 20 ps. The
+largest differences of run handoff-02 are listed below, in ps, over all
+ports but the two resets.
+
+.. table:: Timing views against the final database at the ports (run handoff-02)
+
+   =========  =====  =======  =====  ===========  ==========
+   Level      Mode   Corner   Ports  Setup (ps)   Hold (ps)
+   =========  =====  =======  =====  ===========  ==========
+   xeng_top   func   slow     426    -5           -3
+   xeng_top   func   typ      426    -5           0
+   xeng_top   func   fast     426    -3           -1
+   xeng_top   shift  slow     425    -5           -3
+   xeng_top   shift  typ      425    -5           0
+   xeng_top   shift  fast     425    -3           -1
+   xeng_part  func   slow     201    -4           -3
+   xeng_part  func   typ      201    -2           -2
+   xeng_part  func   fast     201    +1           -1
+   xeng_part  shift  slow     200    -4           -3
+   xeng_part  shift  typ      200    -2           -2
+   xeng_part  shift  fast     200    +1           -1
+   =========  =====  =======  =====  ===========  ==========
+
+The resets ``rst_n`` and ``s_axi_aresetn`` are asynchronous, and the SDC
+bounds their paths at 9.615 ns with the clock latency ignored. A timing
+view can only hold them as a recovery arc from the clock port, which
+counts the clock's insertion delay at the register. The view therefore
+shows more setup slack than the database, by 0.32 to 2.85 ns at the top
+and 0.69 to 1.65 ns in the partition, and the check accepts a difference
+of up to the latest arrival of the tree at the corner. The chip must keep
+the bound of section 5 on the reset ports itself. For the same reason the
+top's shift timing through the partitions' views gives the reset path
++3.271 ns at the slow corner, where flat timing gives +1.380 ns (run
+flat-02).
+
+The read-back of the netlists in run handoff-02 gives the figures below,
+in ns. In ``shift`` the top reads the partitions' shift views. Its worst
+setup path in ``shift`` then runs from ``rst_n`` into ``u_part2``, which
+the functional views, with ``rst_n`` ending at the synchronizer, did not
+show (+4.280 ns at the slow corner with them).
+
+.. table:: Read-back of the netlists against the flow (run handoff-02)
+
+   =========  =====  ======  =================  =================  ===========
+   Level      Mode   Corner  Setup, read-back   Hold, read-back    Verdict
+                             (flow)             (flow)
+   =========  =====  ======  =================  =================  ===========
+   xeng_top   func   slow    +0.953 (+0.952)    +0.180 (+0.180)    agree
+   xeng_top   func   fast    +3.219 (+3.219)    +0.085 (+0.085)    agree
+   xeng_top   shift  slow    +3.271 (+3.276)    +0.180 (+0.180)    agree
+   xeng_top   shift  fast    +6.931 (+6.933)    +0.085 (+0.085)    agree
+   xeng_part  func   slow    +1.016 (+1.002)    +0.176 (+0.177)    agree
+   xeng_part  func   fast    +2.735 (+2.690)    +0.062 (+0.062)    explained
+   xeng_part  shift  slow    +5.366 (+5.365)    +0.176 (+0.177)    agree
+   xeng_part  shift  fast    +7.857 (+7.857)    +0.062 (+0.062)    agree
+   =========  =====  ======  =================  =================  ===========
+
+The partition's setup at the fast corner in ``func`` ends at an output,
+whose reference register the two timers take at different arrivals. The
+difference of 45 ps lies within the 73 ps between that register's early
+and late arrival, and every other path agrees within 1 ps.
+
+9.2 Read-back of the abstracts
+------------------------------
+
+``make handoff-pin-check`` reads each LEF into a new floorplan and holds
+its pins to the tables *Pin sides* and *Partition pin sides* of section 2,
+every port of the netlist to a pin and to each timing view, and the
+keep-out to no obstruction on Metal1 to Metal5.
+
+``make handoff-access-check`` places each abstract as a fixed block in a
+die 50.4 um larger on every side, on the tracks of the block's own
+layout. Each signal pin gets a port on the die's edge across the margin,
+on the pin's layer, and the router wires every port to its pin from
+outside the outline. The grid generator lays a TopMetal1 and TopMetal2
+ring in the margin and TopMetal2 straps of the chip, 6.0 um wide at the
+pitch of 75.6 um. At the top the straps follow the block's supply pins
+on the west and east edges. Over the partition they cross its TopMetal1
+straps and join them by vias, as the top's own grid does. The rule check
+of the layout program then checks the whole frame, and a script checks
+that every signal net joins its port to the block's pin, that every supply
+pin shares metal with a strap of the chip on its net, and that the chip's
+straps of each net hang together. The results of run handoff-02 are listed
+below.
+
+.. table:: Access to the pins (run handoff-02)
+
+   =========  ===========================  ===================================  ==========
+   Level      Signal pins wired            Supply pins reached                  Violations
+   =========  ===========================  ===================================  ==========
+   xeng_top   437 of 437 (Metal2 55,       ``VDD`` 34 + 34, ``VSS`` 35 + 35,    0
+              Metal3 327, Metal4 55)       TopMetal2, west and east
+   xeng_part  205 of 205 (Metal2)          ``VDD`` 22, ``VSS`` 22, TopMetal1    0
+   =========  ===========================  ===================================  ==========
+
+The grid generator ends every strap 4 um before a block on each layer
+that the block uses, whether or not the abstract has an obstruction
+there, and it counts no join on a strap's own layer. It therefore reaches
+no TopMetal2 pin of the top by itself. The check carries each strap that
+faces a pin on over the pin's full depth of 10 um, and the rule check
+finds these joins clean against the abstract. The chip must draw the same
+joins. Every pin of both abstracts lies inside the obstruction of its
+layer, which the layout program's router and rule check accept for metal
+of the pin's own net. A chip tool that refuses a pin under an obstruction
+needs the obstruction cut back at the pins, which was not tried.
+
+The access check fails on an abstract in which one pin is moved 1 um in
+from its edge, so that the obstruction lies across its access. A
+``VDD`` pin so moved gives a short between the chip's strap and the
+block's obstruction, and so does ``in_valid`` with the router's wire
+(``make handoff-check-negative``).
 
 10. Known limitations
 =====================
@@ -527,10 +665,7 @@ all of its TopMetal1 pins (run ir-01). The current that crosses a
 partition from one side to the other is therefore counted at neither
 level. An estimate by hand that leaves that path out bounds the top's own
 drop at about 0.7 % with both edges fed, against 0.31 % from the solver
-(run signoff-01) and a share of 1.0 %. The abstract's TopMetal2
-obstruction covers the whole outline, the supply pins included, and
-whether the chip's router connects to the pins through it was not
-checked (run ir-01).
+(run signoff-01) and a share of 1.0 %.
 
 Saturation of an accumulator cannot be reached from the ports at a legal
 ``K`` of up to 16384. The largest sum is 6,422,528 at 4 bits, against a

@@ -62,4 +62,5 @@ and of global routing for routed runs.
    mutants-03       2026-12-23  xeng_part  long bench run        -       -       -       -         -          -          seq_wrap to seq 129 kills 102; mutant fails at cycle 4,266,173
    release-04       2026-12-23  xeng_part  release make signoff  +1.011  0.000   +0.066  0         0          1,468,332  SIGNOFF PASS, release bars, commit 999614d
    release-04       2026-12-23  xeng_top   release make signoff  +0.880  0.000   +0.072  1,282     0          1,047,430  SIGNOFF PASS, 24 of 24 steps, strict antenna, seq_wrap
+   handoff-02       2026-12-23  both       hand-off views        -       -       -       -         0          -          shift views, ports within 5 ps, every pin reached
    ===============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================
