@@ -211,7 +211,7 @@ foreach region $::env(SPARE_REGIONS) {
             if {$fence ne "NULL"} {
                 $fence addInst $inst
             }
-            if {![string match *dfrbp* [[$inst getMaster] getName]]} {
+            if {[$inst findITerm CLK] eq "NULL"} {
                 $inst setDoNotTouch 1
             }
         }
