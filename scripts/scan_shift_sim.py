@@ -10,7 +10,8 @@ import random
 import re
 import sys
 
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdfrbp\w*)\s+(\\\S+|\w+)\s*\(", re.M)
+SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdfrbp\w*)\s+(\\\S+|\w+)\s*\(([^;]*)\);", re.M)
+DRIVEN = re.compile(r"\.(Q|Q_N)\s*\(\s*\S")
 SHIFT_PERIOD = 40.0
 SETTLE = 2.0
 CHECKED_BITS = 256
@@ -37,7 +38,9 @@ def count_scan_flops(netlist):
     if not start:
         sys.exit("scan_shift_sim: module xeng_part not found in %s" % netlist)
     body = text[start.start():text.index("endmodule", start.start())]
-    return len(SCAN_FLOP.findall(body))
+    # A flop whose outputs drive nothing, such as a spare cell, is left
+    # out of the chains on purpose, since no test could observe it
+    return sum(1 for _, _, pins in SCAN_FLOP.findall(body) if DRIVEN.search(pins))
 
 
 def write_cell_models(source, target):

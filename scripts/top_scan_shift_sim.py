@@ -339,9 +339,14 @@ def main():
                 chain, expected["flops"], expected["latches"], " ".join(expected["segments"])))
         lengths.append(result["length"])
 
-    # Every scan flop in exactly one chain
-    top_flops = sum(1 for kind, _ in top.cells.values() if SCAN_FLOP.match(kind))
-    part_flops = sum(1 for kind, _ in partition.cells.values() if SCAN_FLOP.match(kind))
+    # Every scan flop in exactly one chain. A flop whose outputs drive
+    # nothing, such as a spare cell, is left out of the chains on purpose,
+    # since no test could observe it.
+    def observable_flop(kind, pins):
+        return SCAN_FLOP.match(kind) and ("Q" in pins or "Q_N" in pins)
+
+    top_flops = sum(1 for kind, pins in top.cells.values() if observable_flop(kind, pins))
+    part_flops = sum(1 for kind, pins in partition.cells.values() if observable_flop(kind, pins))
     chained = sum(stitched[chain]["flops"] for chain in stitched)
     print("scan flops: %d in the top, %d in each of %d partitions" % (top_flops, part_flops, partition_count))
     if top_flops != chained or part_flops != sum(partition_lengths):
