@@ -216,7 +216,7 @@ These paths lie inside the block, and its Liberty views do not carry them.
 ``make handoff-clock-paths`` times them from the hand-off netlist, SPEF and
 SDC of the top, with the partitions' timing views, in both modes at the slow
 and fast corners. Each session scales the capacitance of the SPEF by 1.12 at
-the slow corner and by 0.88 at the fast one, as sign-off does (section 10),
+the slow corner and by 0.88 at the fast one, as sign-off does (section 11),
 and sets the uncertainty between the clocks back to that of each clock. The
 check fails where the skew tolerated either way is below 0.5 ns, and where a
 mode or corner has no path in one direction or cannot be timed. Run window-01
@@ -507,7 +507,7 @@ delay counts from the clock arrival at one register of the final tree
 (``-reference_pin``). The header names the database that the file was
 written from and the reference registers, and lists the arrivals at them and
 over each tree at every corner. The three SPEF files of a level are the same
-extraction, because the kit's extraction rules hold one model (section 10).
+extraction, because the kit's extraction rules hold one model (section 11).
 
 The top's LEF carries antenna values for the chip's router: a gate area
 on each of its 322 inputs that reach a gate (the two low address bits of
@@ -645,7 +645,135 @@ from its edge, so that the obstruction lies across its access. A
 block's obstruction, and so does ``in_valid`` with the router's wire
 (``make handoff-check-negative``).
 
-10. Known limitations
+10. Spare cells
+===============
+
+Both levels carry spare gates for metal-only fixes. They stand in groups
+of ten cells, and each group also holds three ``sg13g2_tielo`` cells that
+hold its inputs. The cells of a group are listed below.
+
+.. table:: Spare group
+
+   ==========  ============================  ======  ==================================================
+   Kind        Cell                          Count   Inputs
+   ==========  ============================  ======  ==================================================
+   flip-flop   ``sg13g2_sdfrbp_1``           2       ``CLK`` on the clock tree, ``D``, ``SCD``, ``SCE``
+                                                     and ``RESET_B`` tied low
+   NAND        ``sg13g2_nand2_1``            2       tied low
+   NOR         ``sg13g2_nor2_1``             2       tied low
+   inverter    ``sg13g2_inv_1``,             1 each  tied low
+               ``sg13g2_inv_4``
+   buffer      ``sg13g2_buf_4``              1       tied low
+   mux         ``sg13g2_mux2_1``             1       tied low
+   ==========  ============================  ======  ==================================================
+
+Every output of a spare is open, with no net. Each tie drives at most
+eight inputs, the kit's fanout limit. A spare flip-flop is held in reset
+by its ``RESET_B``, so its outputs stay at rest from power-up. The cells
+are named ``spare_REGION_GROUP_KIND_N`` (for example
+``spare_banks_2_nand2_1``), the ties ``spare_REGION_GROUP_tie_N``, and the
+tie nets ``spare_REGION_GROUP_tie_N_net``.
+
+The groups make up 1 % of each level's standard cells in release 1.0.1,
+fill and tie cells aside: 32 groups (320 spares) against 31,296 cells in
+the partition, and 22 groups (220 spares) against 22,026 at the top. With
+their ties they take 7,607 um2 in the partition and 5,229 um2 at the top.
+The outline is unchanged.
+
+The groups are spread over the regions of each level's logic, which are
+found from the placed registers of the modules listed below. The
+ingress and the requantizer share the north part of the west column, and
+the register file has a group of its own on the AXI clock.
+
+.. table:: Spare regions
+
+   ===========  =========  ================================  ======  ==========
+   Region       Level      Modules                           Groups  Clock
+   ===========  =========  ================================  ======  ==========
+   operands     xeng_part  ``u_operands``                    10      core_clk
+   cells        xeng_part  ``g_cell``                        6       core_clk
+   banks        xeng_part  ``g_bank``                        6       core_clk
+   writer       xeng_part  ``u_writer``                      3       core_clk
+   export       xeng_part  ``u_export``                      7       core_clk
+   tracker      xeng_top   ``u_tracker``, ``u_auto_queue``   7       core_clk
+   requantizer  xeng_top   ``u_requant``, ``u_ingress``      7       core_clk
+   registers    xeng_top   ``u_regs``                        1       axi_clk
+   distributor  xeng_top   ``u_distrib``                     4       core_clk
+   merger       xeng_top   ``u_merger``                      3       core_clk
+   ===========  =========  ================================  ======  ==========
+
+The groups are added after the first global placement, once the scan
+chains are stitched, and before repair and the clock tree. Each region's
+registers are split into as many clusters as it has groups, and a group
+is placed at the register nearest the centre of its cluster. Detailed
+placement then legalizes the spares among the region's logic. The
+merger's groups join the merger's placement region. No spare lies in the
+process monitor's keep-out, on a partition or SRAM, or on a placement
+blockage. The channel between the partition rows holds none, because its
+tracks are full. Its nearest spares are those of the distributor and the
+merger.
+
+The spares of run spares-01 are listed below by region and kind. The
+tables are generated by ``make spare-cells`` (``scripts/spare_cells.py``)
+from each level's final DEF. Reach is the distance from the farthest
+register of the region's modules to the nearest spare, in um. The same
+command checks that every spare lies within 50 um of its own region's
+registers, that its inputs are tied and its outputs open, that every
+flip-flop clock is on a clock net, and that every spare and tie is in
+the final netlist and at its place in the final GDS. It fails on a region
+with no spares or with fewer than its groups hold.
+
+.. table:: Spare cells of xeng_part (generated by scripts/spare_cells.py)
+
+   ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+   Region    Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
+   ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+   operands  10      20         20    20   20        10      10   100    179
+   cells     6       12         12    12   12        6       6    60     137
+   banks     6       12         12    12   12        6       6    60     256
+   writer    3       6          6     6    6         3       3    30     145
+   export    7       14         14    14   14        7       7    70     164
+   all       32      64         64    64   64        32      32   320
+   ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+
+.. table:: Spare cells of xeng_top (generated by scripts/spare_cells.py)
+
+   ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+   Region       Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
+   ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+   tracker      7       14         14    14   14        7       7    70     288
+   requantizer  7       14         14    14   14        7       7    70     292
+   registers    1       2          2     2    2         1       1    10     106
+   distributor  4       8          8     8    8         4       4    40     244
+   merger       3       6          6     6    6         3       3    30     189
+   all          22      44         44    44   44        22      22   220
+   ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+
+The spare flip-flops are in no scan chain, because the chains are
+stitched before the spares are added. They are scan flip-flops like
+every other register of the block, so that a fixed register can also be
+put into a chain by rewiring its ``SCD`` and ``SCE`` and the next flop's
+``SCD``. The spare flip-flops hang on the clock trees, 64 on core_clk in
+each partition and, at the top, 42 on core_clk and 2 on axi_clk. The tree
+builder balances them with the other registers, so that a fix needs no
+new clock wire and adds no skew. Repair keeps the spare gates and the
+ties in place and unchanged. The spare flip-flops are left free, because
+the tree builder cannot connect the clock of a kept cell, and repair
+finds nothing to change on a flip-flop with tied inputs and open
+outputs.
+
+A metal-only change picks spares near the logic that it changes from
+``spare_cells.csv``, which ``make spare-cells`` writes into the level's
+build folder with every spare, tie and place. In a copy of the final
+database, each input that the change needs is taken off its tie net and
+joined to its logic net, and the output is joined to the net that it
+drives. A spare flip-flop also needs ``RESET_B`` on the reset of its
+domain, or on a tie-high cell. Only the touched nets are routed again,
+and the cells and fill stay where they are, so the base layers are
+unchanged. The level's sign-off is then run again, with a ``[frozen]``
+table that starts from the final database and keeps its base layers.
+
+11. Known limitations
 =====================
 
 The views and figures in this document come from the runs named with them

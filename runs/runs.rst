@@ -63,4 +63,6 @@ and of global routing for routed runs.
    release-04       2026-12-23  xeng_part  release make signoff  +1.011  0.000   +0.066  0         0          1,468,332  SIGNOFF PASS, release bars, commit 999614d
    release-04       2026-12-23  xeng_top   release make signoff  +0.880  0.000   +0.072  1,282     0          1,047,430  SIGNOFF PASS, 24 of 24 steps, strict antenna, seq_wrap
    handoff-02       2026-12-23  both       hand-off views        -       -       -       -         0          -          shift views, ports within 5 ps, every pin reached
+   spares-01        2026-12-23  xeng_part  whole sign-off        +1.087  0.000   +0.054  0         0          1,474,710  SIGNOFF PASS with 32 spare groups of ten
+   spares-01        2026-12-23  xeng_top   sign-off, 10 checks   +0.230  0.000   +0.033  532       0          1,046,900  22 spare groups; tracker path -0.65 ns
    ===============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================
