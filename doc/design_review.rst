@@ -10,14 +10,16 @@ Agate-XENG design review
 1. Findings
 ===========
 
-The plan was reviewed twice by reading it against the requirements, before
+The plan was reviewed by reading it against the requirements, twice before
 any design work that depends on it. Each review worked concrete cases through
 the plan step by step, recomputed its budgets and reported only faults that it
 could show with a failing case. The first review covered the whole plan
 (findings R1 to R9). The second covered the plan and *Agate-XENG interface* as
-fixed after the first (findings S1 to S6). Every fix below is now part of the
-*Agate-XENG plan* or the *Agate-XENG interface*, and no requirement was
-eased.
+fixed after the first (findings S1 to S6). A third review read the plan of
+release 1.1 against the released design and its budgets (findings B1 to
+B5). Every fix of the first two reviews is now part of the *Agate-XENG
+plan* or the *Agate-XENG interface*, the fixes of the third are in the
+constraints, the flow and the hand-off, and no requirement was eased.
 
 The findings are summarized in the table below.
 
@@ -58,6 +60,19 @@ The findings are summarized in the table below.
          under the AXI logic                                                                                       edge of a refused write
    S6    a configuration write accepted as streaming   medium    SLVERR while ``ENABLE`` or ``BUSY`` is 1          run with a write racing the start
          starts is silently ignored
+   B1    the window between the clocks lies inside    high      inter-clock uncertainty of 0.5 ns over the base   ``make handoff-clock-paths`` on the release
+         the block, where its Liberty cannot show it             values, repaired by the flow, measured from the   views, at least 0.5 ns either way at both
+                                                                 netlist and SPEF with sign-off's scaling          corners and modes (window-01, release-05)
+   B2    the views carry no scan shift timing          high      Liberty of ``shift`` at three corners for both    ``handoff-view-check`` and read-back in
+                                                                 levels, read back against the flow's shift        both modes within 20 ps (handoff-02,
+                                                                 timing                                            release-05)
+   B3    spare cells, larger margins and overflow      medium    overflow worked on last, on the netlist with      global routing overflow of the release
+         repair compete for the top's tracks                     spares and margins                                run, attempts A to D (overflow-01)
+   B4    the repair margins were misstated, and 15 %   medium    growth traced to routed detours, margins of       worst capacitance and slew items of each
+         against a 12 % scaling leaves about 5 %                 20 % on capacitance and slew at both levels       level's sign-off report within 90 % of
+                                                                                                                   their limits (margins-01, release-05)
+   B5    a release run against old figures fails the   medium    run table updated from a whole sign-off of the    the release run's record item
+         2 % comparison with the run table                       release commit before the clean run               (release-05)
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review
@@ -196,8 +211,9 @@ floorplan check holds the layout to it. The outlines in use are
 2178.72 x 1292.76 um for the partition (run part-02) and 5169.12 x 2646.00 um
 for the top (run top-06). The tracker column is 772.32 um wide beside the
 south row, against the 695.5 um that a macro and one halo need, because the
-macros stand flush with the core's west edge and 76.8 um is left beside them
-for the wires of the tracker bands.
+macros need 76.8 um beside them for the wires of the tracker bands. Since
+release 1.1 the macros stand against the south row's halo and that width
+lies on their west side, under the ingress column (run overflow-01).
 
 2.9 R9, autocorrelation wrap
 ----------------------------
@@ -324,7 +340,58 @@ A testbench run sets ``ENABLE``, writes a stream register while the core waits
 for ``in_first`` and while the stream starts, and checks the SLVERR response,
 the unchanged register and the unchanged stream.
 
-4. Checked and found sound
+4. Release 1.1 review
+=====================
+
+4.1 B1, window between the clocks
+---------------------------------
+
+The worst hold paths between ``core_clk`` and ``axi_clk`` (into the first
+stages of the BUSY and FRAMING_ERR synchronizers, +0.118 ns at the fast
+corner in release 1.0.1) run from register to register inside the top. The
+timing view keeps only port arcs and insertion delays, so a chip whose
+divided clock trails by 0.3 ns passes every check made from it. The paths
+between the clocks now carry 0.800 ns of setup and 0.550 ns of hold
+uncertainty, the base values plus 0.5 ns, in both modes and kits, and
+``make handoff-clock-paths`` times them from the hand-off netlist and SPEF
+at both corners with the base uncertainty and fails below 0.5 ns.
+
+4.2 B2, shift views
+-------------------
+
+The top's Liberty was written from the ``func`` constraints with
+``test_mode`` at 0, so the scan ports and the reset bypass had no arcs in
+shift. Both levels now hand off Liberty of ``shift`` at three corners, and
+the read-back times every port of each view against the final database.
+
+4.3 B3, the top's tracks
+------------------------
+
+The capacitance margin raised the overflow of run top-07, spare cells land
+in the tracker column, and the outline leaves less than a row. The
+overflow was therefore worked on last, on the netlist with spares and the
+new margins (run overflow-01), and its figure of record is the release
+run's.
+
+4.4 B4, repair margins
+----------------------
+
+Only the top set a capacitance margin, neither level a slew margin, and
+the net at 297.4 fF had grown after repair. The growth was traced to a
+detour of the routed net round the crowded column, not to hold buffers
+(run margins-01). Both levels repair with 20 % on capacitance and slew,
+since 0.80 x 1.12 is below 0.90, and the worst items are read from each
+level's sign-off report.
+
+4.5 B5, run table figures
+-------------------------
+
+The sign-off compares its main figures with ``runs/signoff.csv`` within
+2 %, and spare cells and repair move the top's cell area and wire length
+by more. The table is updated from a whole sign-off run of the release
+commit before the clean release run.
+
+5. Checked and found sound
 ==========================
 
 The reviews also recomputed the following and found no fault: macro sizes,

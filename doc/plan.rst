@@ -485,9 +485,9 @@ the netlist of run top-06 as follows.
   ``A_f = (1.15 A_ct + A_mt) / U = (0.422 + 0.603) / 0.53 = 1.934 mm2``.
 * Width by area: ``(4 W_o H_o + keep-out + A_f) / H_core = (11.266 + 0.269 +
   1.934) mm2 / 2623.32 um = 5134.4 um``, a die 5154.55 um wide.
-* Width by the west column: the tracker macros stand flush with the core's
-  west edge, and the wires of their logic bands leave past the macros' east
-  side. The column beside the south row therefore needs ``685.49 + h_t + e =
+* Width by the west column: the tracker macros stand against the south
+  row's halo, and the wires of their logic bands leave past the macros' west
+  side, under the ingress column (run overflow-01). The column beside the south row therefore needs ``685.49 + h_t + e =
   772.29 um``, and with two partitions and one gap the core needs
   ``772.29 + 2 W_o + g = 5148.93 um``, a die 5169.09 um wide.
 * Width: the larger of the two, 5169.12 um on the site grid.
@@ -546,8 +546,11 @@ holds one power macro and one autocorrelation macro of the same eight paths,
 and their read-modify-write logic. On a pitch of 59 rows (223.02 um) the four
 macros leave two bands of 196.56 um, halos included. The rest of the tracker
 and the autocorrelation FIFO (``u_auto_queue``) also sit in the south part.
-The 76.8 um exit lies between the macros' east side (with its halo) and
-``u_part2``, and carries the bands' wires north. The distributor sits at the top of the upper band and at the
+The macros stand against the halo of ``u_part2``, and the 76.8 um exit lies
+on their west side, at the core's west edge, where it carries the bands'
+wires straight north into the ingress part of the column. Up to release
+1.0.1 the exit lay on the macros' east side, and the bands' wires then ran
+west along the strip above the top macro (run overflow-01). The distributor sits at the top of the upper band and at the
 channel's mouth, where it feeds ``u_part0`` and ``u_part2``. The ingress and the
 requantizer sit in the north part of the column, beside the input pins. The
 merger sits below the keep-out, beside the output pins, where the north chain
@@ -578,6 +581,7 @@ detailed routing are listed below.
    top-06, gaps 19.2 um, width by area     5154.72    62.4     2,348              clean        54.1 %
    top-06, gaps 19.2 um, in use            5169.12    76.8     964                clean        52.8 %
    signoff-01, the same, repair margin 15  5169.12    76.8     1,282              clean        53.1 %
+   overflow-01, exit on the west side      5169.12    76.8     47                 clean        -
    ======================================  =========  =======  =================  ===========  ===========
 
 Two other floorplans tried in run top-06 overflowed far more and were dropped.
