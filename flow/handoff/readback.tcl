@@ -35,8 +35,9 @@ foreach line [split $annotation "\n"] {
     if {$name eq "" || [string match "Found *" $name]} {
         continue
     }
+    # An open output, such as that of a spare cell, has the net NULL
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
