@@ -62,17 +62,17 @@ The findings are summarized in the table below.
          starts is silently ignored
    B1    the window between the clocks lies inside    high      inter-clock uncertainty of 0.5 ns over the base   ``make handoff-clock-paths`` on the release
          the block, where its Liberty cannot show it             values, repaired by the flow, measured from the   views, at least 0.5 ns either way at both
-                                                                 netlist and SPEF with sign-off's scaling          corners and modes (window-01, release-05)
+                                                                 netlist and SPEF with sign-off's scaling          corners and modes (window-01, release-06)
    B2    the views carry no scan shift timing          high      Liberty of ``shift`` at three corners for both    ``handoff-view-check`` and read-back in
                                                                  levels, read back against the flow's shift        both modes within 20 ps (handoff-02,
-                                                                 timing                                            release-05)
+                                                                 timing                                            release-06)
    B3    spare cells, larger margins and overflow      medium    overflow worked on last, on the netlist with      global routing overflow of the release
          repair compete for the top's tracks                     spares and margins                                run, attempts A to D (overflow-01)
    B4    the repair margins were misstated, and 15 %   medium    growth traced to routed detours, margins of       worst capacitance and slew items of each
          against a 12 % scaling leaves about 5 %                 20 % on capacitance and slew at both levels       level's sign-off report within 90 % of
-                                                                                                                   their limits (margins-01, release-05)
+                                                                                                                   their limits (margins-01, release-06)
    B5    a release run against old figures fails the   medium    run table updated from a whole sign-off of the    the release run's record item
-         2 % comparison with the run table                       release commit before the clean run               (release-05)
+         2 % comparison with the run table                       release commit before the clean run               (release-06)
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review

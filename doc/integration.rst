@@ -187,20 +187,20 @@ against the partitions' own insertion delay. The AXI tree carries a string of
 27 delay buffers at its port, so that the mean arrivals of the two trees
 agree at the fast corner (run top-06, section 1). The insertion delays are
 listed below, as the mean arrival at the top's own registers in the
-sign-off timing of run signoff-01, on extracted parasitics.
+sign-off timing of run release-06, on extracted parasitics.
 
-.. table:: Clock insertion delay (run signoff-01)
+.. table:: Clock insertion delay (run release-06)
 
    ==========  ======================  ======================  ======================
    Clock       slow (1.08 V, 125 C)    typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    ==========  ======================  ======================  ======================
-   core_clk    2.745 ns                1.767 ns                1.216 ns
-   axi_clk     3.035 ns                1.899 ns                1.296 ns
+   core_clk    2.730 ns                1.742 ns                1.190 ns
+   axi_clk     3.045 ns                1.909 ns                1.304 ns
    ==========  ======================  ======================  ======================
 
-At the slow corner the AXI tree arrives 0.29 ns after the core tree, which
+At the slow corner the AXI tree arrives 0.32 ns after the core tree, which
 the paths between the clocks absorb with several nanoseconds of setup slack.
-The clock skew over the top's registers is 0.231 ns in the same run.
+The clock skew over the top's registers is 0.328 ns in the same run.
 
 Any skew that the chip adds between the edges at ``clk`` and ``s_axi_aclk``
 is taken from the slack of the paths between the two clocks. An edge at
@@ -219,45 +219,47 @@ and fast corners. Each session scales the capacitance of the SPEF by 1.12 at
 the slow corner and by 0.88 at the fast one, as sign-off does (section 11),
 and sets the uncertainty between the clocks back to that of each clock. The
 check fails where the skew tolerated either way is below 0.5 ns, and where a
-mode or corner has no path in one direction or cannot be timed. Run window-01
-gives the window below.
+mode or corner has no path in one direction or cannot be timed. Release 1.1
+gives the window below (run release-06, a step of ``make signoff``).
 
-.. table:: Skew tolerated at the clock pins (run window-01)
+.. table:: Skew tolerated at the clock pins (run release-06)
 
    =====  ======================  ==================  ==================
    Mode   Corner                  ``s_axi_aclk``      ``s_axi_aclk``
                                   trails              leads
    =====  ======================  ==================  ==================
-   func   slow (1.08 V, 125 C)    1.861 ns            1.742 ns
-   func   fast (1.32 V, -40 C)    0.709 ns            0.719 ns
-   shift  slow (1.08 V, 125 C)    1.861 ns            1.742 ns
-   shift  fast (1.32 V, -40 C)    0.709 ns            0.719 ns
+   func   slow (1.08 V, 125 C)    1.538 ns            1.855 ns
+   func   fast (1.32 V, -40 C)    0.576 ns            0.716 ns
+   shift  slow (1.08 V, 125 C)    1.538 ns            1.855 ns
+   shift  fast (1.32 V, -40 C)    0.576 ns            0.716 ns
    =====  ======================  ==================  ==================
 
-The sign-off's own extraction, whose via resistance is higher than that of
-the hand-off SPEF, gives 0.769 ns trailing and 0.647 ns leading at the fast
-corner on the same layout (run window-01).
+On the layout of run window-01 the sign-off's own extraction, whose via
+resistance is higher than that of the hand-off SPEF, gave 0.769 ns trailing
+and 0.647 ns leading at the fast corner, against 0.709 ns and 0.719 ns from
+the SPEF. The check's bad case spends 0.6 ns of trailing skew outside the
+block and fails at the fast corner (-0.024 ns).
 
 The paths between the clocks are listed below with their least slack in
 ``func``, setup at the slow corner and hold at the fast one, each timed with
 the clocks' own uncertainty.
 
-.. table:: Paths between the clocks (run window-01, hand-off views)
+.. table:: Paths between the clocks (run release-06, hand-off views)
 
    ======================  ==================================================  ============  ============
    Direction               Endpoints                                           Setup, slow   Hold, fast
    ======================  ==================================================  ============  ============
-   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.359 ns     +0.709 ns
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.599 ns     +0.576 ns
                            synchronizers
-   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.799 ns     +0.719 ns
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.982 ns     +0.716 ns
                            the ENABLE synchronizer and the first register
                            after each scan lockup latch
    ======================  ==================================================  ============  ============
 
 The window is narrowest at the fast corner, where the BUSY synchronizer's
 first stage (``u_regs.u_busy_sync.stage1``) bounds a trailing edge and the
-core's copy of the burst level (``u_ingress.burst_level[15]``) a leading
-one. The chip must keep the skew between the edges at ``clk`` and
+core's copy of the tracker time constant (``u_ingress.track_shift[3]``) a
+leading one. The chip must keep the skew between the edges at ``clk`` and
 ``s_axi_aclk`` within 0.5 ns either way at the block's pins, in both modes
 and at every corner.
 
@@ -713,7 +715,7 @@ blockage. The channel between the partition rows holds none, because its
 tracks are full. Its nearest spares are those of the distributor and the
 merger.
 
-The spares of run spares-01 are listed below by region and kind. The
+The spares of release 1.1 (run release-06) are listed below by region and kind. The
 tables are generated by ``make spare-cells`` (``scripts/spare_cells.py``)
 from each level's final DEF. Reach is the distance from the farthest
 register of the region's modules to the nearest spare, in um. The same
@@ -728,10 +730,10 @@ with no spares or with fewer than its groups hold.
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
    Region    Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
-   operands  10      20         20    20   20        10      10   100    179
-   cells     6       12         12    12   12        6       6    60     137
-   banks     6       12         12    12   12        6       6    60     256
-   writer    3       6          6     6    6         3       3    30     145
+   operands  10      20         20    20   20        10      10   100    177
+   cells     6       12         12    12   12        6       6    60     133
+   banks     6       12         12    12   12        6       6    60     258
+   writer    3       6          6     6    6         3       3    30     156
    export    7       14         14    14   14        7       7    70     164
    all       32      64         64    64   64        32      32   320
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
@@ -741,13 +743,19 @@ with no spares or with fewer than its groups hold.
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
    Region       Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
-   tracker      7       14         14    14   14        7       7    70     288
-   requantizer  7       14         14    14   14        7       7    70     292
-   registers    1       2          2     2    2         1       1    10     106
-   distributor  4       8          8     8    8         4       4    40     244
-   merger       3       6          6     6    6         3       3    30     189
+   tracker      7       14         14    14   14        7       7    70     1039
+   requantizer  7       14         14    14   14        7       7    70     195
+   registers    1       2          2     2    2         1       1    10     110
+   distributor  4       8          8     8    8         4       4    40     222
+   merger       3       6          6     6    6         3       3    30     220
    all          22      44         44    44   44        22      22   220
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
+
+The farthest registers of the tracker region are those of the
+autocorrelation queue's link (``u_auto_queue.link_data``), which placement
+put into the channel up to x = 1,647 um. They lie up to 1,045 um from the
+nearest spare, since the channel holds none. Every other register of the
+top lies within 360 um of a spare of its own region.
 
 The spare flip-flops are in no scan chain, because the chains are
 stitched before the spares are added. They are scan flip-flops like
@@ -778,22 +786,29 @@ table that starts from the final database and keeps its base layers.
 
 The views and figures in this document come from the runs named with them
 and in the project's README, which states the sign-off status of each
-level. The layout in use is that of run top-07 with the partition of run
-part-05, rebuilt and signed off in runs signoff-01, release-01, release-02
-and release-04.
+level. The layout in use is that of release 1.1, built and signed off in
+run release-06 (commit ``96863c0``). Its routed DEF files are identical to
+those of the whole sign-off run signoff-02 (commit ``d781ba7``), from
+which the run table's figures were recorded.
 
 The three SPEF files of a level are one extraction with the kit's nominal
 RC model, written once for each corner. Sign-off takes the maximum and
 minimum from it by scaling its capacitance by 1.12 and 0.88 (run top-06).
 The chip's timing must apply the same scaling, or it times the block at
-nominal capacitance at every corner.
+nominal capacitance at every corner. The extraction also gives Via1 to
+Via4 the layout database's 2 ohm a cut, where sign-off uses 20 ohm, so a
+net with many vias reads less resistance from the SPEF than at sign-off.
+On one path between the clocks the window measured with sign-off's own
+parasitics was 0.769 ns trailing and 0.647 ns leading at the fast corner,
+against 0.709 ns and 0.719 ns from the SPEF (run window-01), both above
+the 0.5 ns that section 4 asks.
 
 The top's IR figure treats each partition as one supply node that joins
 all of its TopMetal1 pins (run ir-01). The current that crosses a
 partition from one side to the other is therefore counted at neither
 level. An estimate by hand that leaves that path out bounds the top's own
-drop at about 0.7 % with both edges fed, against 0.31 % from the solver
-(run signoff-01) and a share of 1.0 %.
+drop at about 0.7 % with both edges fed, against 0.27 % from the solver
+(run release-06) and a share of 1.0 %.
 
 Saturation of an accumulator cannot be reached from the ports at a legal
 ``K`` of up to 16384. The largest sum is 6,422,528 at 4 bits, against a
@@ -802,32 +817,45 @@ ceiling of 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20
 testbench drives the saturation logic, and a chip test cannot make an
 output word with ``sat`` at 1.
 
-The top's mutant check in run signoff-01 caught 26 of 30 mutants, and 19
-of 20 in control logic. Of its five survivors, four cannot change any
-output and one moves only the release latency of the core reset, which
-the interface leaves free (run mutants-01). The partition's check, with the bench runs
-``export_hold`` and ``export_overlap`` added, catches 29 of 30 and 19 of
-20 (run mutants-02). Of its two survivors, one cannot change any output.
-The other can, but only after 128 exports of one slot (2,064 blocks at
-``K = 16``), which no run of the sign-off bench reaches in its 30 seconds.
-The project's long run ``seq_wrap`` (``make seq-wrap-bench``, 4.3 million
-cycles) reaches sequence number 129 in every slot, checks the word
-headers, and fails on that mutant (run mutants-03).
+The top's mutant check in run release-06 caught 26 of 30 mutants, and 19
+of 20 in control logic. Its five survivors are those of run mutants-01:
+four cannot change any output and one moves only the release latency of
+the core reset, which the interface leaves free. The partition's check,
+with the bench runs ``export_hold`` and ``export_overlap``, catches 29 of
+30 and 19 of 20 (run mutants-02). Of its two survivors, one cannot change
+any output. The other can, but only after 128 exports of one slot (2,064
+blocks at ``K = 16``), which no run of the sign-off bench reaches in its
+30 seconds. The project's long run ``seq_wrap`` (``make seq-wrap-bench``,
+4.3 million cycles) reaches sequence number 129 in every slot, checks the
+word headers, and fails on that mutant (run mutants-03).
 
 The sign-off's equivalence check of the top's RTL against its netlist
-decided 13,859 of its 13,889 compare points by proof. The other 30, in the
+decided 13,860 of its 13,889 compare points by proof. The other 29, in the
 tracker's stage-2 power registers (``u_tracker.s2_pow_high``), rest on
 20,000 random cycles.
 
-The hold margins at the fast corner are thin. The worst hold slack in
-run signoff-01 is +0.072 ns at the top and +0.066 ns in the partition,
-and flat timing across the hierarchy gives +0.066 ns (run flat-02). Skew
-that the chip adds between ``clk`` and ``s_axi_aclk`` (section 4), and
-hold uncertainty that its timing adds to the block's 50 ps, come out of
-this margin.
+The hold margins at the fast corner are thin. The worst hold slack in run
+release-06 is +0.056 ns at the top and +0.067 ns in the partition, and
+flat timing across the hierarchy gives +0.056 ns. Hold uncertainty that
+the chip's timing adds to the block's 50 ps comes out of this margin. The
+skew between ``clk`` and ``s_axi_aclk`` does not, since the paths between
+the two clocks carry 0.5 ns of their own (section 4).
 
-Flat timing of the layout in use (run flat-02) gives +0.879 ns of setup
-in ``func`` and +1.380 ns in ``shift``, where ``test_mode`` takes
-``rst_n`` straight to every register within the bound of 9.615 ns. The
-hand-off read-back times the top with the partitions' timing views and
-was not run flat.
+Flat timing of the layout in use gives +0.623 ns of setup in ``func`` and
++1.976 ns in ``shift``, where ``test_mode`` takes ``rst_n`` straight to
+every register within the bound of 9.615 ns. The hand-off read-back times
+the top with the partitions' timing views and was not run flat. The top's
+setup slack fell from +0.880 ns in release 1.0.1 to +0.624 ns, on the
+tracker's path from ``u_ingress.track_shift[1]`` into
+``u_tracker.s3_power_high[31]``. In run spares-01 a spare group stood
+among that path's cells and cost it about 0.9 ns; the path of release 1.1
+was not traced.
+
+Global routing of the top does not start at zero overflow. It ends its
+rounds with 47 tracks over the adjusted capacity, 26 of them on single
+gcells beside the tracker SRAMs' edges and 11 at the north row's gap in
+the channel, and detailed routing ends with no violation (run
+overflow-01).
+
+The autocorrelation queue's link registers that stand in the channel lie
+up to 1,045 um from the nearest spare cell (section 10).

@@ -581,7 +581,7 @@ detailed routing are listed below.
    top-06, gaps 19.2 um, width by area     5154.72    62.4     2,348              clean        54.1 %
    top-06, gaps 19.2 um, in use            5169.12    76.8     964                clean        52.8 %
    signoff-01, the same, repair margin 15  5169.12    76.8     1,282              clean        53.1 %
-   overflow-01, exit on the west side      5169.12    76.8     47                 clean        -
+   overflow-01, exit on the west side      5169.12    76.8     47                 clean        53.2 %
    ======================================  =========  =======  =================  ===========  ===========
 
 Two other floorplans tried in run top-06 overflowed far more and were dropped.
