@@ -65,4 +65,12 @@ and of global routing for routed runs.
    handoff-02       2026-12-23  both       hand-off views        -       -       -       -         0          -          shift views, ports within 5 ps, every pin reached
    spares-01        2026-12-23  xeng_part  whole sign-off        +1.087  0.000   +0.054  0         0          1,474,710  SIGNOFF PASS with 32 spare groups of ten
    spares-01        2026-12-23  xeng_top   sign-off, 10 checks   +0.230  0.000   +0.033  532       0          1,046,900  22 spare groups; tracker path -0.65 ns
+   window-01        2026-12-23  xeng_top   timing, window        +0.927  0.000   +0.025  -         not run    -          0.5 ns between clocks; window 0.709 / 0.719 ns fast
+   margins-01       2026-12-23  both       electrical, slack     +0.920  0.000   +0.067  358       not run    -          20 % margins; worst cap 60 % top, 61 % partition
+   overflow-01      2026-12-23  xeng_top   global route          -       -       -       47        0          -          attempts A to D: 2,149 to 47 on the spare-cell netlist
+   signoff-02       2026-12-23  xeng_part  make signoff          +1.055  0.000   +0.067  1         0          1,475,038  SIGNOFF PASS, commit d781ba7, figures recorded
+   signoff-02       2026-12-23  xeng_top   make signoff          +0.624  0.000   +0.056  47        0          1,048,790  FAIL: record (old figures), read-back of open outputs
+   release-05       2026-12-23  both       release make signoff  +0.624  0.000   +0.056  47        0          -          both SIGNOFF PASS at b83e2e4; stopped, read-back not fixed
+   release-06       2026-12-23  xeng_part  release make signoff  +1.055  0.000   +0.067  1         0          1,475,038  SIGNOFF PASS, release bars, commit 96863c0
+   release-06       2026-12-23  xeng_top   release make signoff  +0.624  0.000   +0.056  47        0          1,048,790  SIGNOFF PASS, 29 of 29 steps, release 1.1
    ===============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

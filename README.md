@@ -9,70 +9,78 @@ implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
 synthesized reference. The block is one hard macro, `xeng_top`, of
 5169.12 x 2646.00 um with four `xeng_part` partitions and 20 SRAMs.
 
-![Routed top level (run signoff-01): four partitions in two rows, tracker
+![Routed top level (run release-06): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit `999614d`. From a clean checkout,
-`make signoff SIGNOFF_FLAGS=--release` (run
-[release-04](runs/release-04.rst), 67 minutes) gave **SIGNOFF PASS at both
-levels** under the sign-off command's release bars, and all 24 of its steps
-passed: both levels rebuilt from RTL to GDS, both sign-off runs, flat
-timing, scan shift, floorplan, current density and hold buffer checks, the
-strict antenna deck on the merged top, the kit comparison, the four-state
-run, the long run past sequence number 127 with its mutant case, and the
-hand-off views with their read-back and its bad-input cases. **The design
-is signed off.** Release 1.0.1 has the RTL, constraints and layout of
-release 1.0 (commit `c99cf22`, run [release-02](runs/release-02.rst), 20 of
-20 steps): the routed DEF files of both runs are identical, and release
-1.0.1 adds the antenna check, the long bench run and records. Later
-commits add only run records and documents. The table gives each target
-against the figure of run release-04.
+Release 1.1 is commit `96863c0`. From a clean checkout beside the locked
+limits, `make signoff SIGNOFF_FLAGS=--release` (run
+[release-06](runs/release-06.rst), 76 minutes) gave **SIGNOFF PASS at
+both levels** under the sign-off command's release bars, and all 29 of its
+steps passed. **The design is signed off.** Release 1.1 keeps the RTL of
+release 1.0.1 and adds, at both levels, hand-off views of the scan shift
+mode with a read-back of every port, a check that every pin of each
+abstract is reached by wires and straps from outside, a window of at least
+0.5 ns either way between `clk` and `s_axi_aclk`, spare cells for
+metal-only fixes, repair margins of 20 % on capacitance and slew, and a top
+floorplan whose tracker SRAMs leave their corridor under the ingress
+column. Release 1.0.1 stays at commit `999614d` (tag `release-1.0.1`, run
+[release-04](runs/release-04.rst)). Every figure below is that of run
+release-06 unless another run is named.
 
-| Target | Specification | Partition | Top | Run |
-|---|---|---|---|---|
-| sign-off command | SIGNOFF PASS at both levels | PASS | PASS | release-04 |
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.011 ns | +0.880 ns | release-04 |
-| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.066 ns | +0.072 ns | release-04 |
-| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.879 ns setup, +0.066 ns hold in func; +1.380 ns, +0.066 ns in shift | release-04 |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 | release-04 |
-| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) | release-04 |
-| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.6 % | 53.1 % (floorplan check on the final DEF, identical in both runs) | signoff-01 |
-| channel between partition rows | at most 40 um | - | 37.80 um | release-04 |
-| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.307 % (west and east edge pins) | release-04 |
-| DC current density | within the kit's limits | worst 0.160 of the limit | worst 0.311 of the limit | release-04 |
-| DRC, LVS, antenna | clean | clean | clean (main rules; extra rules in drc-extra-01; strict antenna deck on the merged GDS, no gate over a ratio of 220, also in antenna-01) | release-04 |
-| hold buffers on reset nets | none | none | none of 1,080 | release-04 |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,113 (113,207 with the partitions) | release-04 |
-| IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs | release-04 |
-| no control output unknown after reset | four-state run | - | passes, RTL and netlist | release-04 |
-| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, 1,041 bits, none wrong | release-04 |
-| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 | release-04 |
-| hand-off views read back | within 20 ps of the flow, pins as documented | pass | pass | release-04 |
+| Target | Specification | Partition | Top |
+|---|---|---|---|
+| sign-off command | SIGNOFF PASS at both levels | PASS | PASS |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.055 ns | +0.624 ns |
+| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.067 ns | +0.056 ns |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.623 ns setup, +0.056 ns hold in func; +1.976 ns, +0.056 ns in shift |
+| window between `clk` and `s_axi_aclk` at the pins, both modes, slow and fast | 0.5 ns either way | - | 0.576 ns trailing, 0.716 ns leading (fast corner; 1.538 and 1.855 ns slow) |
+| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 |
+| outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) |
+| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.8 % (floorplan check on the final DEF) | 53.2 % (floorplan check on the final DEF) |
+| channel between partition rows | at most 40 um | - | 37.80 um |
+| worst capacitance and slew of the sign-off report, slow corner | within 90 % of the limit | 80.4 %, 56.6 % (SRAM pins) | 46.1 %, 51.2 % (SRAM pins) |
+| global routing overflow before detailed routing | none (see below) | 1 | 47 (run overflow-01) |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.043 % | 0.271 % (west and east edge pins) |
+| DC current density | within the kit's limits | worst 0.172 of the limit | worst 0.335 of the limit |
+| DRC, LVS, antenna | clean | clean | clean (main rules; strict antenna deck on the merged GDS, no gate over a ratio of 220) |
+| hold buffers on reset nets | none | none | none of 973 |
+| spare cells, about 1 % of the cells, by region | in every region of the logic | 320 in 5 regions | 220 in 5 regions |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,126 |
+| IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs |
+| no control output unknown after reset | four-state run | - | passes, RTL and netlist |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, none wrong |
+| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 |
+| hand-off views read back, both modes | within 20 ps of the flow, every pin reached | pass | pass |
 
 Closed: every check of the sign-off command at both levels, the outline
-goals of both levels (the top within 13,685,000 um2 at 53.1 % routed
-utilization), the kit's extra DRC rules on the merged top (run
-drc-extra-01), a stricter copy of the kit's antenna deck on the merged top
-(run antenna-01, and a step of `make signoff` since release-04) and every
-project check above. Nothing is listed in
+goals of both levels, every project check above, and the five findings of
+the release 1.1 plan's review (B1 to B5 in
+[doc/design_review.rst](doc/design_review.rst)). Nothing is listed in
 [signoff/pending](signoff/pending).
 
 Open, with no check failing, and listed in the integration notes' known
 limitations:
 
+- The top's global routing ends with 47 tracks of overflow before
+  detailed routing, which ends with no violation. Four attempts took it
+  from 2,149 on the same netlist (run overflow-01); what is left lies on
+  gcells beside the tracker SRAMs' edges and at the north row's gap in the
+  channel.
+- The top's setup slack fell from +0.880 ns to +0.624 ns, and its hold
+  slack from +0.072 ns to +0.056 ns. Hold margins stay thin at both levels.
+- The autocorrelation link registers that placement put into the channel
+  lie up to 1,045 um from the nearest spare cell.
 - One survivor of the sign-off command's partition mutant check (102) can
-  change an output only after 128 exports of one slot (2,064 blocks at
-  K = 16), far beyond that bench's limit of 30 seconds a run, so the
-  command still counts it as a survivor. The project's own long run
-  `make seq-wrap-bench` (4.3 million cycles) passes on the RTL and fails
-  on the mutant (run mutants-03).
-- The top's equivalence check decides 30 of 13,889 compare points, in the
+  change an output only after 128 exports of one slot, far beyond that
+  bench's limit of 30 seconds a run. The project's long run
+  `make seq-wrap-bench` passes on the RTL and fails on the mutant (run
+  mutants-03).
+- The top's equivalence check decides 29 of 13,889 compare points, in the
   tracker's stage-2 power registers, by random cycles and not by proof.
-- Hold margins are thin: +0.066 ns in the partition and flat, +0.072 ns at
-  the top. The AXI clock may trail the core clock at the pins by at most
-  0.11 ns.
+- The hand-off SPEF gives Via1 to Via4 2 ohm a cut, where the sign-off
+  uses 20 ohm.
 - The IR check counts the current that crosses a partition from one side
   to the other at neither level; an estimate by hand bounds the top's own
   drop at about 0.7 % against its 1.0 % share (run ir-01).
@@ -106,7 +114,7 @@ It rebuilds both levels from RTL to GDS, runs the sign-off command on the
 partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
-It took 67 minutes on ten cores in run release-04.
+It took 76 minutes on ten cores in run release-06.
 
 Other targets:
 
@@ -114,8 +122,9 @@ Other targets:
 |---|---|
 | `make part-final part-abstract`, `make top-final` | routed GDS of each level, partition views |
 | `make part-place`, `make top-place`, `make part-picture`, `make top-picture` | placed levels and their pictures |
-| `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels in `build/handoff/`, their read-back, and the read-back on bad views |
-| `make handoff-clock-paths` | slack between the two clocks from the hand-off views |
+| `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels and both modes in `build/handoff/`, their timing, port and pin-access read-backs, and the read-backs on bad views |
+| `make handoff-clock-paths`, `make handoff-clock-paths-negative` | window between `clk` and `s_axi_aclk` from the hand-off views, and the same with 0.6 ns of skew spent, which must fail |
+| `make spare-cells LEVEL=...`, `make spare-cells-negative LEVEL=...` | spare cells of a level by region and kind, and the final database with one region's spares removed, which must fail |
 | `make sky130-synth`, `make ihp-synth-flat`, `make stream-compare` | sky130 reference netlist, flat IHP netlist, and the comparison of their output streams |
 | `make flat-timing` | both levels timed flat, both modes, slow and fast |
 | `make part-scan-sim`, `make top-scan-sim` | scan shift through every chain of the routed netlists |
