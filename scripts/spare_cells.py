@@ -7,15 +7,20 @@
 import argparse
 import collections
 import csv
+import heapq
 import math
 import re
 import sys
+import textwrap
 
 # ----------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------
 
 REACH_LIMIT   = 50.0     # um, from a spare to the nearest cell of its region's modules
+WIRE_STEP     = 5.0      # um, grid of the wire reach
+WIRE_HALO     = 0.0      # um, added round every macro for the wire reach
+PERCENTILE    = 0.95
 TIE_FANOUT    = 8        # the kit's fanout limit
 GDS_TOLERANCE = 0.5      # um, between a spare's place in the DEF and in the GDS
 TIE_MASTERS   = {"sg13g2_tielo", "sg13g2_tiehi"}
@@ -81,7 +86,8 @@ def read_settings(path):
         fields = entry.split(":")
         if len(fields) not in (3, 4) or not re.fullmatch(r"[a-z]+", fields[0]) or not fields[2].isdigit():
             raise Unreadable(f"settings {path}: spare region '{entry}' is not NAME:MODULES:GROUPS[:CLOCK]")
-        regions[fields[0]] = {"modules": fields[1].split(","), "groups": int(fields[2])}
+        regions[fields[0]] = {"modules": fields[1].split(","), "groups": int(fields[2]),
+                              "clock": fields[3] if len(fields) == 4 else None}
     return group, regions
 
 
@@ -402,6 +408,195 @@ def judge(design, masters, group, regions, keepout, netlist, gds):
 
 
 # ----------------------------------------------------------------------
+# Wire reach
+# ----------------------------------------------------------------------
+
+class WireMap:
+    """Rectilinear wire length to the nearest of a set of points, on a grid
+    of squares that keeps out of the obstacles."""
+
+    def __init__(self, die, obstacles, step):
+        self.x0, self.y0 = die[0], die[1]
+        self.step = step
+        self.obstacles = obstacles
+        self.columns = max(1, math.ceil((die[2] - die[0]) / step))
+        self.rows = max(1, math.ceil((die[3] - die[1]) / step))
+        self.free = bytearray(b"\x01") * (self.columns * self.rows)
+
+        # A square is blocked when its centre lies in an obstacle or on its edge
+        for x0, y0, x1, y1 in obstacles:
+            first_column, last_column = self.span(x0 - self.x0, x1 - self.x0, self.columns)
+            first_row, last_row = self.span(y0 - self.y0, y1 - self.y0, self.rows)
+            if first_column > last_column:
+                continue
+            for row in range(first_row, last_row + 1):
+                start = row * self.columns
+                self.free[start + first_column:start + last_column + 1] = bytes(last_column - first_column + 1)
+
+    def span(self, low, high, count):
+        first = math.ceil(low / self.step - 0.5)
+        last = math.floor(high / self.step - 0.5)
+        return max(first, 0), min(last, count - 1)
+
+    def centre(self, index):
+        column, row = index % self.columns, index // self.columns
+        return self.x0 + (column + 0.5) * self.step, self.y0 + (row + 0.5) * self.step
+
+    def attachments(self, x, y):
+        """Free squares that a point joins, with its wire to each centre.
+
+        A point joins every free square of the three by three around it by
+        an L-shaped wire. Near an obstacle only squares reached by an L that
+        stays out of it are joined, so that a short join never crosses a
+        macro's corner.
+        """
+        column = min(max(int((x - self.x0) // self.step), 0), self.columns - 1)
+        row = min(max(int((y - self.y0) // self.step), 0), self.rows - 1)
+        margin = 2 * self.step
+        near = [box for box in self.obstacles
+                if box[0] - margin < x < box[2] + margin and box[1] - margin < y < box[3] + margin]
+        joined = []
+        for next_row in range(max(row - 1, 0), min(row + 2, self.rows)):
+            for next_column in range(max(column - 1, 0), min(column + 2, self.columns)):
+                index = next_row * self.columns + next_column
+                if not self.free[index]:
+                    continue
+                cx, cy = self.centre(index)
+                if near and not (clear_l(x, y, cx, cy, x, cy, near) or clear_l(x, y, cx, cy, cx, y, near)):
+                    continue
+                joined.append((index, abs(x - cx) + abs(y - cy)))
+        return joined
+
+    def spread(self, points):
+        """Wire length from the nearest point to every square (Dijkstra)."""
+        size = len(self.free)
+        distance = [math.inf] * size
+        heap = []
+        for joined in points:
+            for index, offset in joined:
+                if offset < distance[index]:
+                    distance[index] = offset
+                    heap.append((offset, index))
+        heapq.heapify(heap)
+
+        columns, step, free = self.columns, self.step, self.free
+        while heap:
+            length, index = heapq.heappop(heap)
+            if length > distance[index]:
+                continue
+            column = index % columns
+            longer = length + step
+            for neighbour in (index - columns if index >= columns else -1,
+                              index + columns if index + columns < size else -1,
+                              index - 1 if column > 0 else -1,
+                              index + 1 if column + 1 < columns else -1):
+                if neighbour >= 0 and free[neighbour] and longer < distance[neighbour]:
+                    distance[neighbour] = longer
+                    heapq.heappush(heap, (longer, neighbour))
+        return distance
+
+    def length(self, distance, joined):
+        return min((distance[index] + offset for index, offset in joined), default=math.inf)
+
+
+def crosses(x0, y0, x1, y1, box):
+    """An axis-parallel segment through the inside of a box."""
+    if y0 == y1:
+        return box[1] < y0 < box[3] and min(x0, x1) < box[2] and max(x0, x1) > box[0]
+    return box[0] < x0 < box[2] and min(y0, y1) < box[3] and max(y0, y1) > box[1]
+
+
+def clear_l(x0, y0, x1, y1, corner_x, corner_y, boxes):
+    """An L from one point to another by its corner, clear of every box."""
+    return not any(crosses(x0, y0, corner_x, corner_y, box) or crosses(corner_x, corner_y, x1, y1, box)
+                   for box in boxes)
+
+
+def percentile(values, share):
+    """Nearest-rank percentile, with unreachable cells sorted last."""
+    if not values:
+        return math.nan
+    ordered = sorted(values)
+    return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+def nearest_straight(points, die):
+    """Straight-line distance to the nearest point, by buckets sized to the count."""
+    if not points:
+        return lambda x, y: math.inf
+    area = max((die[2] - die[0]) * (die[3] - die[1]), 1.0)
+    grid = Grid(points, size=max(50.0, math.sqrt(area / len(points))))
+    return grid.nearest
+
+
+def wire_reach(design, masters, group, regions, spares, keepout, step, halo, farthest):
+    """Straight-line and wire reach by region and kind, and the cells farthest from any spare."""
+    components = design["components"]
+    blocks = [component["box"] for component in components.values()
+              if masters[component["master"]]["class"] == "BLOCK" and component["status"]]
+    obstacles = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in blocks]
+    if keepout:
+        obstacles.append(keepout)
+    grid = WireMap(design["die"], obstacles, step)
+
+    # Macros of a region's modules are obstacles, not cells to reach
+    cells = collections.defaultdict(list)
+    for name, component in sorted(components.items()):
+        region = module_of(name, regions)
+        if region and component["status"] and masters[component["master"]]["class"] != "BLOCK":
+            cells[region].append((name, centre(component["box"])))
+
+    placed = [spare for spare in spares.values() if spare["status"]]
+    kinds = [kind for kind, _ in KINDS if kind in group] + ["any"]
+    faults = []
+    joins = {spare["name"]: grid.attachments(*centre(spare["box"])) for spare in placed}
+    for name in sorted(name for name, joined in joins.items() if not joined):
+        faults.append(f"{name} has no free square of the {step:g} um wire grid beside it")
+
+    # A spare flip-flop serves only the regions of its own clock
+    def sources(kind, clock):
+        return [spare for spare in placed if kind == "any" or spare["kind"] == kind and
+                (kind != "flip-flop" or regions[spare["region"]]["clock"] == clock)]
+
+    maps = {}
+    cell_joins = {}
+    rows = []
+    lengths_to_any = []
+    for region, entry in regions.items():
+        for kind in kinds:
+            clock = entry["clock"] if kind == "flip-flop" else None
+            key = (kind, clock)
+            if key not in maps:
+                chosen = sources(kind, clock)
+                maps[key] = (len(chosen), grid.spread([joins[spare["name"]] for spare in chosen]) if chosen else None,
+                             nearest_straight([centre(spare["box"]) for spare in chosen], design["die"]))
+            count, distance, straight = maps[key]
+            if not count or not cells[region]:
+                rows.append((region, kind, len(cells[region]), None, None, None, None))
+                continue
+            if region not in cell_joins:
+                cell_joins[region] = [grid.attachments(x, y) for _, (x, y) in cells[region]]
+            wires = [grid.length(distance, joined) for joined in cell_joins[region]]
+            lines = [straight(x, y) for _, (x, y) in cells[region]]
+            unreachable = [name for (name, _), wire in zip(cells[region], wires) if math.isinf(wire)]
+            if unreachable:
+                spare = "spare" if kind == "any" else f"spare {kind}"
+                faults.append(f"region {region}: {len(unreachable)} cells unreachable by wire from any {spare} "
+                              f"on a {step:g} um grid, such as {unreachable[0]}")
+            rows.append((region, kind, len(cells[region]), max(lines), percentile(lines, PERCENTILE),
+                         max(wires), percentile(wires, PERCENTILE)))
+            if kind == "any":
+                lengths_to_any.extend((wire, line, name, region, point)
+                                      for (name, point), wire, line in zip(cells[region], wires, lines))
+
+    lengths_to_any.sort(key=lambda entry: (-entry[0], entry[2]))
+    macros = collections.Counter(component["master"] for component in components.values()
+                                 if masters[component["master"]]["class"] == "BLOCK" and component["status"])
+    summary = {"step": step, "halo": halo, "macros": macros, "keepout": keepout is not None}
+    return rows, lengths_to_any[:farthest], summary, faults
+
+
+# ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
 
@@ -439,6 +634,90 @@ def rst_table(rows, level, source):
     return "\n".join(body) + "\n"
 
 
+def reach_text(value):
+    if value is None:
+        return "none"
+    if math.isinf(value):
+        return "unreachable"
+    return f"{value:.0f}"
+
+
+def aligned(lines):
+    widths = [max(len(line[index]) for line in lines) for index in range(len(lines[0]))]
+    return widths, ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
+
+
+def wire_lines(rows):
+    lines = []
+    for region, kind, cells, line_max, line_share, wire_max, wire_share in rows:
+        figures = (line_max, line_share, wire_max, wire_share)
+        lines.append([region, kind, str(cells)] + [reach_text(value) for value in figures])
+    return lines
+
+
+def farthest_lines(farthest):
+    return [[name, region, f"{x:.1f}", f"{y:.1f}", reach_text(wire), reach_text(line)]
+            for wire, line, name, region, (x, y) in farthest]
+
+
+def obstacles_text(summary):
+    macros = ", ".join(f"{count} ``{master}``" for master, count in sorted(summary["macros"].items()))
+    text = f"the placed boxes of the macros ({macros})" if macros else "no macro"
+    if summary["keepout"]:
+        text += " and the keep-out"
+    halo = f"grown by {summary['halo']:g} um" if summary["halo"] > 0 else "with no halo"
+    return f"{text}, {halo}"
+
+
+def wire_text(rows, farthest, summary):
+    share = f"p{PERCENTILE * 100:.0f}"
+    header = ["region", "kind", "cells", "line max", f"line {share}", "wire max", f"wire {share}"]
+    _, text = aligned([header] + wire_lines(rows))
+    obstacles = obstacles_text(summary).replace("``", "")
+    text.insert(0, f"wire reach (um) on a {summary['step']:g} um grid round {obstacles}")
+    text.append("line: straight-line distance; wire: shortest rectilinear path round the obstacles; "
+                "a spare flip-flop serves only the regions of its own clock")
+    text.append("farthest cells by wire from any spare:")
+    _, listing = aligned([["cell", "region", "x (um)", "y (um)", "wire", "line"]] + farthest_lines(farthest))
+    text.extend("  " + line for line in listing)
+    return "\n".join(text)
+
+
+def rst_simple(header, lines, caption):
+    widths, _ = aligned([header] + lines)
+    rule = "   " + "  ".join("=" * width for width in widths)
+    body = [f".. table:: {caption}", "", rule]
+    body.append("   " + "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
+    body.append(rule)
+    for line in lines:
+        body.append("   " + "  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+    body.append(rule)
+    return body
+
+
+def rst_wire(rows, farthest, summary, level):
+    step = summary["step"]
+    share = f"{PERCENTILE * 100:.0f}th percentile"
+    sentence = (f"Wire reach is the length of the shortest rectilinear path from a placed cell of a region's "
+                f"modules to the nearest spare of each kind, found on a {step:g} um grid that keeps out of "
+                f"{obstacles_text(summary)}. A spare flip-flop serves only the regions of its own clock. "
+                f"The path keeps out of every box, so the figure never understates the wire. It exceeds the "
+                f"shortest wire by at most {2 * step:g} um in open ground (a step in each axis) and by at most "
+                f"{2 * step:g} um more for each macro that the wire passes round, because a grid square is "
+                f"blocked when its centre lies in a box or on its edge. The straight-line figures are "
+                f"Euclidean distances to the same spares. Maximum and {share} are taken over the region's "
+                f"cells, in um.")
+    body = ["", *textwrap.wrap(sentence, 78, break_on_hyphens=False), ""]
+    body += rst_simple(["Region", "Kind", "Cells", "Straight max", "Straight p95", "Wire max", "Wire p95"],
+                       wire_lines(rows), f"Reach of the spare cells of {level}")
+    body += ["", *textwrap.wrap(f"The cells of {level} farthest by wire from any spare are listed below, "
+                                f"at their centres.", 78), ""]
+    body += rst_simple(["Cell", "Region", "x (um)", "y (um)", "Wire (um)", "Straight (um)"],
+                       [[f"``{line[0]}``"] + line[1:] for line in farthest_lines(farthest)],
+                       f"Cells of {level} farthest from a spare")
+    return "\n".join(body) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a routed level by region and kind, and check them.")
     parser.add_argument("--level", required=True, help="design name, the GDS's top cell")
@@ -449,9 +728,17 @@ def main():
     parser.add_argument("--gds", help="final GDS, which must hold every spare at its place")
     parser.add_argument("--keepout-share", type=float, default=0.0,
                         help="side of the square keep-out at the die's northeast corner, as a share of its height")
+    parser.add_argument("--wire-step", type=float, default=WIRE_STEP,
+                        help="grid step of the wire reach in um; a figure may exceed the wire by two steps "
+                             "in open ground and two more for each macro passed round")
+    parser.add_argument("--wire-halo", type=float, default=WIRE_HALO,
+                        help="margin in um added round every macro for the wire reach")
+    parser.add_argument("--farthest", type=int, default=5, help="number of cells farthest from a spare to list")
     parser.add_argument("--table", help="write the table as reStructuredText here")
     parser.add_argument("--list", help="write every spare and tie with its place here, as CSV")
     args = parser.parse_args()
+    if args.wire_step <= 0 or args.wire_halo < 0 or args.farthest < 1:
+        parser.error("--wire-step must be positive, --wire-halo not negative and --farthest at least 1")
 
     try:
         group, regions = read_settings(args.settings)
@@ -465,6 +752,9 @@ def main():
         netlist = read_netlist(args.netlist) if args.netlist else None
         gds = read_gds(args.gds, args.level) if args.gds else None
         rows, spares, ties, faults = judge(design, masters, group, regions, keepout, netlist, gds)
+        wire_rows, farthest, summary, wire_faults = wire_reach(design, masters, group, regions, spares, keepout,
+                                                               args.wire_step, args.wire_halo, args.farthest)
+        faults += wire_faults
     except Unreadable as error:
         print(f"spare cells {args.level}: cannot read: {error}")
         return 2
@@ -477,6 +767,7 @@ def main():
     print(text_table(rows, len(ties)))
     print(f"reach: farthest cell of a region's modules from the nearest spare; "
           f"a spare lies within {REACH_LIMIT:.0f} um of its own region's cells")
+    print(wire_text(wire_rows, farthest, summary))
     for fault in faults[:40]:
         print(f"  {fault}")
     if len(faults) > 40:
@@ -484,6 +775,7 @@ def main():
     if args.table:
         with open(args.table, "w") as handle:
             handle.write(rst_table(rows, args.level, f"{args.def_file}"))
+            handle.write(rst_wire(wire_rows, farthest, summary, args.level))
     if args.list:
         with open(args.list, "w", newline="") as handle:
             writer = csv.writer(handle)

@@ -61,7 +61,8 @@ def test_layout_passes(tmp_path):
 
 def test_table_lists_regions_and_kinds(tmp_path):
     status, output = run_report(tmp_path)
-    rows = {line.split()[0]: line.split()[1:] for line in output.splitlines()
+    first_table = output.split("tie cells:")[0]
+    rows = {line.split()[0]: line.split()[1:] for line in first_table.splitlines()
             if line.split()[:1] in (["alpha"], ["beta"], ["all"])}
     assert rows["alpha"][:8] == ["1", "1", "1", "0", "1", "0", "0", "3"], output
     assert rows["all"][:9] == ["2", "2", "2", "0", "2", "0", "0", "6", "6"], output
@@ -161,3 +162,99 @@ def test_unknown_master_cannot_run(tmp_path):
     status, output = run_report(tmp_path, layout=layout)
     assert status == 2, output
     assert "no LEF for case_other" in output
+
+
+# Wire reach
+DETOUR = (CASES / "detour.def").read_text()
+DETOUR_SETTINGS = CASES / "detour.mk"
+
+
+def run_detour(tmp_path, layout=DETOUR, step=5):
+    (tmp_path / "detour.def").write_text(layout)
+    result = subprocess.run(
+        [sys.executable, str(SCRIPT), "--level", "detour", "--def", str(tmp_path / "detour.def"),
+         "--lef", str(CASES / "cells.lef"), "--settings", str(DETOUR_SETTINGS), "--keepout-share", "0.2",
+         "--wire-step", str(step), "--table", str(tmp_path / "table.rst")],
+        capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def wire_rows(output):
+    """Wire reach rows by region and kind: cells, line max, line p95, wire max, wire p95."""
+    table = output.split("wire reach (um)")[1].split("line: straight-line")[0]
+    return {tuple(line.split()[:2]): line.split()[2:] for line in table.splitlines()[2:]}
+
+
+def test_table_has_wire_reach(tmp_path):
+    status, output = run_report(tmp_path)
+    assert status == 0, output
+    rows = wire_rows(output)
+    assert sorted(kind for region, kind in rows if region == "alpha") == ["NAND", "any", "flip-flop", "inverter"]
+    for values in rows.values():
+        assert int(values[3]) >= int(values[1]), output
+    table = (tmp_path / "table.rst").read_text()
+    assert ".. table:: Reach of the spare cells of case" in table
+    assert "found on a 5 um grid that keeps out of" in " ".join(table.split())
+    assert ".. table:: Cells of case farthest from a spare" in table
+
+
+# The only spare lies beyond the macro from u_alpha.r0. The shortest wire
+# goes round the macro's east edge: 0.32 + 51.22 um straight across, plus
+# 2 x 19.6 - 0.32 um of detour, 90.42 um in all.
+@pytest.mark.parametrize("step", [1, 5, 10])
+def test_wire_goes_round_a_macro(tmp_path, step):
+    status, output = run_detour(tmp_path, step=step)
+    assert status == 0, output
+    cells, line_max, line_share, wire_max, wire_share = wire_rows(output)[("alpha", "inverter")]
+    assert line_max == "51", output
+    assert 90 <= int(wire_max) <= 90.42 + 4 * step, output
+    assert int(wire_max) > 51.54 + 38, output
+    farthest = output.split("farthest cells by wire from any spare:")[1].splitlines()[2].split()
+    assert farthest[:2] == ["u_alpha.r0", "alpha"], output
+
+
+# A cell shut in by two macros, the keep-out and the die edge can be
+# reached by no wire, which must be reported and never read as zero
+def test_shut_in_cell_is_unreachable(tmp_path):
+    layout = changed(DETOUR, "    - u_alpha.r0 case_cell + PLACED ( 98000 75000 ) N ;\n",
+                     "    - u_alpha.r0 case_cell + PLACED ( 193000 68000 ) N ;\n"
+                     "    - u_wall_north case_macro + FIXED ( 150000 60000 ) N ;\n"
+                     "    - u_wall_south case_macro + FIXED ( 160000 20000 ) N ;\n")
+    status, output = run_detour(tmp_path, layout=layout)
+    assert status == 1, output
+    assert "region alpha: 1 cells unreachable by wire from any spare inverter on a 5 um grid, such as u_alpha.r0" \
+        in output
+    assert wire_rows(output)[("alpha", "any")][3] == "unreachable", output
+    assert "unreachable" in (tmp_path / "table.rst").read_text()
+    assert "spare cells detour: FAIL" in output
+
+
+# A kind with no spare on the level, or a flip-flop with none on the
+# region's clock, has no reach
+def test_kind_missing_from_level_has_no_reach(tmp_path):
+    layout = changed(LAYOUT, "    - spare_alpha_0_inv_0 sg13g2_inv_1 + PLACED ( 46000 23780 ) N ;\n", "")
+    layout = changed(layout, "    - spare_beta_0_inv_0 sg13g2_inv_1 + PLACED ( 121000 63780 ) FS ;\n", "")
+    status, output = run_report(tmp_path, layout=layout)
+    assert status == 1, output
+    assert "region alpha: no spare inverter" in output
+    assert wire_rows(output)[("alpha", "inverter")] == ["2", "none", "none", "none", "none"], output
+
+
+def test_flop_of_another_clock_does_not_count(tmp_path):
+    layout = changed(LAYOUT, "    - spare_beta_0_sdfrbp_0 sg13g2_sdfrbp_1 + PLACED ( 100000 63780 ) FS ;\n", "")
+    settings = changed(SETTINGS, "beta:u_beta,u_gamma:1", "beta:u_beta,u_gamma:1:aclk")
+    status, output = run_report(tmp_path, layout=layout, settings=settings)
+    assert status == 1, output
+    assert wire_rows(output)[("beta", "flip-flop")][1:] == ["none", "none", "none", "none"], output
+    status, output = run_report(tmp_path, layout=layout)
+    assert wire_rows(output)[("beta", "flip-flop")][3] != "none", output
+
+
+def test_spare_in_a_slot_fails(tmp_path):
+    layout = changed(DETOUR, "    - spare_alpha_0_inv_0 sg13g2_inv_1 + PLACED ( 100000 23780 ) FS ;\n",
+                     "    - spare_alpha_0_inv_0 sg13g2_inv_1 + PLACED ( 120280 40000 ) FS ;\n"
+                     "    - u_wall case_macro + FIXED ( 122000 30000 ) N ;\n")
+    status, output = run_detour(tmp_path, layout=layout)
+    assert status == 1, output
+    assert "spare_alpha_0_inv_0 has no free square of the 5 um wire grid beside it" in output
+    assert wire_rows(output)[("alpha", "inverter")][3] == "unreachable", output
