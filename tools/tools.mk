@@ -60,6 +60,12 @@ endef
 # A script of plain OpenROAD commands, run in the layout program
 PNR_SCRIPT = $(PINNED) $(OPENROAD_EXE) -exit -no_init
 
+# Extraction runs in OpenROAD. On the same routed DEF and with the same
+# rules and via resistance, laypnr's own extractor gave the partition's
+# nets 6.7 % more capacitance at the median (46 % at the 99th percentile)
+# than the sign-off's extraction, which OpenROAD gives byte for byte.
+EXTRACT_SCRIPT = $(PINNED) openroad -exit -no_init
+
 # Codes by which the layout program reports an SDC object or exception
 # that matches nothing
 PNR_UNMATCHED := STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473
