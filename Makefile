@@ -60,7 +60,7 @@ PART_SDC ?= constraints/xeng_part.func.sdc
 PART_ENV := PART_BUILD=$(PART_BUILD) PART_SDC=$(abspath $(PART_SDC)) \
             PART_SLOW_LIBS="$(PART_SLOW_LIBS)" PART_FAST_LIBS="$(PART_FAST_LIBS)" PART_LEFS="$(PART_LEFS)"
 
-.PHONY: part-synth part-global-place part-place part-global-route part-final part-abstract \
+.PHONY: part-synth part-global-place part-place part-global-route part-final part-abstract part-parasitics \
         part-equivalence part-picture part-final-picture part-scan-sim part-checks
 
 # Synthesis
@@ -125,23 +125,67 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/global_route.odb
 
 $(PART_BUILD)/final.def $(PART_BUILD)/final.v: $(PART_BUILD)/final.gds
 
-$(PART_BUILD)/final_timing.rpt: $(PART_BUILD)/final.gds
+# Parasitics of the routed DEF, one SPEF a corner. The extraction reads
+# the DEF as sign-off does, with the kit's via resistance, and each
+# corner's file scales the wire capacitance as sign-off's file does.
+PART_CORNERS      := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PARASITIC_CORNERS := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+PART_SPEFS        := $(foreach corner,$(PART_CORNERS),$(PART_BUILD)/parasitics/$(corner).spef)
+
+# $(call extract,LEFS,DEF,OUT_DIR,LOG)
+define extract
+	rm -rf $(3)
+	PARASITICS_LEFS="$(1)" PARASITICS_DEF=$(2) PARASITICS_OUT=$(3) PARASITICS_CORNERS="$(PARASITIC_CORNERS)" \
+	  $(EXTRACT_SCRIPT) flow/common/parasitics.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep "^extraction via resistance" $(4)
+endef
+
+$(PART_SPEFS) &: $(PART_BUILD)/final.gds flow/common/parasitics.tcl flow/common/kit_vias.tcl
+	$(call extract,$(PART_LEFS),$(PART_BUILD)/final.def,$(PART_BUILD)/parasitics,$(PART_BUILD)/parasitics.log)
+
+part-parasitics: $(PART_SPEFS)
+
+$(PART_BUILD)/final_timing.rpt: $(PART_BUILD)/final.gds $(PART_SPEFS)
 	$(PART_ENV) STAGE_DB=$(PART_BUILD)/final.odb STAGE_SDC=$(PART_BUILD)/final.sdc STAGE_NAME=final STAGE_PARASITICS=extracted \
-	  STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_part/report_stage.tcl > $(PART_BUILD)/final_report.log 2>&1 \
-	  || { tail -20 $(PART_BUILD)/final_report.log; exit 1; }
+	  STAGE_SPEFS=$(PART_BUILD)/parasitics STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_part/report_stage.tcl \
+	  > $(PART_BUILD)/final_report.log 2>&1 || { tail -20 $(PART_BUILD)/final_report.log; exit 1; }
 	head -5 $@
 
-part-final: $(PART_BUILD)/final_timing.rpt
+# Worst slack of each mode's constraints as sign-off reads them, one
+# session for each mode and corner
+FINAL_MODES   := func shift
+FINAL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 
-# Abstracts for the top, one session for each corner's timing view
-PART_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-corner_libs   = $(if $(findstring slow,$(1)),$(PART_SLOW_LIBS),$(if $(findstring typ,$(1)),$(PART_TYP_LIBS),$(PART_FAST_LIBS)))
+# $(call final_modes,LEVEL,BUILD,LIBS_OF_CORNER)
+define final_modes
+	rm -f $(2)/final_modes.rpt
+	$(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS), \
+	  MODES_LEVEL=$(1) MODES_MODE=$(mode) MODES_CORNER=$(corner) MODES_LIBS="$(call $(3),$(corner))" \
+	  MODES_DB=$(2)/final.odb MODES_SPEF=$(2)/parasitics/$(corner).spef MODES_SDC=$(abspath constraints/$(1).$(mode).sdc) \
+	  $(PNR_SCRIPT) flow/common/final_modes.tcl > $(2)/final_modes_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(2)/final_modes_$(mode)_$(corner).log; exit 1; }; \
+	  sed -n '/^final modes begin/,/^final modes end/p' $(2)/final_modes_$(mode)_$(corner).log | sed '1d;$$d' >> $(2)/final_modes.rpt;))
+	grep "^worst" $(2)/final_modes.rpt
+endef
+
+corner_libs = $(if $(findstring slow,$(1)),$(PART_SLOW_LIBS),$(if $(findstring typ,$(1)),$(PART_TYP_LIBS),$(PART_FAST_LIBS)))
+
+$(PART_BUILD)/final_modes.rpt: $(PART_BUILD)/final.gds $(PART_SPEFS) flow/common/final_modes.tcl \
+  constraints/xeng_part.func.sdc constraints/xeng_part.shift.sdc
+	$(call final_modes,xeng_part,$(PART_BUILD),corner_libs)
+
+part-final: $(PART_BUILD)/final_timing.rpt $(PART_BUILD)/final_modes.rpt
+
+# Abstracts for the top, one session for each corner's timing view, on
+# that corner's parasitics
 
 $(PART_BUILD)/abstract.sdc: $(PART_SDC)
 	grep -v "^set_driving_cell" $< > $@
 
-$(PART_BUILD)/xeng_part_%.lib: $(PART_BUILD)/final.gds $(PART_BUILD)/abstract.sdc flow/xeng_part/abstract.tcl
+$(PART_BUILD)/xeng_part_%.lib: $(PART_BUILD)/final.gds $(PART_BUILD)/parasitics/%.spef $(PART_BUILD)/abstract.sdc \
+  flow/xeng_part/abstract.tcl
 	$(PART_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_SDC=$(PART_BUILD)/abstract.sdc \
+	  ABSTRACT_SPEF=$(PART_BUILD)/parasitics/$*.spef \
 	  ABSTRACT_LEF=$(if $(findstring slow,$*),1,0) \
 	  $(PNR_SCRIPT) flow/xeng_part/abstract.tcl > $(PART_BUILD)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/abstract_$*.log; exit 1; }

@@ -15,8 +15,7 @@ read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+read_spef $::env(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------
 # Views

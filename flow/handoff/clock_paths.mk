@@ -15,10 +15,6 @@ CLOCK_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CLOCK_PATHS_LEAST := 0.5
 CLOCK_PATHS_SKEW  ?= 0
 
-# Sign-off extracts the layout once at nominal RC and scales its wire
-# capacitance by 1.12 at the slow corner and 0.88 at the fast one
-clock_paths_scale = $(if $(findstring slow,$(1)),1.12,0.88)
-
 .PHONY: handoff-clock-paths clock-paths-measure handoff-clock-paths-negative
 
 handoff-clock-paths: $(HANDOFF_VIEWS)
@@ -35,8 +31,7 @@ clock-paths-measure:
 	  CLOCK_PATHS_MODE=$(mode) CLOCK_PATHS_CORNER=$(corner) CLOCK_PATHS_LEAST=$(CLOCK_PATHS_LEAST) \
 	  CLOCK_PATHS_LIBS="$(call handoff_libs,xeng_top,$(corner),$(CLOCK_PATHS_VIEWS))" \
 	  CLOCK_PATHS_NETLIST=$(CLOCK_PATHS_VIEWS)/xeng_top.v CLOCK_PATHS_SDC=$(CLOCK_PATHS_VIEWS)/xeng_top.$(mode).sdc \
-	  CLOCK_PATHS_SPEF=$(CLOCK_PATHS_VIEWS)/xeng_top_$(corner).spef CLOCK_PATHS_CAP_SCALE=$(call clock_paths_scale,$(corner)) CLOCK_PATHS_SKEW=$(CLOCK_PATHS_SKEW) \
-	  CLOCK_PATHS_WORK=$(CLOCK_PATHS_LOGS) \
+	  CLOCK_PATHS_SPEF=$(CLOCK_PATHS_VIEWS)/xeng_top_$(corner).spef CLOCK_PATHS_SKEW=$(CLOCK_PATHS_SKEW) \
 	  $(PINNED) sta -no_splash -exit flow/handoff/clock_paths.tcl > $$log 2>&1; \
 	  session=$$?; \
 	  grep -E "^(core_clk|axi_clk) " $$log | cut -c1-160; \

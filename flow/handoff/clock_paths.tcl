@@ -17,24 +17,8 @@ link_design xeng_top
 # Parasitics
 # ----------------------------------------------------------------------
 
-# The SPEF holds the nominal extraction. Sign-off scales its capacitance
-# for the corner in the unit line, so a copy scaled the same way is read.
-set scale $::env(CLOCK_PATHS_CAP_SCALE)
-set channel [open $::env(CLOCK_PATHS_SPEF)]
-set text [read $channel]
-close $channel
-set unit [string first "\n*C_UNIT 1 PF\n" $text]
-if {$unit < 0} {
-    error "$::env(CLOCK_PATHS_SPEF): no unit line *C_UNIT 1 PF to scale"
-}
-set text [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
-set scaled [file join $::env(CLOCK_PATHS_WORK) ${mode}_${corner}.spef]
-set channel [open $scaled w]
-puts -nonewline $channel $text
-close $channel
-unset text
-read_spef $scaled
-file delete $scaled
+# The corner's own SPEF, as handed off
+read_spef $::env(CLOCK_PATHS_SPEF)
 
 read_sdc $::env(CLOCK_PATHS_SDC)
 
@@ -55,7 +39,7 @@ if {[info exists ::env(CLOCK_PATHS_SKEW)] && $::env(CLOCK_PATHS_SKEW) != 0} {
 # Paths between the clocks
 # ----------------------------------------------------------------------
 
-puts "clock paths in $mode at $corner, wire capacitance x $scale"
+puts "clock paths in $mode at $corner, parasitics [file tail $::env(CLOCK_PATHS_SPEF)]"
 
 # Worst register-to-register path from one clock to the other. Paths
 # from or to a port are left out, since they keep budgets of their own.

@@ -17,8 +17,11 @@ set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Each corner reads the SPEF that is handed off for it
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(HANDOFF_[string toupper $corner]_SPEF)
+}
 
 # ----------------------------------------------------------------------
 # Constraints as plain commands

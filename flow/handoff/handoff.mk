@@ -59,6 +59,12 @@ handoff_block_views = $(if $(filter xeng_top,$(1)), \
 handoff_build = $(if $(filter xeng_part,$(1)),$(HANDOFF_PART),$(HANDOFF_TOP))
 handoff_run   = $(if $(filter xeng_part,$(1)),$(HANDOFF_PART_RUN),$(HANDOFF_TOP_RUN))
 
+# Handed-off SPEF of a level at a corner, and the variables that give a
+# session the files of the named corners: $(call handoff_spef_env,LEVEL,CORNERS)
+handoff_spef     = $(HANDOFF)/$(1)_$(2).spef
+handoff_spef_env = $(foreach corner,$(2),HANDOFF_$(call handoff_upper,$(corner))_SPEF=$(call handoff_spef,$(1),$(corner)))
+handoff_upper    = $(if $(findstring slow,$(1)),SLOW,$(if $(findstring typ,$(1)),TYP,FAST))
+
 # $(call handoff_session,SCRIPT,LOG) runs a layout session and shows the
 # end of its log on failure
 handoff_session = $(PNR_SCRIPT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -96,9 +102,10 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_PART_ABSTRACTS)): $(HANDOFF)/%: $(HANDOFF_PART
 # beside them for the read-back. $(call handoff_constraints,LEVEL,MODE)
 define handoff_constraints
 $(HANDOFF)/$(1).$(2).sdc: $(call handoff_build,$(1))/final.gds constraints/$(1).$(2).sdc flow/handoff/constraints.tcl \
-  scripts/handoff_sdc.py $(call handoff_block_views,$(1),$(2))
+  scripts/handoff_sdc.py $(call handoff_block_views,$(1),$(2)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_corner_env,$(1),$(call handoff_part_views,$(2)),$(2)) HANDOFF_DB=$(call handoff_build,$(1))/final.odb \
+	  $(call handoff_spef_env,$(1),$(HANDOFF_CORNERS)) \
 	  $(if $(filter xeng_top,$(1)),HANDOFF_BLOCKS="$(HANDOFF_BLOCKS)") \
 	  HANDOFF_MODE=$(2) HANDOFF_SDC=$(abspath constraints/$(1)).$(2).sdc \
 	  HANDOFF_RAW_SDC=$(HANDOFF_LOGS)/$(1).$(2).written.sdc HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(1).$(2).figures \
@@ -108,13 +115,18 @@ $(HANDOFF)/$(1).$(2).sdc: $(call handoff_build,$(1))/final.gds constraints/$(1).
 
 endef
 
+# The SPEF of each corner is the level's own extraction of its final DEF,
+# which reads the DEF as sign-off does and equals sign-off's file of that
+# corner net by net (run parasitics-01)
 define handoff_level
-$(HANDOFF)/$(1).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: \
-  $(call handoff_build,$(1))/final.gds flow/handoff/parasitics.tcl
+$(HANDOFF)/$(1).v: $(call handoff_build,$(1))/final.gds flow/handoff/netlist.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DB=$(call handoff_build,$(1))/final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1).v \
-	  HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef)" \
-	  $$(call handoff_session,flow/handoff/parasitics.tcl,$(HANDOFF_LOGS)/$(1).parasitics.log)
+	  $$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_LOGS)/$(1).netlist.log)
+
+$(HANDOFF)/$(1)_%.spef: $(call handoff_build,$(1))/parasitics/%.spef
+	mkdir -p $(HANDOFF_LOGS)
+	cp $$< $$@
 
 $(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(1),$(mode)))
 
@@ -122,9 +134,11 @@ $(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(1),$(mode)))
 # difference in the reading of the constraints can be told from one in
 # the views
 $(HANDOFF_LOGS)/$(1).report.figures: $(call handoff_build,$(1))/final.gds flow/handoff/report.tcl \
-  $(if $(filter xeng_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/xeng_part_$(corner).lib))
+  $(if $(filter xeng_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/xeng_part_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_corner_env,$(1),$(HANDOFF_PART)) HANDOFF_DB=$(call handoff_build,$(1))/final.odb \
+	  $(call handoff_spef_env,$(1),slow_1p08V_125C fast_1p32V_m40C) \
 	  HANDOFF_SDC=$(call handoff_build,$(1))/final.sdc HANDOFF_FIGURES=$$@ \
 	  $$(call handoff_session,flow/handoff/report.tcl,$(HANDOFF_LOGS)/$(1).report.log)
 endef
@@ -143,27 +157,30 @@ $(HANDOFF_LOGS)/%.abstract.sdc: constraints/%.sdc
 
 # One session for each corner, with only its libraries, the partition's
 # views of that corner included
-$(HANDOFF)/xeng_top_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF_PART)/xeng_part_%.lib \
+$(HANDOFF)/xeng_top_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF_PART)/xeng_part_%.lib $(HANDOFF)/xeng_top_%.spef \
   $(HANDOFF_LOGS)/xeng_top.func.abstract.sdc flow/handoff/abstract.tcl
 	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_top,$*,$(HANDOFF_PART))" \
+	  HANDOFF_SPEF=$(HANDOFF)/xeng_top_$*.spef \
 	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_top.func.abstract.sdc HANDOFF_LEVEL=xeng_top HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=xeng_top_$* HANDOFF_LIB=$@ $(if $(findstring slow,$*),HANDOFF_LEF=$(HANDOFF)/xeng_top.lef) \
 	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_top_$*.abstract.log)
 
 # Shift views of the partition from its final database, beside the
 # functional views that its own flow writes and the top's flow reads
-$(HANDOFF)/xeng_part_shift_%.lib: $(HANDOFF_PART)/final.gds $(HANDOFF_LOGS)/xeng_part.shift.abstract.sdc \
-  flow/handoff/abstract.tcl
+$(HANDOFF)/xeng_part_shift_%.lib: $(HANDOFF_PART)/final.gds $(HANDOFF)/xeng_part_%.spef \
+  $(HANDOFF_LOGS)/xeng_part.shift.abstract.sdc flow/handoff/abstract.tcl
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_DB=$(HANDOFF_PART)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_part,$*)" \
+	  HANDOFF_SPEF=$(HANDOFF)/xeng_part_$*.spef \
 	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_part.shift.abstract.sdc HANDOFF_LEVEL=xeng_part HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=xeng_part_shift_$* HANDOFF_LIB=$@ \
 	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_part_shift_$*.abstract.log)
 
 # Shift views of the top, with the partitions' shift views inside
-$(HANDOFF)/xeng_top_shift_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF)/xeng_part_shift_%.lib \
+$(HANDOFF)/xeng_top_shift_%.lib: $(HANDOFF_TOP)/final.gds $(HANDOFF)/xeng_part_shift_%.lib $(HANDOFF)/xeng_top_%.spef \
   $(HANDOFF_LOGS)/xeng_top.shift.abstract.sdc flow/handoff/abstract.tcl
 	HANDOFF_DB=$(HANDOFF_TOP)/final.odb HANDOFF_LIBS="$(call handoff_libs,xeng_top,$*,$(HANDOFF),shift)" \
+	  HANDOFF_SPEF=$(HANDOFF)/xeng_top_$*.spef \
 	  HANDOFF_SDC=$(HANDOFF_LOGS)/xeng_top.shift.abstract.sdc HANDOFF_LEVEL=xeng_top HANDOFF_CORNER=$* \
 	  HANDOFF_LIBRARY=xeng_top_shift_$* HANDOFF_LIB=$@ \
 	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/xeng_top_shift_$*.abstract.log)
@@ -245,12 +262,12 @@ handoff_short = $(firstword $(subst _, ,$(1)))
 # $(call handoff_ports_flow,LEVEL,MODE,CORNER)
 define handoff_ports_flow
 $(HANDOFF_PORTS)/$(1).$(2).$(3).flow: $(call handoff_build,$(1))/final.gds $(HANDOFF)/$(1).$(2).sdc \
-  flow/handoff/ports.tcl scripts/handoff_ports.py $(call handoff_block_views,$(1),$(2))
+  $(call handoff_spef,$(1),$(3)) flow/handoff/ports.tcl scripts/handoff_ports.py $(call handoff_block_views,$(1),$(2))
 	mkdir -p $(HANDOFF_PORTS)
 	python3 scripts/handoff_ports.py sdc --sdc $(HANDOFF)/$(1).$(2).sdc --corner $(call handoff_short,$(3)) \
 	  $(if $(filter func,$(2)),--free scan_en) --out $$@.sdc
 	PORTS_LIBS="$(call handoff_libs,$(1),$(3),$(call handoff_part_views,$(2)),$(2))" \
-	  PORTS_DB=$(call handoff_build,$(1))/final.odb PORTS_SDC=$$@.sdc \
+	  PORTS_DB=$(call handoff_build,$(1))/final.odb PORTS_SDC=$$@.sdc PORTS_SPEF=$(call handoff_spef,$(1),$(3)) \
 	  $(PNR_SCRIPT) flow/handoff/ports.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 	mv $$@.log $$@
 

@@ -3,8 +3,9 @@
 # Worst slack at each port, from a database or a view
 # ----------------------------------------------------------------------
 
-# One corner's libraries only. On the final database the parasitics are
-# extracted as for the views; a view in its wrapper needs none.
+# One corner's libraries only. The final database reads the corner's
+# handed-off SPEF, as the views were written from it; a view in its
+# wrapper needs none.
 foreach lib $::env(PORTS_LIBS) {
     read_liberty $lib
 }
@@ -16,8 +17,7 @@ if {[info exists ::env(PORTS_DB)]} {
 }
 read_sdc $::env(PORTS_SDC)
 if {[info exists ::env(PORTS_DB)]} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    read_spef $::env(PORTS_SPEF)
 }
 
 # ----------------------------------------------------------------------

@@ -14,8 +14,9 @@ foreach corner {slow fast} {
 read_db $::env(HANDOFF_DB)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(HANDOFF_[string toupper $corner]_SPEF)
+}
 
 set figures [open $::env(HANDOFF_FIGURES) w]
 foreach corner {slow fast} {

@@ -16,8 +16,9 @@ read_db $::env(PART_BUILD)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# The corner's own extraction, as sign-off times the partition
+read_spef $::env(ABSTRACT_SPEF)
 
 # ----------------------------------------------------------------------
 # Views

@@ -94,3 +94,7 @@ export POST_CTS_TCL           = $(PART_FLOW)/cts_repair.tcl
 
 # Decap cells break rule M1.b next to some cells, so only plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The final report's extraction takes the technology LEF's via
+# resistance, not the RC script's tenth of it
+export PRE_FINAL_REPORT_TCL = $(PART_FLOW)/../common/kit_vias.tcl

@@ -128,5 +128,15 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
+# Setup is repaired once more on the routed top's extraction, aiming
+# above zero, and hold only where it would fall under the margin
+export POST_DETAIL_ROUTE_TCL      = $(XENG_ROOT)/tools/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN  = 0.1
+export ROUTE_REPAIR_HOLD_MARGIN   = 0.05
+
 # Decap cells break rule M1.b next to some cells, so only plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The final report's extraction takes the technology LEF's via
+# resistance, not the RC script's tenth of it
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/../common/kit_vias.tcl

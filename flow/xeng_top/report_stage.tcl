@@ -30,7 +30,8 @@ switch $parasitics {
     }
     extracted {
         set_propagated_clock [all_clocks]
-        extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+        read_spef -corner slow $::env(STAGE_SPEFS)/slow_1p08V_125C.spef
+        read_spef -corner fast $::env(STAGE_SPEFS)/fast_1p32V_m40C.spef
     }
 }
 

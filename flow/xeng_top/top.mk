@@ -8,7 +8,7 @@ TOP_CONFIG  := flow/xeng_top/config.mk
 TOP_WORK    := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/xeng_top/base
 TOP_SRAM    := RM_IHPSG13_2P_512x32_c2_bm_bist
-TOP_SCRIPTS := $(sort $(wildcard flow/xeng_top/* flow/common/*)) \
+TOP_SCRIPTS := $(sort $(wildcard flow/xeng_top/* flow/common/*)) tools/route_repair.tcl \
                flow/xeng_part/tracks.tcl flow/xeng_part/layers.tcl flow/xeng_part/scan_swap.tcl
 
 # Abstract of the hardened partition (LEF and a Liberty view per corner)
@@ -31,13 +31,18 @@ TOP_SDC ?= constraints/xeng_top.func.sdc
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) PARTITION_VIEW=$(abspath $(PART_VIEW)) SDC_FILE=$(abspath $(TOP_SDC)) \
            TOP_SDC=$(abspath $(TOP_SDC)) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)"
 
-.PHONY: top-synth top-place top-global-route top-final top-picture top-final-picture top-floorplan-check flat-timing
+.PHONY: top-synth top-place top-global-route top-final top-parasitics top-picture top-final-picture top-floorplan-check flat-timing
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
-$(TOP_BUILD)/synth.stamp: FORCE
+# The partition's abstract and timing views are written before the top
+# is built, so that a changed partition rebuilds the top
+TOP_PART_VIEWS := $(PART_VIEW)/xeng_part.lef \
+                  $(foreach corner,$(PART_CORNERS),$(PART_VIEW)/xeng_part_$(corner).lib)
+
+$(TOP_BUILD)/synth.stamp: FORCE $(TOP_PART_VIEWS)
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(PART_VIEW)/xeng_part_slow_1p08V_125C.lib $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
@@ -103,13 +108,27 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/global_route.odb
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/final_timing.rpt: $(TOP_BUILD)/final.gds
+# Parasitics of the routed DEF, one SPEF a corner
+TOP_SPEFS := $(foreach corner,$(PART_CORNERS),$(TOP_BUILD)/parasitics/$(corner).spef)
+
+$(TOP_SPEFS) &: $(TOP_BUILD)/final.gds flow/common/parasitics.tcl flow/common/kit_vias.tcl
+	$(call extract,$(TOP_LEFS),$(TOP_BUILD)/final.def,$(TOP_BUILD)/parasitics,$(TOP_BUILD)/parasitics.log)
+
+top-parasitics: $(TOP_SPEFS)
+
+$(TOP_BUILD)/final_timing.rpt: $(TOP_BUILD)/final.gds $(TOP_SPEFS)
 	$(TOP_ENV) STAGE_DB=$(TOP_BUILD)/final.odb STAGE_SDC=$(TOP_BUILD)/final.sdc STAGE_NAME=final \
-	  STAGE_PARASITICS=extracted STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_top/report_stage.tcl \
+	  STAGE_PARASITICS=extracted STAGE_SPEFS=$(TOP_BUILD)/parasitics STAGE_WRITE=0 $(PNR_SCRIPT) flow/xeng_top/report_stage.tcl \
 	  > $(TOP_BUILD)/final_report.log 2>&1 || { tail -20 $(TOP_BUILD)/final_report.log; exit 1; }
 	grep -A3 "^worst" $@
 
-top-final: $(TOP_BUILD)/final_timing.rpt
+top_corner_libs = $(if $(findstring slow,$(1)),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
+
+$(TOP_BUILD)/final_modes.rpt: $(TOP_BUILD)/final.gds $(TOP_SPEFS) flow/common/final_modes.tcl \
+  constraints/xeng_top.func.sdc constraints/xeng_top.shift.sdc
+	$(call final_modes,xeng_top,$(TOP_BUILD),top_corner_libs)
+
+top-final: $(TOP_BUILD)/final_timing.rpt $(TOP_BUILD)/final_modes.rpt
 
 # Floorplan and scan targets on the placed layout
 top-floorplan-check: $(TOP_BUILD)/placed.def

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
-# parasitics.tcl
-# Netlist and SPEF of a level's final database
+# netlist.tcl
+# Netlist of a level's final database
 # ----------------------------------------------------------------------
 
 read_db $::env(HANDOFF_DB)
@@ -16,10 +16,3 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $spacers $::env(HANDOFF_NETLIST)
-
-# The kit's rules hold one model of the metal stack, so the file of every
-# corner carries the same parasitics. The corners differ in their cells.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-foreach spef $::env(HANDOFF_SPEFS) {
-    write_spef $spef
-}
