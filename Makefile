@@ -582,3 +582,5 @@ signoff:
 .PHONY: signoff
 
 -include flow/handoff/handoff.mk
+
+-include flow/estimates/estimates.mk

@@ -33,6 +33,9 @@ export CORNERS = slow fast
 
 include $(PART_BUILD)/floorplan.mk
 
+# Estimates take wire and via resistance from the technology LEF
+export LAYER_PARASITICS_FILE = $(PART_FLOW)/../common/wire_rc.tcl
+
 export MAKE_TRACKS        = $(PART_FLOW)/tracks.tcl
 export FASTROUTE_TCL      = $(PART_FLOW)/layers.tcl
 export MIN_ROUTING_LAYER  = Metal2

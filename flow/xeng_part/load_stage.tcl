@@ -13,7 +13,7 @@ foreach lib $::env(PART_FAST_LIBS) {
 
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. common wire_rc.tcl]
 
 # Parasitics of the stage
 set parasitics placement

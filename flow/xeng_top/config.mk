@@ -49,6 +49,9 @@ export SDC_FILE           ?= $(XENG_ROOT)/constraints/xeng_top.func.sdc
 include $(TOP_BUILD)/floorplan.mk
 export TOP_FLOORPLAN_TCL    = $(TOP_BUILD)/floorplan.tcl
 
+# Estimates take wire and via resistance from the technology LEF
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/../common/wire_rc.tcl
+
 export MAKE_TRACKS          = $(PART_FLOW)/tracks.tcl
 export FASTROUTE_TCL        = $(TOP_FLOW)/layers.tcl
 export POST_FLOORPLAN_TCL   = $(PART_FLOW)/scan_swap.tcl
