@@ -63,16 +63,16 @@ that flop is tied to 1. The results are listed below.
 
 .. table:: Faulty designs against the good ones
 
-   ======================  ==============  ============================================
-   Figure                  Good design     ``s_axi_bvalid`` without reset
-   ======================  ==============  ============================================
-   RTL, unknown values     0               59,991
-   netlist, unknown values 0               239,935
-   first error             none            cycle 1, AXI ready or valid output not 0 in
-                                           reset
-   words                   544             0 (the run ends at the watchdog)
-   verdict                 pass            ``four-state: FAIL on rtl, netlist``
-   ======================  ==============  ============================================
+   ========================  ==============  ============================================
+   Figure                    Good design     ``s_axi_bvalid`` without reset
+   ========================  ==============  ============================================
+   RTL, unknown values       0               59,991
+   netlist, unknown values   0               239,935
+   first error               none            cycle 1, AXI ready or valid output not 0 in
+                                             reset
+   words                     544             0 (the run ends at the watchdog)
+   verdict                   pass            ``four-state: FAIL on rtl, netlist``
+   ========================  ==============  ============================================
 
 4. Not checked
 ==============
