@@ -61,7 +61,7 @@ PART_ENV := PART_BUILD=$(PART_BUILD) PART_SDC=$(abspath $(PART_SDC)) \
             PART_SLOW_LIBS="$(PART_SLOW_LIBS)" PART_FAST_LIBS="$(PART_FAST_LIBS)" PART_LEFS="$(PART_LEFS)"
 
 .PHONY: part-synth part-global-place part-place part-global-route part-final part-abstract part-parasitics \
-        part-equivalence part-picture part-final-picture part-scan-sim part-checks
+        part-equivalence part-final-equivalence part-picture part-final-picture part-scan-sim part-checks
 
 # Synthesis
 $(PART_BUILD)/synth.stamp: FORCE
@@ -232,6 +232,11 @@ part-picture: $(PART_BUILD)/xeng_part_placed.png
 # Equivalence of the placed netlist with the RTL
 part-equivalence: $(PART_BUILD)/placed.def
 	$(call equivalence,xeng_part,$(PART_RTL),$(PART_SLOW_LIBS),$(PART_BUILD)/placed.v,$(PART_BUILD)/synth_stages,$(PART_BUILD)/equivalence_placed,scan_en=0 test_mode=0,rst_n=0)
+
+# Equivalence of the routed netlist with the RTL, a proof of every compare
+# point, where sign-off's own check may leave some to random cycles
+part-final-equivalence: $(PART_BUILD)/final.v
+	$(call equivalence,xeng_part,$(PART_RTL),$(PART_SLOW_LIBS),$(PART_BUILD)/final.v,$(PART_BUILD)/synth_stages,$(PART_BUILD)/equivalence_final,scan_en=0 test_mode=0,rst_n=0)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -60,6 +60,7 @@ verdict top-signoff
 # ----------------------------------------------------------------------
 
 step flat-timing        make --no-print-directory flat-timing
+step part-equivalence   make --no-print-directory part-final-equivalence
 step part-scan          make --no-print-directory part-scan-sim
 step top-scan           make --no-print-directory top-scan-sim
 step part-floorplan     make --no-print-directory part-floorplan-check

@@ -132,10 +132,16 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Setup is repaired once more on the routed top's extraction, aiming
-# above zero, and hold only where it would fall under the margin
+# above zero, and hold only where it would fall under the margin. The
+# limits keep 25 % in hand (1 - 0.9 / (1.12 x 1.07)), so that a net ends
+# within 90 % of its limit at the slow corner even where the sign-off's
+# extraction reads it 7 % above the repair's own. On the partition of
+# release 1.1 it read over 3 % above for under 1 % of the nets.
 export POST_DETAIL_ROUTE_TCL      = $(XENG_ROOT)/tools/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN  = 0.1
 export ROUTE_REPAIR_HOLD_MARGIN   = 0.05
+export ROUTE_REPAIR_CAP_MARGIN    = 25
+export ROUTE_REPAIR_SLEW_MARGIN   = 25
 
 # Decap cells break rule M1.b next to some cells, so only plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
