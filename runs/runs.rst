@@ -73,4 +73,9 @@ and of global routing for routed runs.
    release-05       2026-12-23  both       release make signoff  +0.624  0.000   +0.056  47        0          -          both SIGNOFF PASS at b83e2e4; stopped, read-back not fixed
    release-06       2026-12-23  xeng_part  release make signoff  +1.055  0.000   +0.067  1         0          1,475,038  SIGNOFF PASS, release bars, commit 96863c0
    release-06       2026-12-23  xeng_top   release make signoff  +0.624  0.000   +0.056  47        0          1,048,790  SIGNOFF PASS, 29 of 29 steps, release 1.1
+   estimates-01     2026-12-23  both       estimate comparison   -       -       -       -         -          -          platform R 0.44 of extracted, LEF R 1.12; LEF R taken
+   parasitics-01    2026-12-24  both       SPEF comparison       -       -       -       -         -          -          own SPEF equal to sign-off's net by net, 3 corners
+   signoff-03       2026-12-24  xeng_part  whole sign-off        +1.100  0.000   +0.047  4         0          1,477,695  SIGNOFF PASS, kit vias and LEF estimates, figures recorded
+   signoff-03       2026-12-24  xeng_top   whole sign-off        +0.820  0.000   +0.077  36        0          1,055,809  FAIL: record only (old figures); cap fix in routed repair
+   flow-signoff-01  2026-12-24  both       final report          -       -       -       -         -          -          each mode within 61 ps of sign-off; flow SDC 0.378 ns at top
    ===============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

@@ -2,32 +2,32 @@ name,figure,value
 xeng_part,bench_cycles_per_beat,8
 xeng_part,bench_steady_end_ns,630859
 xeng_part,bench_steady_start_ns,20499.2
-xeng_part,cell_area_um2,760342
+xeng_part,cell_area_um2,762999
 xeng_part,core_area_um2,2.74154e+06
 xeng_part,die_area_um2,2.81656e+06
 xeng_part,excepted_endpoints,306
 xeng_part,exceptions,8
-xeng_part,hold_slack_ns,0.067031
+xeng_part,hold_slack_ns,0.046699
 xeng_part,max_delays_ns,9.615
 xeng_part,period_ns,9.615
-xeng_part,power_mw,26.2717
-xeng_part,setup_slack_ns,1.05467
+xeng_part,power_mw,26.6821
+xeng_part,setup_slack_ns,1.10043
 xeng_part,synth_cells,26179
 xeng_part,timed_endpoints,33305
-xeng_part,wire_length_um,2.26698e+06
+xeng_part,wire_length_um,2.26035e+06
 xeng_top,bench_cycles_per_beat,8
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
-xeng_top,cell_area_um2,446185
+xeng_top,cell_area_um2,453204
 xeng_top,core_area_um2,1.35074e+07
 xeng_top,die_area_um2,1.36775e+07
 xeng_top,excepted_endpoints,1614
 xeng_top,exceptions,8
-xeng_top,hold_slack_ns,0.056056
+xeng_top,hold_slack_ns,0.076998
 xeng_top,max_delays_ns,9.615
 xeng_top,period_ns,9.615
-xeng_top,power_mw,152.996
-xeng_top,setup_slack_ns,0.623719
-xeng_top,synth_cells,16126
+xeng_top,power_mw,154.929
+xeng_top,setup_slack_ns,0.820286
+xeng_top,synth_cells,16082
 xeng_top,timed_endpoints,19006
-xeng_top,wire_length_um,1.9814e+06
+xeng_top,wire_length_um,2.02884e+06
