@@ -233,3 +233,44 @@ The results of the present files are listed below.
 ``tests/test_pair_constraints.py`` runs the script on the project's files and
 on copies with one exception removed, one budget changed, one driving cell
 changed and one case analysis removed, each of which must fail.
+
+8. Wire parasitics
+==================
+
+Every routed database is timed on an extraction of its final DEF, made as
+sign-off makes it. OpenROAD's extractor reads the DEF with the LEF files
+and the kit's extraction rules, which give the wire resistance and
+capacitance, and each cut layer takes the technology LEF's resistance. One
+extraction is written as three SPEF files, whose unit line scales the
+capacitance by 1.12 at the slow corner, 1 at the typical and 0.88 at the
+fast one, with the resistance unchanged. The files equal sign-off's net by
+net (run parasitics-01).
+
+Placement, repair and global routing time the design on estimates. Their
+wire and via resistance come from the technology LEF, each routing layer's
+as its sheet resistance over its minimum width, and their capacitance from
+the platform's RC script (run estimates-01). The values are listed below.
+
+.. table:: Resistance and capacitance by layer
+
+   =========  ===================  ==================  ===================  ============================
+   Layer      Extraction           Estimates, R        Estimates, C         Source of the estimates
+   =========  ===================  ==================  ===================  ============================
+   Metal1     rules file           0.844 ohm/um        below 0.001 fF/um    technology LEF, platform
+   Metal2     rules, 0.44 ohm/um   0.515 ohm/um        0.169 fF/um          technology LEF, platform
+   Metal3     rules, 0.44 ohm/um   0.515 ohm/um        0.183 fF/um          technology LEF, platform
+   Metal4     rules, 0.44 ohm/um   0.515 ohm/um        0.166 fF/um          technology LEF, platform
+   Metal5     rules, 0.44 ohm/um   0.515 ohm/um        0.086 fF/um          technology LEF, platform
+   TopMetal1  rules file           0.0128 ohm/um       0.111 fF/um          technology LEF
+   Via1-Via4  20 ohm a cut         20 ohm a cut        -                    technology LEF
+   TopVia1    4 ohm a cut          4 ohm a cut         -                    technology LEF
+   TopVia2    2.2 ohm a cut        2.2 ohm a cut       -                    technology LEF
+   =========  ===================  ==================  ===================  ============================
+
+The resistances of the extraction's wires are the rules file's at minimum
+width. Placement before global routing estimates with the platform's
+per-length values of 2.07 ohm/um and 0.173 fF/um for signal wires and 2.49
+ohm/um and 0.145 fF/um for clock wires, which run estimates-01 did not
+compare. Every session that extracts prints the cut resistances it used,
+and every stage prints the estimates' resistances. The repair margins of
+20 % on capacitance and slew are derived in run estimates-01.

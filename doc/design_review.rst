@@ -17,8 +17,10 @@ could show with a failing case. The first review covered the whole plan
 (findings R1 to R9). The second covered the plan and *Agate-XENG interface* as
 fixed after the first (findings S1 to S6). A third review read the plan of
 release 1.1 against the released design and its budgets (findings B1 to
-B5). Every fix of the first two reviews is now part of the *Agate-XENG
-plan* or the *Agate-XENG interface*, the fixes of the third are in the
+B5), and a fourth the plan of release 1.2 against release 1.1, its
+scripts and the sign-off command's notes (findings C1 to C5). Every fix of
+the first two reviews is now part of the *Agate-XENG plan* or the
+*Agate-XENG interface*, the fixes of the third and fourth are in the
 constraints, the flow and the hand-off, and no requirement was eased.
 
 The findings are summarized in the table below.
@@ -60,9 +62,9 @@ The findings are summarized in the table below.
          under the AXI logic                                                                                       edge of a refused write
    S6    a configuration write accepted as streaming   medium    SLVERR while ``ENABLE`` or ``BUSY`` is 1          run with a write racing the start
          starts is silently ignored
-   B1    the window between the clocks lies inside    high      inter-clock uncertainty of 0.5 ns over the base   ``make handoff-clock-paths`` on the release
+   B1    the window between the clocks lies inside     high      inter-clock uncertainty of 0.5 ns over the base   ``make handoff-clock-paths`` on the release
          the block, where its Liberty cannot show it             values, repaired by the flow, measured from the   views, at least 0.5 ns either way at both
-                                                                 netlist and SPEF with sign-off's scaling          corners and modes (window-01, release-06)
+                                                                 netlist and each corner's SPEF                    corners and modes (window-01, release-06)
    B2    the views carry no scan shift timing          high      Liberty of ``shift`` at three corners for both    ``handoff-view-check`` and read-back in
                                                                  levels, read back against the flow's shift        both modes within 20 ps (handoff-02,
                                                                  timing                                            release-06)
@@ -73,6 +75,22 @@ The findings are summarized in the table below.
                                                                                                                    their limits (margins-01, release-06)
    B5    a release run against old figures fails the   medium    run table updated from a whole sign-off of the    the release run's record item
          2 % comparison with the run table                       release commit before the clean run               (release-06)
+   C1    scaling only the views would leave the        high      every hand-off session reads the SPEF of its      view read-back in both modes within 20 ps
+         read-back's reference sessions and the SDC              corner, one corner a session: views, references,  at each corner, on per-corner parasitics
+         header's arrivals nominal                               header arrivals, netlist read-back and window     (release-07)
+   C2    a standing net-by-net comparison with the     high      own extraction made as sign-off makes it, shown   one run record comparing both levels'
+         sign-off's extraction would test the                    equal to sign-off's files once, no standing       SPEF with sign-off's at every corner
+         sign-off command                                        comparison step                                   (parasitics-01)
+   C3    the platform's wire resistance folds the      medium    kit's vias in every extraction, and the           estimate against extraction on release
+         vias in, so adding the kit's vias to the                estimates' wire and via resistance both from the  1.1 (estimates-01), margins derived there,
+         estimates counts them twice                             technology LEF after a comparison run, margins    the release run's hold and electrical
+                                                                 derived again                                     items
+   C4    a reach bar forces spares into a full         high      no reach bar, and reach measured as wire round    spare-cell tables of the release run with
+         channel, and the reach figures are                      SRAMs and partitions by region and kind, with     wire reach by region and kind
+         straight-line                                           the channel's link registers a listed weakness    (release-07)
+   C5    the partition's views feed the top's flow     medium    partition views written from its per-corner       the release run, with the top built on the
+         and sign-off, so new parasitics change the              parasitics before the top is built, and the top   new partition views (release-07)
+         top's inputs                                            rebuilt on them before the run table is recorded
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review
@@ -391,7 +409,58 @@ The sign-off compares its main figures with ``runs/signoff.csv`` within
 by more. The table is updated from a whole sign-off run of the release
 commit before the clean release run.
 
-5. Checked and found sound
+5. Release 1.2 review
+=====================
+
+5.1 C1, both sides of the read-back
+-----------------------------------
+
+The view check holds each view to a session on the final database within
+20 ps, and the SDC header's arrivals come from such sessions too. Views
+written from scaled parasitics would then be held to nominal references.
+Every hand-off session now reads the SPEF of its own corner, one corner a
+session, with no scaling of its own: the Liberty views of both modes,
+their reference sessions, the constraints with their header arrivals, the
+netlist read-back and the clock window.
+
+5.2 C2, comparing with the sign-off's extraction
+------------------------------------------------
+
+The sign-off extracts with the same rules file and the technology LEF's
+via resistance, and writes its slow and fast files by scaling the
+capacitance unit. The flow's extraction is made the same way in OpenROAD,
+from the DEF, and run parasitics-01 shows its files equal to the
+sign-off's net by net at both levels and three corners. No standing step
+compares them.
+
+5.3 C3, wire and via resistance of the estimates
+------------------------------------------------
+
+Every extraction now takes the technology LEF's via resistance. Run
+estimates-01 compared six estimate sets with the extraction of release
+1.1. The platform's set gave 0.44 of the extracted resistance and its
+wires with the kit's vias 1.40, which counts the vias twice. The estimates
+now take wire and via resistance from the technology LEF (1.12 and 1.09),
+and keep the platform's capacitance. The margins were derived again from
+the same run and stay at 20 %.
+
+5.4 C4, spare-cell reach
+------------------------
+
+No reach bar was added. ``make spare-cells`` measures the reach of every
+region and kind as the shortest rectilinear wire on a 5 um grid that keeps
+out of the SRAMs, the partitions and the keep-out, beside the straight
+line. The channel's link registers remain a listed weakness.
+
+5.5 C5, partition views feed the top
+------------------------------------
+
+The partition's Liberty of each corner is written from its SPEF of that
+corner after its extraction, and the top's synthesis depends on the views,
+so ``make signoff`` and every target that builds the top rebuild it on
+them. The run table was recorded only from the top built on those views.
+
+6. Checked and found sound
 ==========================
 
 The reviews also recomputed the following and found no fault: macro sizes,
