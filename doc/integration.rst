@@ -187,20 +187,20 @@ against the partitions' own insertion delay. The AXI tree carries a string of
 27 delay buffers at its port, so that the mean arrivals of the two trees
 agree at the fast corner (run top-06, section 1). The insertion delays are
 listed below, as the mean arrival at the top's own registers in the
-sign-off timing of run release-06, on extracted parasitics.
+sign-off timing of run release-07, on extracted parasitics.
 
-.. table:: Clock insertion delay (run release-06)
+.. table:: Clock insertion delay (run release-07)
 
    ==========  ======================  ======================  ======================
    Clock       slow (1.08 V, 125 C)    typical (1.20 V, 25 C)  fast (1.32 V, -40 C)
    ==========  ======================  ======================  ======================
-   core_clk    2.730 ns                1.742 ns                1.190 ns
-   axi_clk     3.045 ns                1.909 ns                1.304 ns
+   core_clk    2.753 ns                1.740 ns                1.169 ns
+   axi_clk     3.126 ns                1.953 ns                1.330 ns
    ==========  ======================  ======================  ======================
 
-At the slow corner the AXI tree arrives 0.32 ns after the core tree, which
+At the slow corner the AXI tree arrives 0.37 ns after the core tree, which
 the paths between the clocks absorb with several nanoseconds of setup slack.
-The clock skew over the top's registers is 0.328 ns in the same run.
+The clock skew over the top's registers is 0.313 ns in the same run.
 
 Any skew that the chip adds between the edges at ``clk`` and ``s_axi_aclk``
 is taken from the slack of the paths between the two clocks. An edge at
@@ -213,55 +213,54 @@ tolerates a trailing edge up to the smaller of the first two slacks, and a
 leading edge up to the smaller of the other two.
 
 These paths lie inside the block, and its Liberty views do not carry them.
-``make handoff-clock-paths`` times them from the hand-off netlist, SPEF and
-SDC of the top, with the partitions' timing views, in both modes at the slow
-and fast corners. Each session scales the capacitance of the SPEF by 1.12 at
-the slow corner and by 0.88 at the fast one, as sign-off does (section 11),
-and sets the uncertainty between the clocks back to that of each clock. The
-check fails where the skew tolerated either way is below 0.5 ns, and where a
-mode or corner has no path in one direction or cannot be timed. Release 1.1
-gives the window below (run release-06, a step of ``make signoff``).
+``make handoff-clock-paths`` times them from the hand-off netlist and SDC of
+the top and the SPEF of each corner, with the partitions' timing views, in
+both modes at the slow and fast corners. Each session reads the SPEF of its
+corner as handed off and sets the uncertainty between the clocks back to
+that of each clock. The check fails where the skew tolerated either way is
+below 0.5 ns, and where a mode or corner has no path in one direction or
+cannot be timed. Release 1.2 gives the window below (run release-07, a step
+of ``make signoff``), beside that of release 1.1 (run release-06), whose
+SPEF carried a tenth of the kit's via resistance and nominal capacitance
+scaled in the session.
 
-.. table:: Skew tolerated at the clock pins (run release-06)
+.. table:: Skew tolerated at the clock pins (runs release-07 and release-06)
 
-   =====  ======================  ==================  ==================
-   Mode   Corner                  ``s_axi_aclk``      ``s_axi_aclk``
-                                  trails              leads
-   =====  ======================  ==================  ==================
-   func   slow (1.08 V, 125 C)    1.538 ns            1.855 ns
-   func   fast (1.32 V, -40 C)    0.576 ns            0.716 ns
-   shift  slow (1.08 V, 125 C)    1.538 ns            1.855 ns
-   shift  fast (1.32 V, -40 C)    0.576 ns            0.716 ns
-   =====  ======================  ==================  ==================
+   =====  ======================  ==================  ==================  ==================
+   Mode   Corner                  ``s_axi_aclk``      ``s_axi_aclk``      Release 1.1,
+                                  trails              leads               trails and leads
+   =====  ======================  ==================  ==================  ==================
+   func   slow (1.08 V, 125 C)    2.005 ns            1.782 ns            1.538, 1.855 ns
+   func   fast (1.32 V, -40 C)    0.721 ns            0.699 ns            0.576, 0.716 ns
+   shift  slow (1.08 V, 125 C)    2.004 ns            1.782 ns            1.538, 1.855 ns
+   shift  fast (1.32 V, -40 C)    0.721 ns            0.699 ns            0.576, 0.716 ns
+   =====  ======================  ==================  ==================  ==================
 
-On the layout of run window-01 the sign-off's own extraction, whose via
-resistance is higher than that of the hand-off SPEF, gave 0.769 ns trailing
-and 0.647 ns leading at the fast corner, against 0.709 ns and 0.719 ns from
-the SPEF. The check's bad case spends 0.6 ns of trailing skew outside the
-block and fails at the fast corner (-0.024 ns).
+The check's bad case spends 0.6 ns of trailing skew outside the block and
+fails at the fast corner (+0.121 ns trailing).
 
 The paths between the clocks are listed below with their least slack in
 ``func``, setup at the slow corner and hold at the fast one, each timed with
 the clocks' own uncertainty.
 
-.. table:: Paths between the clocks (run release-06, hand-off views)
+.. table:: Paths between the clocks (run release-07, hand-off views)
 
    ======================  ==================================================  ============  ============
    Direction               Endpoints                                           Setup, slow   Hold, fast
    ======================  ==================================================  ============  ============
-   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.599 ns     +0.576 ns
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.127 ns     +0.721 ns
                            synchronizers
-   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.982 ns     +0.716 ns
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.433 ns     +0.699 ns
                            the ENABLE synchronizer and the first register
                            after each scan lockup latch
    ======================  ==================================================  ============  ============
 
-The window is narrowest at the fast corner, where the BUSY synchronizer's
-first stage (``u_regs.u_busy_sync.stage1``) bounds a trailing edge and the
-core's copy of the tracker time constant (``u_ingress.track_shift[3]``) a
-leading one. The chip must keep the skew between the edges at ``clk`` and
-``s_axi_aclk`` within 0.5 ns either way at the block's pins, in both modes
-and at every corner.
+The window is narrowest at the fast corner, where the FRAMING_ERR
+synchronizer's first stage (``u_regs.u_framing_sync.stage1``) bounds a
+trailing edge and the core's copy of the tracker time constant
+(``u_ingress.track_shift[0]``) a leading one. The chip must keep the skew
+between the edges at ``clk`` and ``s_axi_aclk`` within 0.5 ns either way at
+the block's pins, in both modes and at every corner.
 
 5. Resets
 =========
@@ -474,7 +473,8 @@ and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``.
                                                           in the same way
    netlist         ``xeng_top.v``, ``xeng_part.v``        routed netlist of each level without fill and decap
                                                           cells, with its antenna diodes
-   SPEF            ``LEVEL_CORNER.spef``                  parasitics of the level, written for each corner
+   SPEF            ``LEVEL_CORNER.spef``                  parasitics of the level at the corner, equal net by
+                                                          net to the sign-off's extraction of that corner
    SDC             ``LEVEL.MODE.sdc``                     constraints of the mode as plain commands
    checksums       ``SHA256SUMS``                         SHA-256 of every view
    logs            ``logs/``                              sessions that wrote the views, the constraints as
@@ -508,8 +508,23 @@ Each SDC stands alone. It sources no file and calls no procedure. Every port
 delay counts from the clock arrival at one register of the final tree
 (``-reference_pin``). The header names the database that the file was
 written from and the reference registers, and lists the arrivals at them and
-over each tree at every corner. The three SPEF files of a level are the same
-extraction, because the kit's extraction rules hold one model (section 11).
+over each tree at every corner.
+
+The SPEF of each corner is read as it is, with no scaling. It comes from one
+extraction of the level's final DEF, made as the sign-off makes its own: the
+DEF is read with the LEF files, every cut layer takes the technology LEF's
+resistance (20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1, 2.2 ohm on
+TopVia2) and the extractor uses the kit's rules, whose one model of the
+stack gives the wire resistance and capacitance. The slow, typical and fast
+files then differ only in their unit line, which scales the capacitance by
+1.12, 1 and 0.88, and their resistance is the same. Run parasitics-01 found
+each file equal to the sign-off's file of the same corner, net by net, at
+both levels. The flow's final report, the partition's timing views that
+the top is built on, and every hand-off session read these files, one
+corner a session: the Liberty views of both modes and the sessions that
+they are read back against, the constraints with their header arrivals, the
+netlist read-back and the clock window. *Agate-XENG timing constraints*,
+section 8, lists the values by layer.
 
 The top's LEF carries antenna values for the chip's router: a gate area
 on each of its 322 inputs that reach a gate (the two low address bits of
@@ -535,67 +550,71 @@ ports on the final database at the same corner. Both read the handed-off
 SDC of the mode with every port delay moved to the clock port by the
 reference register's arrival from its header, without the driving cell,
 and in ``func`` with ``scan_en`` free, as the views were written. The
-worst slack of each port for setup and hold must agree within 20 ps. The
-largest differences of run handoff-02 are listed below, in ps, over all
-ports but the two resets.
+worst slack of each port for setup and hold must agree within 20 ps. Both
+sides read the SPEF of the corner. The largest differences of run
+release-07 are listed below, in ps, over all ports but the two resets.
 
-.. table:: Timing views against the final database at the ports (run handoff-02)
+.. table:: Timing views against the final database at the ports (run release-07)
 
    =========  =====  =======  =====  ===========  ==========
    Level      Mode   Corner   Ports  Setup (ps)   Hold (ps)
    =========  =====  =======  =====  ===========  ==========
-   xeng_top   func   slow     426    -5           -3
-   xeng_top   func   typ      426    -5           0
-   xeng_top   func   fast     426    -3           -1
-   xeng_top   shift  slow     425    -5           -3
-   xeng_top   shift  typ      425    -5           0
+   xeng_top   func   slow     426    -6           -3
+   xeng_top   func   typ      426    -5           -1
+   xeng_top   func   fast     426    -4           -1
+   xeng_top   shift  slow     425    -6           -3
+   xeng_top   shift  typ      425    -5           -1
    xeng_top   shift  fast     425    -3           -1
-   xeng_part  func   slow     201    -4           -3
-   xeng_part  func   typ      201    -2           -2
-   xeng_part  func   fast     201    +1           -1
-   xeng_part  shift  slow     200    -4           -3
-   xeng_part  shift  typ      200    -2           -2
-   xeng_part  shift  fast     200    +1           -1
+   xeng_part  func   slow     201    -2           -3
+   xeng_part  func   typ      201    -1           -1
+   xeng_part  func   fast     201    -1           -1
+   xeng_part  shift  slow     200    -2           -3
+   xeng_part  shift  typ      200    -1           -1
+   xeng_part  shift  fast     200    -1           -1
    =========  =====  =======  =====  ===========  ==========
 
 The resets ``rst_n`` and ``s_axi_aresetn`` are asynchronous, and the SDC
 bounds their paths at 9.615 ns with the clock latency ignored. A timing
-view can only hold them as a recovery arc from the clock port, which
-counts the clock's insertion delay at the register. The view therefore
-shows more setup slack than the database, by 0.32 to 2.85 ns at the top
-and 0.69 to 1.65 ns in the partition, and the check accepts a difference
-of up to the latest arrival of the tree at the corner. The chip must keep
-the bound of section 5 on the reset ports itself. For the same reason the
-top's shift timing through the partitions' views gives the reset path
-+3.271 ns at the slow corner, where flat timing gives +1.380 ns (run
-flat-02).
+view can only hold them as a recovery arc from the clock port, which counts
+the clock's insertion delay at the register. The view therefore shows more
+setup slack than the database, by 0.49 to 2.94 ns at the top and 0.63 to
+1.50 ns in the partition (run release-07), and the check accepts a
+difference of up to the latest arrival of the tree at the corner. The chip
+must keep the bound of section 5 on the reset ports itself. For the same
+reason the top's shift timing through the partitions' views gives the reset
+path +2.026 ns at the slow corner, where flat timing gives +0.542 ns (run
+release-07).
 
-The read-back of the netlists in run handoff-02 gives the figures below,
-in ns. In ``shift`` the top reads the partitions' shift views. Its worst
-setup path in ``shift`` then runs from ``rst_n`` into ``u_part2``, which
-the functional views, with ``rst_n`` ending at the synchronizer, did not
-show (+4.280 ns at the slow corner with them).
+The read-back of the netlists in run release-07 gives the figures below,
+in ns. Both timers read the SPEF of each corner. In ``shift`` the top
+reads the partitions' shift views, and its worst setup path then runs
+from ``rst_n`` into a partition, which the functional views, with
+``rst_n`` ending at the synchronizer, do not show.
 
-.. table:: Read-back of the netlists against the flow (run handoff-02)
+.. table:: Read-back of the netlists against the flow (run release-07)
 
    =========  =====  ======  =================  =================  ===========
    Level      Mode   Corner  Setup, read-back   Hold, read-back    Verdict
                              (flow)             (flow)
    =========  =====  ======  =================  =================  ===========
-   xeng_top   func   slow    +0.953 (+0.952)    +0.180 (+0.180)    agree
-   xeng_top   func   fast    +3.219 (+3.219)    +0.085 (+0.085)    agree
-   xeng_top   shift  slow    +3.271 (+3.276)    +0.180 (+0.180)    agree
-   xeng_top   shift  fast    +6.931 (+6.933)    +0.085 (+0.085)    agree
-   xeng_part  func   slow    +1.016 (+1.002)    +0.176 (+0.177)    agree
-   xeng_part  func   fast    +2.735 (+2.690)    +0.062 (+0.062)    explained
-   xeng_part  shift  slow    +5.366 (+5.365)    +0.176 (+0.177)    agree
-   xeng_part  shift  fast    +7.857 (+7.857)    +0.062 (+0.062)    agree
+   xeng_top   func   slow    +0.820 (+0.819)    +0.231 (+0.216)    agree
+   xeng_top   func   fast    +3.465 (+3.466)    +0.077 (+0.076)    agree
+   xeng_top   shift  slow    +2.026 (+2.031)    +0.231 (+0.216)    agree
+   xeng_top   shift  fast    +6.591 (+6.591)    +0.077 (+0.075)    agree
+   xeng_part  func   slow    +1.100 (+1.098)    +0.186 (+0.186)    agree
+   xeng_part  func   fast    +2.874 (+2.826)    +0.047 (+0.046)    explained
+   xeng_part  shift  slow    +3.943 (+3.941)    +0.186 (+0.186)    agree
+   xeng_part  shift  fast    +7.428 (+7.428)    +0.047 (+0.046)    agree
    =========  =====  ======  =================  =================  ===========
 
 The partition's setup at the fast corner in ``func`` ends at an output,
 whose reference register the two timers take at different arrivals. The
-difference of 45 ps lies within the 73 ps between that register's early
-and late arrival, and every other path agrees within 1 ps.
+difference of 48 ps lies within the 70 ps between that register's early
+and late arrival, and every other path agrees within 1 ps. The flow's
+side here is its session with all three corners loaded, in which the
+top's hold at the slow corner reads 15 ps below the read-back's. The
+flow's final report of each mode, one corner a session, agrees with the
+sign-off within 61 ps on every mode and corner (run flow-signoff-01).
 
 9.2 Read-back of the abstracts
 ------------------------------
@@ -617,16 +636,16 @@ straps and join them by vias, as the top's own grid does. The rule check
 of the layout program then checks the whole frame, and a script checks
 that every signal net joins its port to the block's pin, that every supply
 pin shares metal with a strap of the chip on its net, and that the chip's
-straps of each net hang together. The results of run handoff-02 are listed
+straps of each net hang together. The results of run release-07 are listed
 below.
 
-.. table:: Access to the pins (run handoff-02)
+.. table:: Access to the pins (run release-07)
 
    =========  ===========================  ===================================  ==========
    Level      Signal pins wired            Supply pins reached                  Violations
    =========  ===========================  ===================================  ==========
-   xeng_top   437 of 437 (Metal2 55,       ``VDD`` 34 + 34, ``VSS`` 35 + 35,    0
-              Metal3 327, Metal4 55)       TopMetal2, west and east
+   xeng_top   437 of 437 (Metal2 57,       ``VDD`` 34 + 34, ``VSS`` 35 + 35,    0
+              Metal3 327, Metal4 53)       TopMetal2, west and east
    xeng_part  205 of 205 (Metal2)          ``VDD`` 22, ``VSS`` 22, TopMetal1    0
    =========  ===========================  ===================================  ==========
 
@@ -711,18 +730,18 @@ is placed at the register nearest the centre of its cluster. Detailed
 placement then legalizes the spares among the region's logic. The
 merger's groups join the merger's placement region. No spare lies in the
 process monitor's keep-out, on a partition or SRAM, or on a placement
-blockage. The channel between the partition rows holds none, because its
-tracks are full. Its nearest spares are those of the distributor and the
-merger.
+blockage. In release 1.2 the channel between the partition rows holds
+only the distributor's first group, which its cluster's centre put at
+the channel's west end, and none along its length, whose tracks are
+full.
 
-The spares are listed below by region and kind. These tables and the
-reach tables after them are generated by ``make spare-cells``
+The spares are listed below by region and kind. These tables and the reach
+tables after them are generated by ``make spare-cells``
 (``scripts/spare_cells.py``) from each level's final DEF. Their figures
-are those of the release 1.1 layout (run release-06), and the next
-release run generates them again. Reach in the first two tables is the
-straight-line distance from the farthest placed instance of the region's
-modules to the nearest spare, in um. It counts the centres of the
-region's SRAMs too, so the banks' 258 um is that of an accumulate bank's
+are those of release 1.2 (run release-07). Reach in the first two tables
+is the straight-line distance from the farthest placed instance of the
+region's modules to the nearest spare, in um. It counts the centres of the
+region's SRAMs too, so the banks' 268 um is that of an accumulate bank's
 SRAM. The same command checks that every spare lies within 50 um of its
 own region's cells, that its inputs are tied and its outputs open, that
 every flip-flop clock is on a clock net, and that every spare and tie is
@@ -734,11 +753,11 @@ region with no spares or with fewer than its groups hold.
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
    Region    Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
-   operands  10      20         20    20   20        10      10   100    177
-   cells     6       12         12    12   12        6       6    60     133
-   banks     6       12         12    12   12        6       6    60     258
-   writer    3       6          6     6    6         3       3    30     156
-   export    7       14         14    14   14        7       7    70     164
+   operands  10      20         20    20   20        10      10   100    181
+   cells     6       12         12    12   12        6       6    60     136
+   banks     6       12         12    12   12        6       6    60     268
+   writer    3       6          6     6    6         3       3    30     163
+   export    7       14         14    14   14        7       7    70     191
    all       32      64         64    64   64        32      32   320
    ========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
 
@@ -747,11 +766,11 @@ region with no spares or with fewer than its groups hold.
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
    Region       Groups  Flip-flop  NAND  NOR  Inverter  Buffer  Mux  Total  Reach (um)
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
-   tracker      7       14         14    14   14        7       7    70     1039
-   requantizer  7       14         14    14   14        7       7    70     195
-   registers    1       2          2     2    2         1       1    10     110
-   distributor  4       8          8     8    8         4       4    40     222
-   merger       3       6          6     6    6         3       3    30     220
+   tracker      7       14         14    14   14        7       7    70     1213
+   requantizer  7       14         14    14   14        7       7    70     212
+   registers    1       2          2     2    2         1       1    10     112
+   distributor  4       8          8     8    8         4       4    40     380
+   merger       3       6          6     6    6         3       3    30     216
    all          22      44         44    44   44        22      22   220
    ===========  ======  =========  ====  ===  ========  ======  ===  =====  ==========
 
@@ -767,8 +786,8 @@ understates the wire. It exceeds the shortest wire by at most 10 um in
 open ground (a step in each axis) and by at most 10 um more for each
 macro that the wire passes round, because a grid square is blocked when
 its centre lies in a box or on its edge. On the release 1.1 layout, grids
-of 2.5 um and 10 um move no figure by more than 5 um, and a 5 um halo
-moves none. The straight-line columns give the Euclidean distance to the
+of 2.5 um and 10 um moved no figure by more than 5 um, and a 5 um halo
+moved none. The straight-line columns give the Euclidean distance to the
 same spares. Maximum and 95th percentile are taken over the region's
 cells, in um. The SRAMs obstruct Metal1 to Metal4 only, so a wire on
 Metal5 can cross one where the power grid leaves room, and the figure
@@ -779,41 +798,41 @@ then overstates it.
    ========  =========  =====  ============  ============  ========  ========
    Region    Kind       Cells  Straight max  Straight p95  Wire max  Wire p95
    ========  =========  =====  ============  ============  ========  ========
-   operands  flip-flop  4180   180           141           237       181
-   operands  NAND       4180   176           143           237       182
-   operands  NOR        4180   183           147           247       187
-   operands  inverter   4180   179           147           248       187
-   operands  buffer     4180   179           148           250       189
-   operands  mux        4180   181           147           245       189
-   operands  any        4180   176           139           235       177
-   cells     flip-flop  965    147           104           189       138
-   cells     NAND       965    133           107           166       134
-   cells     NOR        965    135           110           188       144
-   cells     inverter   965    142           115           188       143
-   cells     buffer     965    148           118           197       145
-   cells     mux        965    145           117           193       145
-   cells     any        965    133           102           166       128
-   banks     flip-flop  1448   196           135           227       165
-   banks     NAND       1448   189           135           231       167
-   banks     NOR        1448   199           142           239       175
-   banks     inverter   1448   197           140           241       178
-   banks     buffer     1448   193           141           248       179
-   banks     mux        1448   202           143           237       179
-   banks     any        1448   189           131           227       162
-   writer    flip-flop  634    156           94            218       125
-   writer    NAND       634    160           99            214       132
-   writer    NOR        634    169           101           216       137
-   writer    inverter   634    161           101           221       139
-   writer    buffer     634    159           102           219       137
-   writer    mux        634    165           104           215       135
-   writer    any        634    156           92            214       124
-   export    flip-flop  2795   167           128           224       163
-   export    NAND       2795   165           132           226       170
-   export    NOR        2795   172           135           229       175
-   export    inverter   2795   174           134           236       171
-   export    buffer     2795   178           135           240       174
-   export    mux        2795   174           134           235       176
-   export    any        2795   164           126           220       161
+   operands  flip-flop  4164   183           141           250       183
+   operands  NAND       4164   186           142           262       184
+   operands  NOR        4164   188           146           266       187
+   operands  inverter   4164   188           146           260       189
+   operands  buffer     4164   188           148           265       191
+   operands  mux        4164   191           147           270       191
+   operands  any        4164   178           138           250       177
+   cells     flip-flop  970    136           109           181       134
+   cells     NAND       970    142           109           191       134
+   cells     NOR        970    145           111           194       139
+   cells     inverter   970    149           114           202       143
+   cells     buffer     970    145           113           197       144
+   cells     mux        970    148           117           203       146
+   cells     any        970    136           103           181       130
+   banks     flip-flop  1440   162           132           194       169
+   banks     NAND       1440   167           135           205       171
+   banks     NOR        1440   170           137           208       180
+   banks     inverter   1440   169           141           208       180
+   banks     buffer     1440   170           141           212       180
+   banks     mux        1440   170           143           211       183
+   banks     any        1440   162           130           194       165
+   writer    flip-flop  633    163           97            214       125
+   writer    NAND       633    168           103           213       135
+   writer    NOR        633    167           105           209       135
+   writer    inverter   633    165           104           223       141
+   writer    buffer     633    176           105           230       140
+   writer    mux        633    172           106           227       145
+   writer    any        633    163           94            209       121
+   export    flip-flop  2793   191           140           259       184
+   export    NAND       2793   200           144           270       187
+   export    NOR        2793   211           149           274       194
+   export    inverter   2793   208           146           268       194
+   export    buffer     2793   214           147           274       197
+   export    mux        2793   218           148           278       197
+   export    any        2793   191           136           259       181
    ========  =========  =====  ============  ============  ========  ========
 
 .. table:: Reach of the spare cells of xeng_top
@@ -821,41 +840,41 @@ then overstates it.
    ===========  =========  =====  ============  ============  ========  ========
    Region       Kind       Cells  Straight max  Straight p95  Wire max  Wire p95
    ===========  =========  =====  ============  ============  ========  ========
-   tracker      flip-flop  2756   1044          151           1053      202
-   tracker      NAND       2756   1055          155           1061      204
-   tracker      NOR        2756   1054          158           1063      212
-   tracker      inverter   2756   1043          158           1048      209
-   tracker      buffer     2756   1051          158           1058      210
-   tracker      mux        2756   1039          156           1045      209
-   tracker      any        2756   1039          146           1045      194
-   requantizer  flip-flop  1163   195           110           262       150
-   requantizer  NAND       1163   206           108           274       146
-   requantizer  NOR        1163   211           112           279       151
-   requantizer  inverter   1163   216           115           284       155
-   requantizer  buffer     1163   213           112           282       155
-   requantizer  mux        1163   218           114           287       155
-   requantizer  any        1163   195           103           262       142
-   registers    flip-flop  142    122           105           171       145
-   registers    NAND       142    123           111           174       155
-   registers    NOR        142    126           112           177       155
-   registers    inverter   142    111           101           158       135
-   registers    buffer     142    115           106           160       144
-   registers    mux        142    120           105           169       147
-   registers    any        142    110           97            156       135
-   distributor  flip-flop  745    222           162           266       207
-   distributor  NAND       745    233           166           283       207
-   distributor  NOR        745    238           167           281       211
-   distributor  inverter   745    243           166           293       213
-   distributor  buffer     745    241           167           288       218
-   distributor  mux        745    246           167           296       210
-   distributor  any        745    222           157           266       199
-   merger       flip-flop  684    224           166           241       198
-   merger       NAND       684    221           164           247       200
-   merger       NOR        684    220           164           249       204
-   merger       inverter   684    222           167           255       211
-   merger       buffer     684    223           168           260       212
-   merger       mux        684    224           169           266       218
-   merger       any        684    220           162           241       195
+   tracker      flip-flop  2748   1218          147           1482      202
+   tracker      NAND       2748   1213          147           1454      203
+   tracker      NOR        2748   1241          151           1489      206
+   tracker      inverter   2748   1227          153           1474      209
+   tracker      buffer     2748   1230          153           1461      210
+   tracker      mux        2748   1222          155           1455      212
+   tracker      any        2748   1213          144           1454      197
+   requantizer  flip-flop  1167   220           132           253       163
+   requantizer  NAND       1167   216           131           248       161
+   requantizer  NOR        1167   214           132           246       163
+   requantizer  inverter   1167   224           134           253       166
+   requantizer  buffer     1167   225           137           256       168
+   requantizer  mux        1167   223           138           252       174
+   requantizer  any        1167   212           125           246       153
+   registers    flip-flop  142    115           107           158       138
+   registers    NAND       142    114           95            146       127
+   registers    NOR        142    112           97            144       129
+   registers    inverter   142    126           106           158       138
+   registers    buffer     142    133           113           165       146
+   registers    mux        142    121           101           153       133
+   registers    any        142    112           93            144       124
+   distributor  flip-flop  760    385           125           483       168
+   distributor  NAND       760    380           125           455       169
+   distributor  NOR        760    394           132           495       183
+   distributor  inverter   760    387           133           480       178
+   distributor  buffer     760    389           134           467       179
+   distributor  mux        760    385           132           461       177
+   distributor  any        760    380           120           455       160
+   merger       flip-flop  685    224           165           244       198
+   merger       NAND       685    216           166           247       198
+   merger       NOR        685    216           166           251       201
+   merger       inverter   685    217           166           243       201
+   merger       buffer     685    217           167           241       206
+   merger       mux        685    221           169           246       208
+   merger       any        685    216           163           232       190
    ===========  =========  =====  ============  ============  ========  ========
 
 The cells of the top farthest by wire from any spare are listed below,
@@ -866,24 +885,24 @@ at their centres.
    =============================================  =======  ======  ======  =========  =============
    Cell                                           Region   x (um)  y (um)  Wire (um)  Straight (um)
    =============================================  =======  ======  ======  =========  =============
-   ``u_auto_queue.link_data[14]$_DFFE_PP__2150``  tracker  1653.6  1324.9  1045       1038
-   ``u_auto_queue.link_data[14]$_DFFE_PP_``       tracker  1655.3  1321.1  1043       1039
-   ``u_auto_queue.link_data[20]$_DFFE_PP_``       tracker  1617.4  1321.1  1005       1002
-   ``u_auto_queue.link_data[20]$_DFFE_PP__2157``  tracker  1619.0  1317.3  1004       1003
-   ``u_auto_queue.link_data[19]$_DFFE_PP__2155``  tracker  1555.2  1324.9  947        939
+   ``u_auto_queue.link_data[26]$_DFFE_PP_``       tracker  1932.2  1317.3  1454       1212
+   ``u_auto_queue.link_data[26]$_DFFE_PP__2163``  tracker  1931.5  1324.9  1446       1213
+   ``u_auto_queue.link_data[27]$_DFFE_PP_``       tracker  1846.8  1317.3  1369       1129
+   ``u_auto_queue.link_data[27]$_DFFE_PP__2164``  tracker  1848.5  1321.1  1366       1132
+   ``u_auto_queue.link_data[30]$_DFFE_PP_``       tracker  1776.2  1321.1  1294       1063
    =============================================  =======  ======  ======  =========  =============
 
 The farthest cells of the top are the autocorrelation queue's link
 registers (``u_auto_queue.link_data``), which placement put into the
-channel between the partition rows, up to x = 1,655 um. The channel holds
-no spare, so their nearest spares are those of the distributor at the
-channel's west end, beside the tracker's SRAMs near x = 610 um. A fix
-there needs up to 1,045 um of wire to a spare of any kind and up to 1,063
-um to one of a given kind (NOR), laid along the channel, whose tracks are
-full at the row gaps. The wire is barely longer than the straight line
-because it follows the channel. Every cell of the top outside the channel
-lies within 270 um of wire from a spare of each kind, and every cell of
-the partition within 250 um.
+channel between the partition rows, up to x = 1,932 um. The channel's
+only spares are those of the distributor's first group at its west end,
+near x = 410 to 490 um, which are therefore their nearest. A fix there
+needs up to 1,454 um of wire to a spare of any kind and up to 1,489 um to
+one of a given kind (NOR), laid along the channel, whose tracks are full
+at the row gaps. Every cell of the top outside the channel lies within
+313 um of wire from a spare of each kind, and every cell of the partition
+within 278 um. The channel's link registers remain a weakness of the
+spare cells (section 11).
 
 The spare flip-flops are in no scan chain, because the chains are
 stitched before the spares are added. They are scan flip-flops like
@@ -914,29 +933,29 @@ table that starts from the final database and keeps its base layers.
 
 The views and figures in this document come from the runs named with them
 and in the project's README, which states the sign-off status of each
-level. The layout in use is that of release 1.1, built and signed off in
-run release-06 (commit ``96863c0``). Its routed DEF files are identical to
-those of the whole sign-off run signoff-02 (commit ``d781ba7``), from
-which the run table's figures were recorded.
+level. The layout in use is that of release 1.2, built and signed off in
+run release-07 (commit ``4d3db3b``). Its routed DEF files are
+identical to those of the whole sign-off runs of signoff-03 (commit
+``284b636``), from which the run table's figures were recorded.
 
-The three SPEF files of a level are one extraction with the kit's nominal
-RC model, written once for each corner. Sign-off takes the maximum and
-minimum from it by scaling its capacitance by 1.12 and 0.88 (run top-06).
-The chip's timing must apply the same scaling, or it times the block at
-nominal capacitance at every corner. The extraction also gives Via1 to
-Via4 the layout database's 2 ohm a cut, where sign-off uses 20 ohm, so a
-net with many vias reads less resistance from the SPEF than at sign-off.
-On one path between the clocks the window measured with sign-off's own
-parasitics was 0.769 ns trailing and 0.647 ns leading at the fast corner,
-against 0.709 ns and 0.719 ns from the SPEF (run window-01), both above
-the 0.5 ns that section 4 asks.
+The flow's final report on the flow's own constraints, which leave
+``scan_en`` and ``test_mode`` free, reads the top's setup slack 0.378 ns
+below the sign-off, on the path to ``scan_out[1]``, which the sign-off's
+``func`` mode holds constant and its ``shift`` mode times at the 40 ns
+shift clock. On each mode's constraints as the sign-off reads them, the
+flow's final report agrees with the sign-off within 61 ps at both levels,
+modes and corners (run flow-signoff-01).
+
+The estimates of placement before global routing keep the platform's
+per-length values for signal and clock wires, which run estimates-01 did
+not compare with the extraction.
 
 The top's IR figure treats each partition as one supply node that joins
 all of its TopMetal1 pins (run ir-01). The current that crosses a
 partition from one side to the other is therefore counted at neither
 level. An estimate by hand that leaves that path out bounds the top's own
-drop at about 0.7 % with both edges fed, against 0.27 % from the solver
-(run release-06) and a share of 1.0 %.
+drop at about 0.7 % with both edges fed, against 0.29 % from the solver
+(run release-07) and a share of 1.0 %.
 
 Saturation of an accumulator cannot be reached from the ports at a legal
 ``K`` of up to 16384. The largest sum is 6,422,528 at 4 bits, against a
@@ -945,45 +964,52 @@ ceiling of 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20
 testbench drives the saturation logic, and a chip test cannot make an
 output word with ``sat`` at 1.
 
-The top's mutant check in run release-06 caught 26 of 30 mutants, and 19
-of 20 in control logic. Its five survivors are those of run mutants-01:
-four cannot change any output and one moves only the release latency of
-the core reset, which the interface leaves free. The partition's check,
-with the bench runs ``export_hold`` and ``export_overlap``, catches 29 of
-30 and 19 of 20 (run mutants-02). Of its two survivors, one cannot change
-any output. The other can, but only after 128 exports of one slot (2,064
-blocks at ``K = 16``), which no run of the sign-off bench reaches in its
-30 seconds. The project's long run ``seq_wrap`` (``make seq-wrap-bench``,
-4.3 million cycles) reaches sequence number 129 in every slot, checks the
-word headers, and fails on that mutant (run mutants-03).
+The top's mutant check in run release-07 caught 26 of 30 mutants, and 19
+of 20 in control logic. Its survivors are those of run mutants-01: they
+cannot change any output, or move only the release latency of the core
+reset, which the interface leaves free. The partition's check, with the
+bench runs ``export_hold`` and ``export_overlap``, catches 29 of 30 and 19
+of 20. Of its two survivors, one cannot change any output. The other can,
+but only after 128 exports of one slot (2,064 blocks at ``K = 16``), which
+no run of the sign-off bench reaches in its 30 seconds. The project's long
+run ``seq_wrap`` (``make seq-wrap-bench``, 4.3 million cycles) reaches
+sequence number 129 in every slot, checks the word headers, and fails on
+that mutant (run mutants-03).
 
 The sign-off's equivalence check of the top's RTL against its netlist
-decided 13,860 of its 13,889 compare points by proof. The other 29, in the
-tracker's stage-2 power registers (``u_tracker.s2_pow_high``), rest on
-20,000 random cycles.
+decided 13,859 of its 13,889 compare points by proof in run release-07.
+The other 30, in the tracker's stage-2 power registers
+(``u_tracker.s2_pow_high``), rest on 20,000 random cycles. The same check
+of the partition left 191 of 25,284 compare points, in the multiply
+cells' products, to random cycles. The project's own equivalence check
+(``make part-final-equivalence``, a step of ``make signoff``) proves the
+routed partition netlist equal to the RTL with every point decided, and it
+was seen to fail on a copy of the netlist with one NAND gate turned into
+a NOR. The top has no such proof, because that check takes one clock and
+one reset.
 
 The hold margins at the fast corner are thin. The worst hold slack in run
-release-06 is +0.056 ns at the top and +0.067 ns in the partition, and
-flat timing across the hierarchy gives +0.056 ns. Hold uncertainty that
+release-07 is +0.077 ns at the top and +0.047 ns in the partition, and
+flat timing across the hierarchy gives +0.046 ns, the partition's own
+path. The partition's margin fell from +0.067 ns in release 1.1 when the
+estimates took the kit's wire and via resistance. Hold uncertainty that
 the chip's timing adds to the block's 50 ps comes out of this margin. The
 skew between ``clk`` and ``s_axi_aclk`` does not, since the paths between
 the two clocks carry 0.5 ns of their own (section 4).
 
-Flat timing of the layout in use gives +0.623 ns of setup in ``func`` and
-+1.976 ns in ``shift``, where ``test_mode`` takes ``rst_n`` straight to
-every register within the bound of 9.615 ns. The hand-off read-back times
-the top with the partitions' timing views and was not run flat. The top's
-setup slack fell from +0.880 ns in release 1.0.1 to +0.624 ns, on the
-tracker's path from ``u_ingress.track_shift[1]`` into
-``u_tracker.s3_power_high[31]``. In run spares-01 a spare group stood
-among that path's cells and cost it about 0.9 ns; the path of release 1.1
-was not traced.
+Flat timing of the layout in use gives +0.819 ns of setup in ``func``
+and +0.542 ns in ``shift``, where ``test_mode`` takes ``rst_n`` straight to
+every register within the bound of 9.615 ns, here into the export logic of
+``u_part3``. The hand-off read-back times the top with the partitions'
+timing views and was not run flat. The top's worst setup path is the
+tracker's, from ``u_ingress.track_shift[2]`` into
+``u_tracker.s3_power_low[31]``.
 
 Global routing of the top does not start at zero overflow. It ends its
-rounds with 47 tracks over the adjusted capacity, 26 of them on single
-gcells beside the tracker SRAMs' edges and 11 at the north row's gap in
-the channel, and detailed routing ends with no violation (run
-overflow-01).
+rounds with 36 tracks over the adjusted capacity, against 47 in release
+1.1, and detailed routing ends with no violation. The partition's ends
+with 4. The gcells of the top's remaining overflow were not mapped in this
+release.
 
 The autocorrelation queue's link registers that stand in the channel lie
-up to 1,045 um from the nearest spare cell (section 10).
+up to 1,454 um of wire from the nearest spare cell (section 10).
