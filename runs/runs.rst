@@ -78,4 +78,6 @@ and of global routing for routed runs.
    signoff-03       2026-12-24  xeng_part  whole sign-off        +1.100  0.000   +0.047  4         0          1,477,695  SIGNOFF PASS, kit vias and LEF estimates, figures recorded
    signoff-03       2026-12-24  xeng_top   whole sign-off        +0.820  0.000   +0.077  36        0          1,055,809  FAIL: record only (old figures); cap fix in routed repair
    flow-signoff-01  2026-12-24  both       final report          -       -       -       -         -          -          each mode within 61 ps of sign-off; flow SDC 0.378 ns at top
+   release-07       2026-12-24  xeng_part  release make signoff  +1.100  0.000   +0.047  4         0          1,477,695  SIGNOFF PASS, release bars, commit 4d3db3b
+   release-07       2026-12-24  xeng_top   release make signoff  +0.820  0.000   +0.077  36        0          1,055,809  SIGNOFF PASS, 30 of 30 steps, release 1.2
    ===============  ==========  =========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

@@ -9,78 +9,90 @@ implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
 synthesized reference. The block is one hard macro, `xeng_top`, of
 5169.12 x 2646.00 um with four `xeng_part` partitions and 20 SRAMs.
 
-![Routed top level (run release-06): four partitions in two rows, tracker
+![Routed top level (run release-07): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `96863c0`. From a clean checkout beside the locked
-limits, `make signoff SIGNOFF_FLAGS=--release` (run
-[release-06](runs/release-06.rst), 76 minutes) gave **SIGNOFF PASS at
-both levels** under the sign-off command's release bars, and all 29 of its
-steps passed. **The design is signed off.** Release 1.1 keeps the RTL of
-release 1.0.1 and adds, at both levels, hand-off views of the scan shift
-mode with a read-back of every port, a check that every pin of each
-abstract is reached by wires and straps from outside, a window of at least
-0.5 ns either way between `clk` and `s_axi_aclk`, spare cells for
-metal-only fixes, repair margins of 20 % on capacitance and slew, and a top
-floorplan whose tracker SRAMs leave their corridor under the ingress
-column. Release 1.0.1 stays at commit `999614d` (tag `release-1.0.1`, run
-[release-04](runs/release-04.rst)). Every figure below is that of run
-release-06 unless another run is named.
+Release 1.2 is commit `4d3db3b`. From a clean checkout beside the
+locked limits, `make signoff SIGNOFF_FLAGS=--release` (run
+[release-07](runs/release-07.rst), 80 minutes) gave **SIGNOFF PASS at
+both levels** under the sign-off command's release bars, and all
+30 of its steps passed. **The design is signed off.** Release
+1.2 keeps the RTL of release 1.1. Every extraction of the flow and the
+hand-off now gives the vias the technology LEF's resistance (20 ohm a cut
+on Via1 to Via4, where the platform's RC script gives 2), and each level
+hands off one SPEF a corner that equals the sign-off's net by net (run
+[parasitics-01](runs/parasitics-01.rst)), so the chip reads it without
+scaling. Every hand-off session, the partition's timing views that the top
+is built on included, reads the SPEF of its own corner. The estimates of
+placement, repair and global routing take wire and via resistance from the
+technology LEF, after a comparison with the extraction (run
+[estimates-01](runs/estimates-01.rst)). The top is built on the new
+partition views and repaired once more after detailed routing. The flow's
+final report of each mode agrees with the sign-off within 61 ps (run
+[flow-signoff-01](runs/flow-signoff-01.rst)), and the spare cells' reach is
+given as wire. Release 1.1 stays at commit `96863c0` (tag `release-1.1`,
+run [release-06](runs/release-06.rst)). Every figure below is that of run
+release-07 unless another run is named.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
 | sign-off command | SIGNOFF PASS at both levels | PASS | PASS |
-| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.055 ns | +0.624 ns |
-| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.067 ns | +0.056 ns |
-| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.623 ns setup, +0.056 ns hold in func; +1.976 ns, +0.056 ns in shift |
-| window between `clk` and `s_axi_aclk` at the pins, both modes, slow and fast | 0.5 ns either way | - | 0.576 ns trailing, 0.716 ns leading (fast corner; 1.538 and 1.855 ns slow) |
+| setup, slow corner (1.08 V, 125 C), 5 % OCV, 0.3 ns uncertainty | 9.615 ns (104 MHz) | +1.100 ns | +0.820 ns |
+| hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.047 ns (release 1.1: +0.067) | +0.077 ns (release 1.1: +0.056) |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.819 ns setup, +0.046 ns hold in func; +0.542 ns, +0.046 ns in shift (release 1.1: +0.623, +0.056; +1.976, +0.056) |
+| window between `clk` and `s_axi_aclk` at the pins, both modes, slow and fast | 0.5 ns either way | - | 0.721 ns trailing, 0.699 ns leading at the fast corner, 2.005 and 1.782 ns slow (release 1.1: 0.576, 0.716; 1.538, 1.855) |
 | throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 |
 | outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) |
-| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 53.8 % (floorplan check on the final DEF) | 53.2 % (floorplan check on the final DEF) |
+| utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 54.1 % (floorplan check on the final DEF) | 51.5 % (floorplan check on the final DEF) |
 | channel between partition rows | at most 40 um | - | 37.80 um |
-| worst capacitance and slew of the sign-off report, slow corner | within 90 % of the limit | 80.4 %, 56.6 % (SRAM pins) | 46.1 %, 51.2 % (SRAM pins) |
-| global routing overflow before detailed routing | none (see below) | 1 | 47 (run overflow-01) |
-| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.043 % | 0.271 % (west and east edge pins) |
-| DC current density | within the kit's limits | worst 0.172 of the limit | worst 0.335 of the limit |
+| worst capacitance and slew of the sign-off report, slow corner | within 90 % of the limit | 68.9 %, 51.6 % (SRAM pins) | 42.3 %, 51.0 % (SRAM pins) |
+| global routing overflow before detailed routing | none (see below) | 4 | 36 |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.041 % | 0.294 % (west and east edge pins) |
+| DC current density | within the kit's limits | worst 0.166 of the limit | worst 0.303 of the limit |
 | DRC, LVS, antenna | clean | clean | clean (main rules; strict antenna deck on the merged GDS, no gate over a ratio of 220) |
-| hold buffers on reset nets | none | none | none of 973 |
-| spare cells, about 1 % of the cells, by region | in every region of the logic | 320 in 5 regions | 220 in 5 regions |
-| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,126 |
+| hold buffers on reset nets | none | none of 409 | none of 1,284 |
+| spare cells, about 1 % of the cells, by region | in every region of the logic | 320 in 5 regions, within 278 um of wire | 220 in 5 regions, within 313 um of wire outside the channel |
+| synthesized cells (planned 17,000 and 12,000) | `CELLS` 6 or 8, nearest the plan | 26,179 with `CELLS = 6` | 16,082 |
 | IHP and sky130 netlists | identical output streams | - | 82,688 words identical over 18 runs |
 | no control output unknown after reset | four-state run | - | passes, RTL and netlist |
-| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,009 flops, none wrong |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,031 bits, none wrong | 4 chains of 9,004 to 9,010 flops, none wrong |
 | coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 |
-| hand-off views read back, both modes | within 20 ps of the flow, every pin reached | pass | pass |
+| hand-off views read back, both modes, each corner's SPEF | within 20 ps of the flow, every pin reached | pass | pass |
 
 Closed: every check of the sign-off command at both levels, the outline
 goals of both levels, every project check above, and the five findings of
-the release 1.1 plan's review (B1 to B5 in
+the release 1.2 plan's review (C1 to C5 in
 [doc/design_review.rst](doc/design_review.rst)). Nothing is listed in
 [signoff/pending](signoff/pending).
 
 Open, with no check failing, and listed in the integration notes' known
 limitations:
 
-- The top's global routing ends with 47 tracks of overflow before
-  detailed routing, which ends with no violation. Four attempts took it
-  from 2,149 on the same netlist (run overflow-01); what is left lies on
-  gcells beside the tracker SRAMs' edges and at the north row's gap in the
-  channel.
-- The top's setup slack fell from +0.880 ns to +0.624 ns, and its hold
-  slack from +0.072 ns to +0.056 ns. Hold margins stay thin at both levels.
+- Hold margins stay thin. The partition's fell from +0.067 ns to
+  +0.047 ns when the estimates took the kit's wire and via resistance,
+  and flat timing gives +0.046 ns. The top's rose from +0.056 ns to
+  +0.077 ns.
+- The top's global routing ends with 36 tracks of overflow before
+  detailed routing, which ends with no violation.
 - The autocorrelation link registers that placement put into the channel
-  lie up to 1,045 um from the nearest spare cell.
+  lie up to 1,454 um of wire from the nearest spare cell.
+- The flow's final report on its own constraints, with the scan controls
+  free, reads the top's setup 0.378 ns below the sign-off on a scan
+  output. On each mode's constraints it agrees within 61 ps.
+- The placement estimates before global routing keep the platform's
+  per-length wire values, which were not compared with the extraction.
 - One survivor of the sign-off command's partition mutant check (102) can
   change an output only after 128 exports of one slot, far beyond that
   bench's limit of 30 seconds a run. The project's long run
   `make seq-wrap-bench` passes on the RTL and fails on the mutant (run
   mutants-03).
-- The top's equivalence check decides 29 of 13,889 compare points, in the
+- The top's equivalence check decides 30 of 13,889 compare points, in the
   tracker's stage-2 power registers, by random cycles and not by proof.
-- The hand-off SPEF gives Via1 to Via4 2 ohm a cut, where the sign-off
-  uses 20 ohm.
+  In the partition the sign-off's check leaves 191 points to random
+  cycles, and the project's own check proves the routed netlist equal to
+  the RTL.
 - The IR check counts the current that crosses a partition from one side
   to the other at neither level; an estimate by hand bounds the top's own
   drop at about 0.7 % against its 1.0 % share (run ir-01).
@@ -114,13 +126,16 @@ It rebuilds both levels from RTL to GDS, runs the sign-off command on the
 partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
-It took 76 minutes on ten cores in run release-06.
+It took 80 minutes on ten cores in run release-07.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make part-final part-abstract`, `make top-final` | routed GDS of each level, partition views |
+| `make part-final part-abstract`, `make top-final` | routed GDS of each level, its SPEF of each corner, final reports of the flow's constraints and of each mode, partition views |
+| `make part-parasitics`, `make top-parasitics` | extraction of a level's final DEF, one SPEF a corner, as sign-off makes it |
+| `make rc-compare LEVEL=...` | the estimates of global routing against the routed extraction, by layer and net length, for six sets of wire values |
+| `make part-final-equivalence` | proof that the routed partition netlist equals the RTL |
 | `make part-place`, `make top-place`, `make part-picture`, `make top-picture` | placed levels and their pictures |
 | `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels and both modes in `build/handoff/`, their timing, port and pin-access read-backs, and the read-backs on bad views |
 | `make handoff-clock-paths`, `make handoff-clock-paths-negative` | window between `clk` and `s_axi_aclk` from the hand-off views, and the same with 0.6 ns of skew spent, which must fail |
