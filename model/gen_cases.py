@@ -124,11 +124,34 @@ def gain_amplitudes(gain_target):
     return amplitudes
 
 
-def package_capmax():
-    """CAPMAX of the build, from the CELLS constant of rtl/xeng_pkg.sv."""
+def package_cells():
+    """Default CELLS of rtl/xeng_pkg.sv, the value without the XENG_CELLS define."""
     text = (Path(__file__).resolve().parent.parent / "rtl" / "xeng_pkg.sv").read_text()
-    cells = int(re.search(r"localparam\s+int\s+CELLS\s*=\s*(\d+)", text).group(1))
+    match = re.search(r"`else\s+localparam\s+int\s+CELLS\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("rtl/xeng_pkg.sv: no default CELLS after `else")
+    return int(match.group(1))
+
+
+def capmax_of(cells):
+    if cells not in (6, 8):
+        raise SystemExit(f"CELLS {cells} is neither 6 nor 8")
     return 5 if cells == 8 else 3
+
+
+def define_cells(defines):
+    """CELLS from a list of NAME=VALUE defines, None without XENG_CELLS."""
+    for define in defines or ():
+        name, _, value = define.partition("=")
+        if name == "XENG_CELLS":
+            return int(value)
+    return None
+
+
+def package_capmax(defines=None):
+    """CAPMAX of the build: the XENG_CELLS define if given, else the package default."""
+    cells = define_cells(defines)
+    return capmax_of(package_cells() if cells is None else cells)
 
 
 def workload_channels(capmax):
@@ -309,11 +332,13 @@ def check_workload(stream, capmax):
 def main():
     parser = argparse.ArgumentParser(description="write tests/cases/NAME.set and NAME.exp")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--capmax", type=int, choices=(3, 5), help="default: from CELLS in rtl/xeng_pkg.sv")
+    parser.add_argument("--capmax", type=int, choices=(3, 5), help="default: from --define or rtl/xeng_pkg.sv")
+    parser.add_argument("--define", action="append", metavar="NAME=VALUE",
+                        help="build define, such as XENG_CELLS=8, that sets CELLS and so CAPMAX")
     parser.add_argument("cases", nargs="*", help="case names, all by default")
     args = parser.parse_args()
 
-    capmax = args.capmax or package_capmax()
+    capmax = args.capmax or package_capmax(args.define)
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     for case in build_cases(capmax):
