@@ -41,7 +41,14 @@ if {[info exists env(SYNTH_BLACKBOX)]} {
         lappend boxes -blackbox $module
     }
 }
-read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$boxes {*}$env(SYNTH_FILES)
+# Build defines, such as the partition's cell count
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $env(SYNTH_TOP) -ignore_assertions {*}$boxes {*}$defines {*}$env(SYNTH_FILES)
 
 # ----------------------------------------------------------------------
 # Settings

@@ -35,7 +35,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 define synthesize
 	rm -rf $(6)/synth_stages $(6)/synth_reports
 	mkdir -p $(6)/synth_reports
-	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
 	SYNTH_LIBS="$(4)" SYNTH_LEFS="$(5)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_NETLIST=$(6)/synth.v SYNTH_STAGES=$(6)/synth_stages SYNTH_REPORTS=$(6)/synth_reports \
 	$(PINNED) $(GATESYN) $(SYNTH_SCRIPT) > $(6)/synth.log 2>&1 \
@@ -81,7 +81,8 @@ EQCHECK_JOB := tools/eqcheck_job.py
 # folder, so it runs in the real folder with its inputs one below.
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  --remove-port scan_out \
 	  -o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 \
 	  || { tail -20 $(6)/reference.log; exit 1; }
 	python3 $(EQCHECK_JOB) --top $(1) --reference $(6)/in/reference.v --netlist $(4) \
@@ -96,12 +97,15 @@ endef
 
 # $(call simulate,FILE_LIST,TOP,SEED)
 define simulate
-	$(PINNED) $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+	$(PINNED) $(POPPY) sim $(define_flags) -f $(1) --top $(2) --seed $(3)
 endef
+
+# Build defines of the RTL (RTL_DEFINES, NAME=VALUE) as simulator options
+define_flags = $(foreach define,$(RTL_DEFINES),+define+$(define))
 
 # $(call simulate_netlist,FILE_LIST,TOP,SEED) runs a gate-level netlist on
 # the kit's cell models with their specify blocks off
-simulate_netlist = $(PINNED) $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3)
+simulate_netlist = $(PINNED) $(POPPY) sim -nospecify $(define_flags) -f $(1) --top $(2) --seed $(3)
 
 # $(call cell_models,LIBERTY,OUT) writes a model without delays of every
 # cell whose function the library states. Clock gates get none.
@@ -111,7 +115,7 @@ cell_models = $(GATESYN) models --lib $(1) -o $(2)
 # through the simulator's Verilator interface, as BUILD_DIR/bench. Every
 # variable without a start value, memories included, is drawn at run time.
 build_bench = $(POPPY) verilate --binary --timing --x-initial unique --x-assign unique \
-  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 1 -MAKEFLAGS OPT_FAST=-O2 \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 1 -MAKEFLAGS OPT_FAST=-O2 $(define_flags) \
   -f $(1) --top-module $(2) --Mdir $(3) -o bench
 
 # $(call bench_start,SEED) gives such a bench a random start state, and
