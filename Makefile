@@ -6,6 +6,29 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := part-place
 
+# ----------------------------------------------------------------------
+# Build size
+# ----------------------------------------------------------------------
+
+# Multiply cells a partition: 6 builds the released levels xeng_part and
+# xeng_top, 8 the derivative's xeng_part8 and xeng_top8. The count reaches
+# the RTL as one define, every content stamp and every build folder name.
+CELLS ?= 6
+ifeq ($(filter 6 8,$(CELLS)),)
+$(error CELLS is 6 or 8, not $(CELLS))
+endif
+export CELLS
+
+RTL_DEFINES  := XENG_CELLS=$(CELLS)
+LEVEL_SUFFIX := $(if $(filter 8,$(CELLS)),8)
+BUILD_SUFFIX := $(if $(filter 8,$(CELLS)),_cells8)
+PART_LEVEL   := xeng_part$(LEVEL_SUFFIX)
+TOP_LEVEL    := xeng_top$(LEVEL_SUFFIX)
+
+# Multiply cells that a netlist check expects, a partition and flat
+PART_MULTIPLY_CELLS := $(CELLS)
+FLAT_MULTIPLY_CELLS := $(shell echo $$((4 * $(CELLS))))
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------
@@ -34,7 +57,7 @@ PART_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 # and never on dates alone.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@{ sha256sum $(2); echo '$(3)'; echo 'CELLS $(CELLS)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
@@ -47,11 +70,16 @@ FORCE:
 # Partition
 # ----------------------------------------------------------------------
 
-PART_BUILD   := $(abspath build/xeng_part)
+PART_BUILD   := $(abspath build/$(PART_LEVEL))
 PART_CONFIG  := flow/xeng_part/config.mk
 PART_WORK    := $(PART_BUILD)/flow
 PART_RESULTS := $(PART_WORK)/results/ihp-sg13g2/xeng_part/base
 PART_SCRIPTS := $(filter-out %/checks.tcl %/report_stage.tcl %/load_stage.tcl,$(sort $(wildcard flow/xeng_part/* flow/common/*)))
+
+# The eight-cell partition keeps the released core width, so only its
+# logic band grows, by the growth of the cell area that the released
+# layout measured
+PART_FLOORPLAN := $(if $(filter 8,$(CELLS)),--tree-repair 0.145 --core-width 2158.56)
 
 PART_RTL ?= rtl/xeng_pkg.sv $(sort $(wildcard rtl/part/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/ihp/*.sv rtl/part/*.sv)))
@@ -80,7 +108,7 @@ $(PART_BUILD)/global_place.done: $(PART_BUILD)/layout.stamp
 	rm -rf $(PART_WORK) $@
 	mkdir -p $(PART_RESULTS)
 	python3 flow/xeng_part/floorplan.py --netlist $(PART_BUILD)/synth.v $(foreach lef,$(PART_LEFS),--lef $(lef)) \
-	  --out $(PART_BUILD)/floorplan.mk --report $(PART_BUILD)/floorplan.txt
+	  $(PART_FLOORPLAN) --out $(PART_BUILD)/floorplan.mk --report $(PART_BUILD)/floorplan.txt
 	cp $(PART_BUILD)/synth.v $(PART_RESULTS)/1_2_yosys.v
 	cp $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 	$(PART_ENV) $(call flow_make,$(PART_CONFIG),$(PART_WORK)) $(PART_RESULTS)/3_3_place_gp.odb
@@ -213,6 +241,7 @@ CELL_MODELS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS       := $(SRAM_REF)/verilog
 
 part-scan-sim: $(PART_SCAN_NETLIST)
+	python3 scripts/multiply_cells.py --check "scan shift" --netlist $(PART_SCAN_NETLIST) --expect $(PART_MULTIPLY_CELLS)
 	python3 scripts/scan_shift_sim.py --netlist $(PART_SCAN_NETLIST) --chains $(PART_BUILD)/scan_chains.txt \
 	  --cells $(CELL_MODELS)/sg13g2_udp.v --cells $(CELL_MODELS)/sg13g2_stdcell.v \
 	  $(foreach m,$(PART_SRAMS),--macro $(SRAM_MODELS)/$(m).v) \
@@ -300,7 +329,7 @@ bank-bench:
 # Kit comparison and four-state simulation
 # ----------------------------------------------------------------------
 
-KIT_BUILD := $(abspath build/verif3)
+KIT_BUILD := $(abspath build/verif3$(BUILD_SUFFIX))
 
 # Whole design, flat, with one kit's wrappers
 FLAT_RTL   := rtl/xeng_pkg.sv $(sort $(wildcard rtl/part/*_pkg.sv)) \
@@ -370,6 +399,8 @@ STREAM_WORK           ?= $(KIT_BUILD)/stream
 STREAM_OPTIONS        ?=
 
 stream-compare: $(KIT_BUILD)/ihp_flat/synth.v $(KIT_BUILD)/sky130/synth.v
+	python3 scripts/multiply_cells.py --check "stream comparison" --expect $(FLAT_MULTIPLY_CELLS) \
+	  --netlist $(STREAM_IHP_NETLIST) --netlist $(STREAM_SKY130_NETLIST)
 	$(PINNED) python3 scripts/stream_compare.py --work $(STREAM_WORK) --jobs $(TOOL_THREADS) \
 	  --build '$(call build_bench,{files},{top},{dir})' --models '$(call cell_models,{liberty},{out})' \
 	  --start 'ones=$(bench_ones)' --start 'random=$(call bench_start,{seed})' \
@@ -394,20 +425,35 @@ four-state: $(KIT_BUILD)/ihp_flat/synth.v
 	  $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
 
 # ----------------------------------------------------------------------
+# Level of the checks on a final database
+# ----------------------------------------------------------------------
+
+# LEVEL names the module, xeng_part or xeng_top, and CELLS the build, so
+# that LEVEL=xeng_top CELLS=8 reads build/xeng_top8. A derivative name
+# given as LEVEL needs CELLS=8.
+LEVEL_MODULE = $(patsubst %8,%,$(LEVEL))
+LEVEL_NAME   = $(LEVEL_MODULE)$(LEVEL_SUFFIX)
+ifneq ($(filter %8,$(LEVEL)),)
+ifneq ($(CELLS),8)
+$(error LEVEL $(LEVEL) is a level of the eight-cell build, give CELLS=8)
+endif
+endif
+
+# ----------------------------------------------------------------------
 # Supply current density
 # ----------------------------------------------------------------------
 
 # Segment and via currents of a level's sign-off run against the kit's DC
 # limits (make current-density LEVEL=xeng_top)
 LEVEL      ?= xeng_part
-CURRENT_IR ?= build/signoff/$(LEVEL)/ir
+CURRENT_IR ?= build/signoff/$(LEVEL_NAME)/ir
 
 # The macro LEFs (SRAMs, and the partition at the top) give the real width of
 # segments that run inside their supply pins
-CURRENT_LEFS = $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(if $(filter xeng_top,$(LEVEL)),$(TOP_LEFS),$(PART_LEFS)))
+CURRENT_LEFS = $(filter-out %/sg13g2_tech.lef %/sg13g2_stdcell.lef,$(if $(filter xeng_top,$(LEVEL_MODULE)),$(TOP_LEFS),$(PART_LEFS)))
 
 current-density:
-	python3 scripts/current_density.py --level $(LEVEL) --ir $(CURRENT_IR) --def build/$(LEVEL)/final.def \
+	python3 scripts/current_density.py --level $(LEVEL_NAME) --ir $(CURRENT_IR) --def build/$(LEVEL_NAME)/final.def \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(foreach lef,$(CURRENT_LEFS),--macro-lef $(lef))
 
 .PHONY: current-density
@@ -420,28 +466,28 @@ current-density:
 # place, tied, open and present in the final netlist and GDS (make
 # spare-cells LEVEL=xeng_top). Every spare and its place is listed in
 # spare_cells.csv. The keep-out is a fifth of the top's height.
-SPARE_LEFS     = $(if $(filter xeng_top,$(LEVEL)),$(TOP_LEFS),$(PART_LEFS))
-SPARE_OPTIONS  = $(if $(filter xeng_top,$(LEVEL)),--keepout-share 0.2)
-SPARE_REMOVED ?= $(if $(filter xeng_top,$(LEVEL)),merger,export)
+SPARE_LEFS     = $(if $(filter xeng_top,$(LEVEL_MODULE)),$(TOP_LEFS),$(PART_LEFS))
+SPARE_OPTIONS  = $(if $(filter xeng_top,$(LEVEL_MODULE)),--keepout-share 0.2)
+SPARE_REMOVED ?= $(if $(filter xeng_top,$(LEVEL_MODULE)),merger,export)
 
 # $(call spare_report,DEF,OUT_DIR,VIEWS) exits with the report's status
-spare_report = ( python3 scripts/spare_cells.py --level $(LEVEL) --def $(1) --settings flow/$(LEVEL)/config.mk \
+spare_report = ( python3 scripts/spare_cells.py --level $(LEVEL_MODULE) --def $(1) --settings flow/$(LEVEL_MODULE)/config.mk \
   $(foreach lef,$(SPARE_LEFS),--lef $(lef)) $(SPARE_OPTIONS) $(3) --table $(2)/spare_cells.rst > $(2)/spare_cells.rpt; \
   status=$$?; cat $(2)/spare_cells.rpt; exit $$status )
 
 spare-cells:
-	$(call spare_report,build/$(LEVEL)/final.def,build/$(LEVEL),--netlist build/$(LEVEL)/final.v \
-	  --gds build/$(LEVEL)/final.gds --list build/$(LEVEL)/spare_cells.csv)
+	$(call spare_report,build/$(LEVEL_NAME)/final.def,build/$(LEVEL_NAME),--netlist build/$(LEVEL_NAME)/final.v \
+	  --gds build/$(LEVEL_NAME)/final.gds --list build/$(LEVEL_NAME)/spare_cells.csv)
 
 # The report must fail on the final database with the spares of one
 # region taken out
 spare-cells-negative:
-	mkdir -p build/$(LEVEL)/spare_negative
-	SPARE_DB=build/$(LEVEL)/final.odb SPARE_REMOVED=$(SPARE_REMOVED) SPARE_BAD_DEF=build/$(LEVEL)/spare_negative/final.def \
-	  $(PNR_SCRIPT) tests/cases/spare_cells/remove_region.tcl > build/$(LEVEL)/spare_negative/remove.log 2>&1 \
-	  || { tail -20 build/$(LEVEL)/spare_negative/remove.log; exit 1; }
-	$(call spare_report,build/$(LEVEL)/spare_negative/final.def,build/$(LEVEL)/spare_negative,); test $$? -eq 1
-	grep -q "^  region $(SPARE_REMOVED): no spare cells" build/$(LEVEL)/spare_negative/spare_cells.rpt
+	mkdir -p build/$(LEVEL_NAME)/spare_negative
+	SPARE_DB=build/$(LEVEL_NAME)/final.odb SPARE_REMOVED=$(SPARE_REMOVED) SPARE_BAD_DEF=build/$(LEVEL_NAME)/spare_negative/final.def \
+	  $(PNR_SCRIPT) tests/cases/spare_cells/remove_region.tcl > build/$(LEVEL_NAME)/spare_negative/remove.log 2>&1 \
+	  || { tail -20 build/$(LEVEL_NAME)/spare_negative/remove.log; exit 1; }
+	$(call spare_report,build/$(LEVEL_NAME)/spare_negative/final.def,build/$(LEVEL_NAME)/spare_negative,); test $$? -eq 1
+	grep -q "^  region $(SPARE_REMOVED): no spare cells" build/$(LEVEL_NAME)/spare_negative/spare_cells.rpt
 
 .PHONY: spare-cells spare-cells-negative
 
@@ -454,29 +500,29 @@ spare-cells-negative:
 HOLD_RESET_PINS ?= */RESET_B */SET_B u_part*/rst_n
 
 hold-buffers:
-	mkdir -p build/$(LEVEL)
-	HOLD_DB=build/$(LEVEL)/final.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
-	  HOLD_REPORT=build/$(LEVEL)/hold_buffers.rpt \
-	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL)/hold_buffers.log 2>&1 \
-	  || { tail -20 build/$(LEVEL)/hold_buffers.log; exit 1; }
-	cat build/$(LEVEL)/hold_buffers.rpt
-	grep -q "^hold buffers: PASS" build/$(LEVEL)/hold_buffers.rpt
+	mkdir -p build/$(LEVEL_NAME)
+	HOLD_DB=build/$(LEVEL_NAME)/final.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
+	  HOLD_REPORT=build/$(LEVEL_NAME)/hold_buffers.rpt \
+	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL_NAME)/hold_buffers.log 2>&1 \
+	  || { tail -20 build/$(LEVEL_NAME)/hold_buffers.log; exit 1; }
+	cat build/$(LEVEL_NAME)/hold_buffers.rpt
+	grep -q "^hold buffers: PASS" build/$(LEVEL_NAME)/hold_buffers.rpt
 
 .PHONY: hold-buffers hold-buffers-negative
 
 # The check must fail on a database with a delay cell planted on the
 # first partition's reset port
 hold-buffers-negative:
-	mkdir -p build/$(LEVEL)/hold_negative
-	HOLD_DB=build/$(LEVEL)/final.odb HOLD_BAD_DB=build/$(LEVEL)/hold_negative/planted.odb \
-	  $(PNR_SCRIPT) tests/cases/hold_buffers/plant_reset_hold.tcl > build/$(LEVEL)/hold_negative/plant.log 2>&1 \
-	  || { tail -20 build/$(LEVEL)/hold_negative/plant.log; exit 1; }
-	HOLD_DB=build/$(LEVEL)/hold_negative/planted.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
-	  HOLD_REPORT=build/$(LEVEL)/hold_negative/hold_buffers.rpt \
-	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL)/hold_negative/check.log 2>&1 \
-	  || { tail -20 build/$(LEVEL)/hold_negative/check.log; exit 1; }
-	sed -n '/^strings/,$$p' build/$(LEVEL)/hold_negative/hold_buffers.rpt
-	grep -q "^hold buffers: FAIL" build/$(LEVEL)/hold_negative/hold_buffers.rpt
+	mkdir -p build/$(LEVEL_NAME)/hold_negative
+	HOLD_DB=build/$(LEVEL_NAME)/final.odb HOLD_BAD_DB=build/$(LEVEL_NAME)/hold_negative/planted.odb \
+	  $(PNR_SCRIPT) tests/cases/hold_buffers/plant_reset_hold.tcl > build/$(LEVEL_NAME)/hold_negative/plant.log 2>&1 \
+	  || { tail -20 build/$(LEVEL_NAME)/hold_negative/plant.log; exit 1; }
+	HOLD_DB=build/$(LEVEL_NAME)/hold_negative/planted.odb HOLD_PATTERN='hold*' HOLD_RESET_PINS='$(HOLD_RESET_PINS)' \
+	  HOLD_REPORT=build/$(LEVEL_NAME)/hold_negative/hold_buffers.rpt \
+	  $(PNR_SCRIPT) scripts/hold_buffers.tcl > build/$(LEVEL_NAME)/hold_negative/check.log 2>&1 \
+	  || { tail -20 build/$(LEVEL_NAME)/hold_negative/check.log; exit 1; }
+	sed -n '/^strings/,$$p' build/$(LEVEL_NAME)/hold_negative/hold_buffers.rpt
+	grep -q "^hold buffers: FAIL" build/$(LEVEL_NAME)/hold_negative/hold_buffers.rpt
 
 # ----------------------------------------------------------------------
 # Sequence numbers past 127
@@ -487,7 +533,7 @@ hold-buffers-negative:
 # the two-state bench with every bit starting at 1. seq-wrap-mutant runs it
 # on a copy of the RTL with survivor 102 of the partition's mutant check
 # applied (tests/cases/seq_wrap/mutant_102.patch), and must fail.
-SEQ_WRAP_WORK  ?= build/seq_wrap
+SEQ_WRAP_WORK  ?= build/seq_wrap$(BUILD_SUFFIX)
 SEQ_WRAP_BENCH := tb/xeng_tb_pkg.sv tb/xeng_top_tb.sv
 
 # $(call seq_wrap_run,RTL_ROOT,WORK)
@@ -529,8 +575,8 @@ seq-wrap-mutant:
 # folder by scripts/antenna_strict.py, runs on the merged top (about half
 # an hour) and fails on any gate over a ratio of 220.
 ANTENNA_DECK    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_WORK    ?= build/antenna
-ANTENNA_GDS     ?= build/xeng_top/final.gds
+ANTENNA_WORK    ?= build/antenna$(BUILD_SUFFIX)
+ANTENNA_GDS     ?= build/$(TOP_LEVEL)/final.gds
 ANTENNA_THREADS ?= $(TOOL_THREADS)
 
 $(ANTENNA_WORK)/strict.drc: scripts/antenna_strict.py $(ANTENNA_DECK)

@@ -6,9 +6,9 @@
 # make rc-compare LEVEL=xeng_part|xeng_top, the partition by default. The input folder holds the
 # level's global_route.odb and final.def, and the top also reads the
 # partition's abstract and slow timing view.
-RC_INPUT     ?= build/$(LEVEL)
-RC_PART_VIEW ?= build/xeng_part
-RC_OUT       ?= build/estimates/$(LEVEL)
+RC_INPUT     ?= build/$(LEVEL_NAME)
+RC_PART_VIEW ?= build/$(PART_LEVEL)
+RC_OUT       ?= build/estimates/$(LEVEL_NAME)
 
 RC_SETS := platform platform_kit_vias kit_sheet kit_lef extraction_fit extraction_fit_rc
 
@@ -16,8 +16,8 @@ RC_TOP_LEFS := $(filter-out %/xeng_part.lef,$(TOP_LEFS)) $(RC_PART_VIEW)/xeng_pa
 RC_TOP_LIBS := $(filter-out %/xeng_part_slow_1p08V_125C.lib,$(TOP_SLOW_LIBS)) \
                $(RC_PART_VIEW)/xeng_part_slow_1p08V_125C.lib
 
-rc_lefs = $(if $(filter xeng_top,$(LEVEL)),$(RC_TOP_LEFS),$(PART_LEFS))
-rc_libs = $(if $(filter xeng_top,$(LEVEL)),$(RC_TOP_LIBS),$(PART_SLOW_LIBS))
+rc_lefs = $(if $(filter xeng_top,$(LEVEL_MODULE)),$(RC_TOP_LEFS),$(PART_LEFS))
+rc_libs = $(if $(filter xeng_top,$(LEVEL_MODULE)),$(RC_TOP_LIBS),$(PART_SLOW_LIBS))
 
 RC_ENV = RC_OUT=$(abspath $(RC_OUT)) RC_THREADS=$(TOOL_THREADS) RC_LIBS="$(rc_libs)"
 
@@ -27,7 +27,7 @@ RC_TABLES = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --platform $(PLATFORM_DIR)
 .PHONY: rc-compare
 
 rc-compare:
-	@test "$(LEVEL)" = xeng_part -o "$(LEVEL)" = xeng_top || { echo "LEVEL must be xeng_part or xeng_top"; exit 1; }
+	@test "$(LEVEL_MODULE)" = xeng_part -o "$(LEVEL_MODULE)" = xeng_top || { echo "LEVEL must be xeng_part or xeng_top"; exit 1; }
 	rm -rf $(RC_OUT) && mkdir -p $(RC_OUT)/sets
 
 	# Extraction of the routed DEF as the flow and sign-off make it, and the

@@ -5,9 +5,9 @@
 
 # Final databases and the folder of views. With the build folders pointed
 # elsewhere, their files are read as they are and no layout is rebuilt.
-HANDOFF_PART_BUILD ?= build/xeng_part
-HANDOFF_TOP_BUILD  ?= build/xeng_top
-HANDOFF_OUT        ?= build/handoff
+HANDOFF_PART_BUILD ?= build/$(PART_LEVEL)
+HANDOFF_TOP_BUILD  ?= build/$(TOP_LEVEL)
+HANDOFF_OUT        ?= build/handoff$(BUILD_SUFFIX)
 
 # The databases as the constraints name them, such as "run top-05"
 HANDOFF_PART_RUN ?= $(HANDOFF_PART_BUILD)/final.odb

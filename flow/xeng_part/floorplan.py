@@ -88,6 +88,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True, help="make include with DIE_AREA and CORE_AREA")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--tree-repair", type=float, default=TREE_REPAIR,
+                        help="growth of the cell area by clock tree, repair and spares, as a share")
+    parser.add_argument("--core-width", type=float, help="keep this core width (um), so the band grows in height")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -116,7 +119,7 @@ def main():
     buffer_width, buffer_height = sizes[SAMPLE_BUFFER]
     bank_width, bank_height = sizes[BANK]
     macro_area = 2 * buffer_width * buffer_height + 2 * bank_width * bank_height
-    tree_area = TREE_REPAIR * cell_area
+    tree_area = args.tree_repair * cell_area
     placed_area = cell_area + scan_area + tree_area
     core_area = (placed_area + macro_area) / UTILIZATION
 
@@ -130,8 +133,12 @@ def main():
     bank_row = 2 * bank_width + MACRO_GAP + 2 * HALO
     min_width = max(buffer_row + 2 * pin_zone, bank_row)
 
-    core_width = max(math.sqrt(core_area * ASPECT), min_width)
-    core_width = snap(core_width, SITE_WIDTH)
+    if args.core_width:
+        core_width = snap(args.core_width, SITE_WIDTH)
+        if core_width < min_width:
+            sys.exit("floorplan: core width %.2f is below the floor of %.2f" % (core_width, min_width))
+    else:
+        core_width = snap(max(math.sqrt(core_area * ASPECT), min_width), SITE_WIDTH)
     core_height = snap(core_area / core_width, ROW_HEIGHT)
     band = core_height - buffer_height - bank_height - 2 * HALO
     if band <= 0:
@@ -150,7 +157,7 @@ def main():
         ("standard cells, synthesized", "um2", cell_area),
         ("flops swapped for scan", "", flops),
         ("scan twins, added area", "um2", scan_area),
-        ("clock tree and repair (%.0f %%)" % (100 * TREE_REPAIR), "um2", tree_area),
+        ("clock tree and repair (%.1f %%)" % (100 * args.tree_repair), "um2", tree_area),
         ("standard cells, placed estimate", "um2", placed_area),
         ("macros (2 + 2)", "um2", macro_area),
         ("core at %.0f %% utilization" % (100 * UTILIZATION), "um2", core_area),

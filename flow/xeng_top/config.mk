@@ -6,8 +6,8 @@
 XENG_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW       := $(XENG_ROOT)/flow/xeng_top
 PART_FLOW      := $(XENG_ROOT)/flow/xeng_part
-TOP_BUILD      ?= $(XENG_ROOT)/build/xeng_top
-PARTITION_VIEW ?= $(XENG_ROOT)/build/xeng_part
+TOP_BUILD      ?= $(XENG_ROOT)/build/xeng_top$(if $(filter 8,$(CELLS)),8)
+PARTITION_VIEW ?= $(XENG_ROOT)/build/xeng_part$(if $(filter 8,$(CELLS)),8)
 SRAM_HOME      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TRACKER_SRAM   := RM_IHPSG13_2P_512x32_c2_bm_bist
 

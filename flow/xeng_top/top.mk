@@ -3,7 +3,7 @@
 # Top level from RTL to a placed layout
 # ----------------------------------------------------------------------
 
-TOP_BUILD   := $(abspath build/xeng_top)
+TOP_BUILD   := $(abspath build/$(TOP_LEVEL))
 TOP_CONFIG  := flow/xeng_top/config.mk
 TOP_WORK    := $(TOP_BUILD)/flow
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/xeng_top/base
@@ -150,6 +150,8 @@ TOP_SCAN_SRAMS        := $(sort $(PART_SRAMS) $(TOP_SRAM))
 
 top-scan-sim:
 	rm -rf $(TOP_SCAN_WORK)
+	python3 scripts/multiply_cells.py --check "scan shift" --expect $(FLAT_MULTIPLY_CELLS) \
+	  --netlist $(TOP_SCAN_NETLIST) --partition-netlist $(TOP_SCAN_PART_NETLIST)
 	python3 scripts/top_scan_shift_sim.py --netlist $(TOP_SCAN_NETLIST) --chains $(TOP_SCAN_CHAINS) \
 	  --part-netlist $(TOP_SCAN_PART_NETLIST) --part-chains $(TOP_SCAN_PART_CHAINS) \
 	  --cells $(CELL_MODELS)/sg13g2_udp.v --cells $(CELL_MODELS)/sg13g2_stdcell.v \
@@ -192,14 +194,14 @@ top-final-picture: $(TOP_BUILD)/xeng_top_final_small.png
 # Continuous integration places no partition to the end, so the top is
 # synthesized with the partition as a box of ports, whose paths the early
 # check then leaves unjudged.
-TOP_EARLY := $(abspath build/xeng_top_early)
+TOP_EARLY := $(abspath build/$(TOP_LEVEL)_early)
 
 top-early: export SYNTH_BLACKBOX := xeng_part
 top-early:
 	mkdir -p $(TOP_EARLY)
 	$(call synthesize,xeng_top,$(TOP_RTL) rtl/part/xeng_part.sv,$(TOP_SDC),$(filter-out $(PART_VIEW)/%,$(TOP_SLOW_LIBS)),$(filter-out $(PART_VIEW)/%,$(TOP_LEFS)),$(TOP_EARLY))
-	signoff run signoff/xeng_top.toml --early $(TOP_EARLY)/synth.v -D part_views=build/no_views \
-	  --out build/signoff/xeng_top.early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_EARLY)/synth.v -D part_views=build/no_views \
+	  --out build/signoff/$(TOP_LEVEL).early
 
 .PHONY: top-early
 
@@ -210,9 +212,9 @@ top-early:
 # Reads the routed netlist and parasitics that each level's sign-off run
 # leaves, so both runs must have ended first. One session for each mode
 # and corner, as sign-off times them.
-FLAT_BUILD   := $(abspath build/flat)
-FLAT_TOP     ?= build/signoff/xeng_top
-FLAT_PART    ?= build/signoff/xeng_part
+FLAT_BUILD   := $(abspath build/flat$(BUILD_SUFFIX))
+FLAT_TOP     ?= build/signoff/$(TOP_LEVEL)
+FLAT_PART    ?= build/signoff/$(PART_LEVEL)
 FLAT_SRAMS   := $(PART_SRAMS) $(TOP_SRAM)
 FLAT_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(foreach m,$(FLAT_SRAMS),$(SRAM_REF)/lef/$(m).lef)
@@ -224,6 +226,8 @@ flat_libs     = $(if $(findstring slow,$(1)),$(PLATFORM_DIR)/lib/sg13g2_stdcell_
 
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
+	python3 scripts/multiply_cells.py --check "flat timing" --expect $(FLAT_MULTIPLY_CELLS) \
+	  --netlist $(FLAT_TOP)/layout/final.v --partition-netlist $(FLAT_PART)/layout/final.v
 	@for mode in func shift; do for corner in $(FLAT_CORNERS); do \
 	  libs="$(call flat_libs,slow)"; case $$corner in fast*) libs="$(call flat_libs,fast)";; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) \
