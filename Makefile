@@ -77,9 +77,9 @@ PART_RESULTS := $(PART_WORK)/results/ihp-sg13g2/xeng_part/base
 PART_SCRIPTS := $(filter-out %/checks.tcl %/report_stage.tcl %/load_stage.tcl,$(sort $(wildcard flow/xeng_part/* flow/common/*)))
 
 # The eight-cell partition keeps the released core width, so only its
-# logic band grows, by the growth of the cell area that the released
-# layout measured
-PART_FLOORPLAN := $(if $(filter 8,$(CELLS)),--tree-repair 0.145 --core-width 2158.56)
+# logic band grows. Its cell area grows by 13.0 % from the scan netlist
+# to routing, as its first layout measured (run part8-01).
+PART_FLOORPLAN := $(if $(filter 8,$(CELLS)),--tree-repair 0.130 --core-width 2158.56)
 
 PART_RTL ?= rtl/xeng_pkg.sv $(sort $(wildcard rtl/part/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/ihp/*.sv rtl/part/*.sv)))
@@ -102,7 +102,7 @@ part-synth: $(PART_BUILD)/synth.v
 
 # Floorplan through global placement, in a fresh flow folder
 $(PART_BUILD)/layout.stamp: $(PART_BUILD)/synth.v FORCE
-	$(call content_stamp,$@,$(PART_BUILD)/synth.v $(PART_SDC) $(PART_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(PART_BUILD)/synth.v $(PART_SDC) $(PART_SCRIPTS) tools/tools.mk,$(TOOL_VERSIONS) $(PART_FLOORPLAN))
 
 $(PART_BUILD)/global_place.done: $(PART_BUILD)/layout.stamp
 	rm -rf $(PART_WORK) $@
@@ -628,9 +628,13 @@ SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 
 signoff:
-	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/run_signoff.sh
+	CELLS=6 SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/run_signoff.sh
 
-.PHONY: signoff
+# The same for the eight-cell derivative, xeng_part8 and xeng_top8
+signoff8:
+	CELLS=8 SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/run_signoff.sh
+
+.PHONY: signoff signoff8
 
 -include flow/handoff/handoff.mk
 

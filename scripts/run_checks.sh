@@ -49,6 +49,17 @@ check top-early         make --no-print-directory top-early
 check constraint-pairs  python3 scripts/pair_constraints.py
 check antenna-negative  make --no-print-directory antenna-negative
 
+# ----------------------------------------------------------------------
+# Eight-cell derivative: bench, lock and partition through global placement
+# ----------------------------------------------------------------------
+
+check signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,bench,coverage,mutants -j 12 \
+                            --out build/checks/signoff_top8
+check part8-flow        make --no-print-directory ci-flow CELLS=8
+check part8-floorplan   make --no-print-directory part-floorplan-check CELLS=8
+check part8-early       signoff run signoff/xeng_part8.toml --early build/xeng_part8/global_place.def \
+                            --out build/checks/early_part8
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

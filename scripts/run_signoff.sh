@@ -6,8 +6,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-LOGS=build/signoff_steps
 CORES=${SIGNOFF_CORES:-10}
+
+# CELLS=8 runs the derivative's levels, xeng_part8 and xeng_top8
+export CELLS=${CELLS:-6}
+case $CELLS in
+    6) PART=xeng_part;  TOP=xeng_top;  LOGS=build/signoff_steps ;;
+    8) PART=xeng_part8; TOP=xeng_top8; LOGS=build/signoff_steps_cells8 ;;
+    *) echo "CELLS is 6 or 8, not $CELLS"; exit 2 ;;
+esac
 FLAGS=${SIGNOFF_FLAGS:-}
 mkdir -p "$LOGS"
 passed=0
@@ -36,7 +43,7 @@ verdict() {
     grep -h "^SIGNOFF" "$LOGS/$1.log" || echo "no verdict line in $LOGS/$1.log"
 }
 
-echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with uncommitted changes')"
+echo "commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with uncommitted changes'), CELLS $CELLS"
 echo "started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 
 # ----------------------------------------------------------------------
@@ -44,7 +51,7 @@ echo "started $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 # ----------------------------------------------------------------------
 
 step part-layout        make --no-print-directory part-final part-abstract part-final-picture
-step part-signoff       signoff run signoff/xeng_part.toml -j "$CORES" $FLAGS --out build/signoff/xeng_part
+step part-signoff       signoff run signoff/$PART.toml -j "$CORES" $FLAGS --out build/signoff/$PART
 verdict part-signoff
 
 # ----------------------------------------------------------------------
@@ -52,7 +59,7 @@ verdict part-signoff
 # ----------------------------------------------------------------------
 
 step top-layout         make --no-print-directory top-final top-final-picture
-step top-signoff        signoff run signoff/xeng_top.toml -j "$CORES" $FLAGS --out build/signoff/xeng_top
+step top-signoff        signoff run signoff/$TOP.toml -j "$CORES" $FLAGS --out build/signoff/$TOP
 verdict top-signoff
 
 # ----------------------------------------------------------------------
