@@ -649,6 +649,64 @@ distributor and the clock pins of ``u_part0`` and ``u_part2`` meet, so the core
 clock trunk runs east along the channel. ``s_axi_aclk`` and ``s_axi_aresetn``
 enter beside the register file, which is all that they clock and reset.
 
+9.7 Eight-cell derivative
+-------------------------
+
+The derivative is built from the same RTL with ``CELLS = 8`` (section 3.2)
+and keeps the floorplan of 9.3 and 9.4. Its planned size and the cell counts
+of both builds are listed below. The counts are standard cells of the
+synthesis reports, without the SRAMs and partitions.
+
+.. table:: Planned size and synthesized cells
+
+   =========  =======  ==========  ====================  ====================
+   Level      Planned  Limit       ``CELLS = 6``         ``CELLS = 8``
+   =========  =======  ==========  ====================  ====================
+   partition  17,000   34,000      26,179 (565,180 um2)  28,011 (594,610 um2)
+   top        12,000   24,000      16,082 (307,948 um2)  16,142 (308,812 um2)
+   =========  =======  ==========  ====================  ====================
+
+The partition keeps the released core width of 2158.56 um, so its macro rows,
+pin groups and data flow are unchanged and only the logic band grows. Its
+height follows from the area at 53 % with the growth of the cell area from
+the scan netlist to routing that the derivative's first layout measured,
+13.0 % (run part8-01), in place of the first derivation's 10 %.
+
+* Core area: ``(594,610 x 1.130 + 120,113 + 714,696) / 0.53 = 2.8429 mm2``.
+* Height: ``2.8429 mm2 / 2158.56 um = 1317.0 um``, which is 349 rows,
+  1319.22 um.
+* Outline: 2178.72 x 1341.90 um, a die area of 2,923,624 um2.
+* Logic band: ``1319.22 - 118.78 - 385.37 - 2 h_p = 775.07 um``, 49.14 um
+  more than the released partition's.
+
+The top applies 9.4 to four such partitions. The core holds both rows and
+the channel, ``2 x 1341.90 + 37.80 = 2721.60 um`` (720 rows), so the die is
+2744.28 um high, and the keep-out side is a fifth of that, 549.12 um on the
+site grid. The west column sets the width as before, ``772.29 + 2 x 2178.72
++ 19.2 = 5148.93 um`` of core, against 5134.34 um of die by area, so the die
+is 5169.12 um wide, as released. The outlines of both builds are listed
+below.
+
+.. table:: Outlines of both builds
+
+   ===================================  ======================  ======================
+   Item                                 ``CELLS = 6``           ``CELLS = 8``
+   ===================================  ======================  ======================
+   partition die                        2178.72 x 1292.76 um    2178.72 x 1341.90 um
+   partition die area                   2,816,562 um2           2,923,624 um2
+   partition utilization, routed        54.1 % (release-07)     53.0 % (part8-01)
+   top die                              5169.12 x 2646.00 um    5169.12 x 2744.28 um
+   top die area                         13,677,492 um2          14,185,513 um2
+   top aspect                           1.95 to 1               1.88 to 1
+   keep-out                             529.44 um square        549.12 um square
+   channel between the rows             37.80 um                37.80 um
+   west column beside the north row     214.56 um               194.88 um
+   top utilization, routed              51.5 % (release-07)     51.9 % (top8-01)
+   ===================================  ======================  ======================
+
+The derivative's outline goals are not yet among its limits. The figures
+above are the first full pass's (runs part8-01 and top8-01).
+
 10. Power grid and layers
 =========================
 
