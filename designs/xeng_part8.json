@@ -63,7 +63,8 @@
       "+test=control",
       "+test=k20",
       "+test=export_hold",
-      "+test=export_overlap"
+      "+test=export_overlap",
+      "+test=worst_boundaries"
     ],
     "instance": "dut.u_part0",
     "defines": [

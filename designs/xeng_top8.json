@@ -75,7 +75,8 @@
       "+test=control",
       "+test=k20",
       "+test=export_hold",
-      "+test=export_overlap"
+      "+test=export_overlap",
+      "+test=worst_boundaries"
     ],
     "defines": [
       "XENG_CELLS=8"

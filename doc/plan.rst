@@ -126,18 +126,104 @@ updates of its cells are spread over cycles by staggered starts.
 
 Integration boundaries are staggered by channel (section 6), so at most four
 channels reach a boundary in one block, one in each partition, and they are at
-least four channel slots (240 cycles at 4 bits) apart. The export figures below
-size the buffers on that basis.
+least four channel slots apart. A boundary channel sends the old value of each
+of its 120 accumulators to export on its first update of the new integration,
+so each bank sends a run of 60 words at the rate of the channel's own
+computation.
 
-.. table:: Export budget
+The export stage of a partition holds one 32-word FIFO per accumulate bank. The
+partition reserves a FIFO slot when it issues an update that exports, and stops
+its cells while either FIFO has all 32 slots reserved, so an update never waits
+inside the bank pipeline. A FIFO holds less than one run, so at most two runs
+of a bank are in flight, and the stage keeps the channel information of two
+runs. A round robin takes one word a cycle onto the chain from the word that
+arrives from the upstream partition and from the two FIFOs in turn. The merger
+serves the autocorrelation words first and then the north and south chains in
+turn, and the output takes one word a cycle.
+
+The rates of one bank FIFO that follow from this are listed below, in words a
+cycle, for a partition whose two FIFOs both hold words.
+
+.. table:: Export rates of a bank FIFO
+
+   =================================================================  =========  =========
+   Rate                                                               CELLS = 8  CELLS = 6
+   =================================================================  =========  =========
+   fill by a 4-bit boundary channel                                   1          3/4
+   fill by an 8-bit boundary channel                                  1/4        3/16
+   drain with the partition alone on the output                       1/2        1/2
+   drain with the other chain exporting                               1/4        1/4
+   drain of the second partition of a chain while the first exports,  1/6        1/6
+   other chain exporting
+   drain of the first partition of a chain while the FIFOs of the     1/12       1/12
+   second hold words, other chain exporting
+   =================================================================  =========  =========
+
+A 4-bit burst issues its last update once 28 words of each bank have left (60
+words into 32 slots). A burst that fills its FIFOs before it ends therefore
+holds the cells for about ``28 / d`` cycles less its own length of 60 cycles (80
+with 6 cells), where ``d`` is the drain rate. The export holds of a 4-bit burst
+are listed below.
+
+.. table:: Export holds of a 4-bit boundary burst, in cycles
+
+   ===========================================================  =========  =========
+   Arrangement                                                  CELLS = 8  CELLS = 6
+   ===========================================================  =========  =========
+   partition alone on the output                                0          0
+   other chain exporting                                        52         32
+   second partition of a chain, the first exporting at 8 bits,  108        88
+   other chain exporting
+   first partition of a chain, the second exporting at 8 bits,  below 276  below 256
+   other chain exporting
+   the same, simulated in the worst-arrangement run             186        143
+   ===========================================================  =========  =========
+
+The rates and the first four holds are hand arithmetic from the RTL. At 8 cells
+the second and third holds lie within one cycle of the holds seen in
+simulation. The fourth is a bound, since the 8-bit export of the second
+partition ends before the burst has left. In the worst arrangement the burst of
+``u_part0`` starts 107 cycles (141 with 6 cells) into the 8-bit export of
+``u_part1``, while ``u_part3`` exports on the south chain. The testbench's
+worst-arrangement case holds that arrangement at ``K = 16``.
+
+The block times with these holds are listed below.
+
+.. table:: Block time with export holds
+
+   =====  ============  ==========  ===============  =====================
+   CELLS  Block at cap  Worst hold  Block with hold  Longest block of the
+                                                     workload run
+   =====  ============  ==========  ===============  =====================
+   8      1860          186         2046             1928
+   6      2000          143         2143             2027
+   =====  ============  ==========  ===============  =====================
+
+The ingress holds the first beat of a block until each partition has freed a
+sample buffer, which a partition does when it loads its local channel 15. A
+block can therefore overrun 2048 cycles by about the time of its last two
+channels, less some 20 cycles, without stopping the input, and the next block
+makes the overrun up from its spare. This allowance is hand arithmetic. The
+block times are simulated, and both the workload run and the worst-arrangement
+run measure 8.000 cycles a beat at both cell counts.
+
+With 8 cells a partition finishes its block 188 cycles before the next one is
+buffered, so the run of its local channel 15 has left before the run of local
+channel 0 of the next block starts. Two runs of a bank are then in flight
+together only while the output is held, and the export overlap case holds it
+for that reason.
+
+The export volumes are listed below.
+
+.. table:: Export volume
 
    =======================================  ============================  ===================
    Quantity                                 Figure                        Buffer
    =======================================  ============================  ===================
-   burst of a 4-bit boundary channel        120 words in 60 cycles        64-word export
-                                                                          stage a partition
-   peak export stage occupancy              120 in, 60 out, 60 words      within 64
-   burst of an 8-bit boundary channel       120 words in 240 cycles       same
+   burst of a 4-bit boundary channel        120 words in 60 cycles (80    two 32-word FIFOs
+                                            with 6 cells)                 a partition
+   burst of an 8-bit boundary channel       120 words in 240 cycles (320  same
+                                            with 6 cells)
    tracker autocorrelations of a boundary   16 words in 8 cycles          32-word FIFO
    beat
    boundary beats of one block              at least 13 channels, 104     FIFO empty between
@@ -146,12 +232,8 @@ size the buffers on that basis.
    exports an integration                   64 x (120 + 16) = 8704 words
    =======================================  ============================  ===================
 
-Each burst drains at the output rate of one word a cycle within 120 cycles,
-before the next partition's burst starts. The partition reserves an export
-stage slot before it issues an update that exports, so an update that has
-entered the bank pipeline never waits. The autocorrelation words leave the
-tracker at two words a cycle, so they pass their own FIFO and a registered path
-along the channel to the merger, which serves them ahead of the two chains.
+The autocorrelation words leave the tracker at two words a cycle, so they pass
+their own FIFO and a registered path along the channel to the merger.
 
 4. Number formats
 =================
@@ -829,6 +911,8 @@ the RTL's author, and compares the words as a set per channel, integration and
 baseline, since their order is free. Its stimulus comes from a generator that
 the model and the testbench implement alike, so no stimulus file is stored.
 The partition is tested where it stands, as ``dut.u_part0`` of that testbench.
+The testbench reads ``CELLS`` and CAPMAX from INFO and takes the expected words
+that the model gives for that CAPMAX.
 
 The checks and the figure each must give are listed below. Which of them
 has run, and with what result, is kept in the run table.
@@ -839,8 +923,17 @@ has run, and with what result, is kept in the run table.
    Check                                Content                                            Pass figure
    ===================================  =================================================  =====================================
    workload run                         a beat offered every cycle, ``K = 16``, five       ``FIGURE cycles_per_beat`` at most
-                                        8-bit channels a partition (three with 6 cells),   8.0, activity for power
-                                        every channel exported once
+                                        8-bit channels a partition (three with 6 cells),   8.0, ``FIGURE cells`` from INFO,
+                                        every channel exported once                        ``FIGURE burst_channels`` (least
+                                                                                           8-bit channels of a partition in
+                                                                                           the output) equal to CAPMAX,
+                                                                                           activity for power
+   worst-arrangement run                as the workload run, with a 4-bit boundary burst   ``FIGURE worst_cycles_per_beat`` at
+                                        behind an 8-bit export on its chain while the      most 8.0, the burst meets both
+                                        other chain exports (section 3.3)                  other exports in the output
+   export overlap run                   ``K = 16``, output ready three cycles in four,     local channel 0 of the next block
+                                        with 8 cells held at each local channel 15         follows local channel 15 within 5
+                                        export                                             output cycles in every partition
    testbench runs                       ``K = 17`` and ``K = 20``, backpressure, framing   every word expected and unique,
                                         errors, each reset alone and together at           all expected words seen
                                         minimum length, refused writes, input stopped

@@ -19,6 +19,9 @@ SETTINGS_WORDS = 96
 CHANNEL_BASE = 32
 FLIP_BASE = 10
 FLIP_SLOTS = 8
+STALL_WORD = 18
+WATCH_BASE = 19
+WATCH_SLOTS = 3
 UNUSED = 0xFFFFFFFF
 JUNK_INDEX = 0x80000000
 
@@ -103,6 +106,8 @@ class Case:
     stream_beats: int
     junk_beats: int = 0
     flips: list = field(default_factory=list)
+    stall: int = 0
+    watch: tuple = ()
     note: str = ""
 
     def in_first(self, index):
@@ -169,6 +174,45 @@ def workload_channels(capmax):
         else:
             channels.append(ChannelSetting(amp=amplitudes[gains[position - capmax]], rho=rho, pilot=True))
     return channels
+
+
+# Worst arrangement of boundaries at K = 16. In block WORST_BLOCK the 4-bit
+# boundary burst of partition 0 starts while partition 1 exports its 8-bit
+# boundary channel (107 cycles into it with eight cells, 141 with six), so it
+# leaves through partition 1's round robin behind that export, while
+# partition 3 exports on the south chain. The tables give the 8-bit local
+# channels of partitions 0 to 3.
+WORST_EIGHT_BIT = {
+    5: ((5, 6, 7, 9, 10), (11, 12, 13, 14, 15), (0, 1, 2, 3, 4), (0, 1, 2, 3, 4)),
+    3: ((5, 6, 8), (11, 12, 13), (13, 14, 15), (0, 1, 2)),
+}
+WORST_BLOCK = {5: 24, 3: 23}
+
+
+def worst_channels(capmax):
+    """Pilot channels, 8-bit on the local channels of WORST_EIGHT_BIT alone."""
+    # Gain 7 takes amplitude 120, the lowest of that gain, because 127 lies
+    # above BURST_LEVEL and would take an 8-bit place in block 0
+    amplitudes = gain_amplitudes(6)
+    amplitudes[7] = 120
+    gains = [0, 1, 2, 3, 4, 5, 6, 7, 3, 5, 7, 1, 4, 6, 2, 0]
+    channels = []
+    for channel in range(xm.CHANNELS):
+        eight_bit = WORST_EIGHT_BIT[capmax][xm.partition_of(channel)]
+        local = xm.local_channel(channel)
+        rho = (37 * channel) % 256
+        if local in eight_bit:
+            channels.append(ChannelSetting(amp=123 + eight_bit.index(local), rho=rho, pilot=True))
+        else:
+            rank = [other for other in range(xm.LOCAL_CHANNELS) if other not in eight_bit].index(local)
+            channels.append(ChannelSetting(amp=amplitudes[gains[rank]], rho=rho, pilot=True))
+    return channels
+
+
+def worst_watch(capmax):
+    """Boundary channels of WORST_BLOCK: the burst, the export ahead of it, the south chain's."""
+    block = WORST_BLOCK[capmax]
+    return tuple(4 * ((block + 4 * partition) % 16) + partition for partition in (0, 1, 3))
 
 
 def mixed_channels(seed, special_slots=(), loud=()):
@@ -249,13 +293,23 @@ def build_cases(capmax=None):
         "export_hold", 13, regs(integ_blocks=16, track_shift=4, burst_level=0xFFFF, gain_target=20, cap8=5),
         mixed_channels(13), stream_beats=33 * 256,
         note="K 16, output slow up to block 31, then stalled with the exports of block 31 held"))
-    # The workload channels keep every partition behind the input, so each
-    # partition starts the export of its local channel 0 while that of its
-    # channel 15 in the block before is still leaving
+    # With six cells the workload channels keep every partition behind the
+    # input, so each partition starts the export of its local channel 0 while
+    # that of its channel 15 in the block before is still leaving. Eight cells
+    # finish a block 188 cycles early, so the output is stalled at the first
+    # word of each channel 15 export until the next block has begun.
+    overlap_stall = 300 if capmax == 5 else 0
     cases.append(Case(
         "export_overlap", 14, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
-        workload_channels(capmax), stream_beats=33 * 256,
-        note="K 16, workload channels, output ready 3 cycles in 4, two export runs of a bank in flight"))
+        workload_channels(capmax), stream_beats=33 * 256, stall=overlap_stall,
+        note="K 16, workload channels, output ready 3 cycles in 4, "
+             + (f"stalled {overlap_stall} cycles at each local channel 15 export, " if overlap_stall else "")
+             + "two export runs of a bank in flight"))
+    cases.append(Case(
+        "worst_boundaries", 15, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
+        worst_channels(capmax), stream_beats=32 * 256, watch=worst_watch(capmax),
+        note=f"K 16, {capmax} 8-bit channels per partition, a 4-bit burst behind an 8-bit export "
+             f"in block {WORST_BLOCK[capmax]}"))
     cases.append(Case(
         "restart", 12, regs(integ_blocks=16, track_shift=4, burst_level=13000, gain_target=25, cap8=3),
         mixed_channels(12, special_slots=(0,)), stream_beats=2 * 256 + 30, junk_beats=2,
@@ -287,6 +341,11 @@ def settings_words(case, stream):
     words[9] = len(stream.words)
     for slot in range(FLIP_SLOTS):
         words[FLIP_BASE + slot] = case.flips[slot] if slot < len(case.flips) else UNUSED
+    words[STALL_WORD] = case.stall
+
+    # Watched channels are stored plus one, so that 0 stands for none
+    for slot, channel in enumerate(case.watch[:WATCH_SLOTS]):
+        words[WATCH_BASE + slot] = channel + 1
     for channel, setting in enumerate(case.channels):
         words[CHANNEL_BASE + channel] = setting.word()
     return words
@@ -300,8 +359,15 @@ def summary(case, stream):
     return f"{case.name}: {len(stream.words)} words, last block {stream.last_block}, modes {' '.join(parts)}"
 
 
+def case_folder(capmax):
+    """tests/cases for CAPMAX 3, the released design, and tests/cases/capmaxN for the others."""
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    return folder if capmax == 3 else folder / f"capmax{capmax}"
+
+
 def write_case(case, stream, folder, capmax):
-    how = (f"// generated by model/gen_cases.py (python3 model/gen_cases.py), case {case.name}, "
+    command = "python3 model/gen_cases.py" + ("" if capmax == 3 else f" --capmax {capmax}")
+    how = (f"// generated by model/gen_cases.py ({command}), case {case.name}, "
            f"CAPMAX {capmax}, "
            f"seed {case.seed}, K {case.registers.integ_blocks}, {case.stream_beats} beats: {case.note}")
     with open(folder / f"{case.name}.set", "w") as handle:
@@ -329,9 +395,17 @@ def check_workload(stream, capmax):
     assert exported == set(range(xm.CHANNELS))
 
 
+def check_worst(stream, capmax):
+    """The worst arrangement must hold exactly the 8-bit channels of its table."""
+    check_workload(stream, capmax)
+    eight_bit = {(xm.partition_of(c), xm.local_channel(c)) for c, mode, _ in stream.modes_seen if mode}
+    wanted = {(p, local) for p, chosen in enumerate(WORST_EIGHT_BIT[capmax]) for local in chosen}
+    assert eight_bit == wanted, sorted(eight_bit ^ wanted)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="write tests/cases/NAME.set and NAME.exp")
-    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser = argparse.ArgumentParser(description="write NAME.set and NAME.exp of every case")
+    parser.add_argument("--out", help="default: tests/cases at CAPMAX 3, tests/cases/capmax5 at CAPMAX 5")
     parser.add_argument("--capmax", type=int, choices=(3, 5), help="default: from --define or rtl/xeng_pkg.sv")
     parser.add_argument("--define", action="append", metavar="NAME=VALUE",
                         help="build define, such as XENG_CELLS=8, that sets CELLS and so CAPMAX")
@@ -339,7 +413,7 @@ def main():
     args = parser.parse_args()
 
     capmax = args.capmax or package_capmax(args.define)
-    folder = Path(args.out)
+    folder = Path(args.out) if args.out else case_folder(capmax)
     folder.mkdir(parents=True, exist_ok=True)
     for case in build_cases(capmax):
         if args.cases and case.name not in args.cases:
@@ -347,6 +421,8 @@ def main():
         stream = run_case(case)
         if case.name == "workload":
             check_workload(stream, capmax)
+        if case.name == "worst_boundaries":
+            check_worst(stream, capmax)
         write_case(case, stream, folder, capmax)
         print(summary(case, stream))
 

@@ -22,6 +22,9 @@ package xeng_tb_pkg;
     localparam int SET_WORDS      = 9;
     localparam int SET_FLIPS      = 10;
     localparam int FLIP_SLOTS     = 8;
+    localparam int SET_STALL      = 18;
+    localparam int SET_WATCH      = 19;
+    localparam int WATCH_SLOTS    = 3;
     localparam int SET_CHANNELS   = 32;
 
     localparam int          MAX_WORDS  = 16384;
@@ -133,13 +136,13 @@ package xeng_tb_pkg;
         return (local_channel - 4 * partition + 16) % 16;
     endfunction
 
-    // Block whose boundary sends the word
-    function automatic int word_block(logic [63:0] word, int integ_blocks);
-        int channel;
-        int seq;
-        channel = int'(word[45:40]);
-        seq = int'(word[59:52]);
+    // Block whose boundary sends export seq of a channel
+    function automatic int export_block(int channel, int seq, int integ_blocks);
         return (slot_of(channel) * integ_blocks) / 16 + (seq + 1) * integ_blocks;
+    endfunction
+
+    function automatic int word_block(logic [63:0] word, int integ_blocks);
+        return export_block(int'(word[45:40]), int'(word[59:52]), integ_blocks);
     endfunction
 
 endpackage

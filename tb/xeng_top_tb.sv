@@ -122,6 +122,17 @@ module xeng_top_tb;
     int          show_words = 5;
     bit          print_words = 1'b0;
 
+    // Part sizes from INFO, which also choose the case folder
+    logic [3:0]  cells_info = 4'd8;
+    logic [3:0]  capmax = 4'd5;
+
+    // Arrival of each export's cross words, by channel * 256 + seq, counted
+    // in cycles with out_ready high, and the channels seen in 8-bit mode
+    longint      ready_cycles = 0;
+    longint      cross_first [int];
+    longint      cross_last [int];
+    bit          eight_bit_seen [64];
+
     // Header check of long streams (test seq_wrap)
     localparam int WORDS_PER_EXPORT = 136;
     bit          header_only = 1'b0;
@@ -206,6 +217,7 @@ module xeng_top_tb;
                 error("output word withdrawn or changed before out_ready");
             out_held <= out_valid && !out_ready;
             out_last <= out_data;
+            ready_cycles <= ready_cycles + longint'(out_ready);
             if (out_valid && out_ready) begin
                 if (print_words)
                     $display("WORD %0d %016h", cycle, out_data);
@@ -280,6 +292,13 @@ module xeng_top_tb;
     // Expected words
     // ------------------------------------------------------------------
 
+    // Cases of CAPMAX 3 stand in tests/cases, those of other caps in a folder of their own
+    function automatic string case_folder();
+        if (capmax == 4'd3)
+            return "tests/cases/";
+        return $sformatf("tests/cases/capmax%0d/", capmax);
+    endfunction
+
     task automatic load_case(string name);
         string path;
         case_name = name;
@@ -287,9 +306,9 @@ module xeng_top_tb;
             settings[index] = '1;
         foreach (expected_words[index])
             expected_words[index] = '1;
-        path = {"tests/cases/", name, ".set"};
+        path = {case_folder(), name, ".set"};
         $readmemh(path, settings);
-        path = {"tests/cases/", name, ".exp"};
+        path = {case_folder(), name, ".exp"};
         $readmemh(path, expected_words);
         expected_count = int'(settings[SET_WORDS]);
         if (settings[SET_SEED] === '1 || expected_count > MAX_WORDS)
@@ -305,6 +324,10 @@ module xeng_top_tb;
         received_count = 0;
         unexpected_count = 0;
         stream_blocks = int'(settings[SET_K]);
+        cross_first.delete();
+        cross_last.delete();
+        foreach (eight_bit_seen[channel])
+            eight_bit_seen[channel] = 1'b0;
     endtask
 
     // A stream that sends nothing, such as one stopped before its first export
@@ -337,6 +360,39 @@ module xeng_top_tb;
             error($sformatf("word %016h sent twice", word));
         received[index] = 1'b1;
         received_count++;
+        if (word[47])
+            eight_bit_seen[word[45:40]] = 1'b1;
+        if (!word[46])
+            note_cross(word);
+    endfunction
+
+    function automatic void note_cross(logic [63:0] word);
+        int key;
+        key = int'(word[45:40]) * 256 + int'(word[59:52]);
+        if (!cross_first.exists(key)) begin
+            cross_first[key] = ready_cycles;
+
+            // A case with a stall holds the output at the first word of each
+            // local channel 15 export
+            if (word[45:42] == 4'd15 && settings[SET_STALL] != 0)
+                forced_stall = int'(settings[SET_STALL]);
+        end
+        cross_last[key] = ready_cycles;
+    endfunction
+
+    // Least number, over the partitions, of channels seen in 8-bit mode
+    function automatic int burst_channels();
+        int least;
+        int count;
+        least = 16;
+        for (int partition = 0; partition < 4; partition++) begin
+            count = 0;
+            for (int channel = partition; channel < 64; channel += 4)
+                count += int'(eight_bit_seen[channel]);
+            if (count < least)
+                least = count;
+        end
+        return least;
     endfunction
 
     // Every expected word up to last_block must have arrived, and none after it
@@ -582,9 +638,6 @@ module xeng_top_tb;
     endtask
 
     // Reset values, CAP8 and INFO from the part's own CAPMAX
-    logic [3:0] cells_info = 4'd8;
-    logic [3:0] capmax = 4'd5;
-
     task automatic check_reset_values();
         read_expect(REG_CTRL, 32'd0);
         read_expect(REG_INTEG_BLOCKS, 32'd16);
@@ -864,23 +917,34 @@ module xeng_top_tb;
         check_reset_values();
     endtask
 
-    // Sustained input at K = 16, five 8-bit channels a partition
+    // Mean interval of accepted beats from the second block on
+    function automatic real steady_cycles_per_beat();
+        int first;
+        int last;
+        first = 256;
+        last = accepted - 1;
+        return real'(accept_cycle[last] - accept_cycle[first]) / real'(last - first);
+    endfunction
+
+    // Sustained input at K = 16, CAPMAX 8-bit channels a partition
     task automatic test_workload();
-        real    mean;
-        int     first;
-        int     last;
+        real mean;
+        int  least;
         watchdog_cycles = 90000;
         start_case("workload");
         drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
-        first = 256;
-        last = accepted - 1;
-        mean = real'(accept_cycle[last] - accept_cycle[first]) / real'(last - first);
+        mean = steady_cycles_per_beat();
         $display("FIGURE cycles_per_beat %0.3f", mean);
-        $display("FIGURE steady_start_ns %0.1f", real'(accept_cycle[first]) * period_ns);
-        $display("FIGURE steady_end_ns %0.1f", real'(accept_cycle[last]) * period_ns);
+        $display("FIGURE steady_start_ns %0.1f", real'(accept_cycle[256]) * period_ns);
+        $display("FIGURE steady_end_ns %0.1f", real'(accept_cycle[accepted - 1]) * period_ns);
         if (mean > 8.0)
             error($sformatf("%0.3f cycles a beat, more than 8", mean));
         stop_and_check(20000);
+        least = burst_channels();
+        $display("FIGURE cells %0d", cells_info);
+        $display("FIGURE burst_channels %0d", least);
+        if (least != int'(capmax))
+            error($sformatf("%0d channels of some partition exported in 8-bit mode, CAPMAX is %0d", least, capmax));
         words_open = 1'b0;
     endtask
 
@@ -1256,19 +1320,101 @@ module xeng_top_tb;
         words_open = 1'b0;
     endtask
 
-    // Two export runs of a bank in flight. The workload channels keep every
-    // partition behind the input, so the next block is already buffered when
-    // the last channel of a block ends. Partition p exports its local channels
-    // 15 and 0 in blocks 19 + 4 (3 - p) and 20 + 4 (3 - p), and with the output
-    // ready three cycles in four the first run is still leaving when the
-    // second starts.
+    // Two export runs of a bank in flight. Partition p exports its local
+    // channels 15 and 0 in blocks 19 + 4 (3 - p) and 20 + 4 (3 - p). With six
+    // cells the workload channels keep every partition behind the input, and
+    // with the output ready three cycles in four the first run is still
+    // leaving when the second starts. Eight cells finish early, so the case
+    // stalls the output at the first word of each channel 15 export until the
+    // next block has begun.
     task automatic test_export_overlap();
         watchdog_cycles = 120000;
         out_ready_mode = 1;
         start_case("export_overlap");
         drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
         stop_and_check(60000);
+        check_overlap();
         check_quiet(50);
+        words_open = 1'b0;
+    endtask
+
+    // A bank's words leave in issue order, so the second run follows the
+    // first. A run that starts only after the one before it has left the
+    // bank reaches the output at least 6 cycles after that run's last word,
+    // so a gap of at most OVERLAP_GAP output cycles shows that both runs were
+    // in flight together.
+    localparam int OVERLAP_GAP = 5;
+
+    task automatic check_overlap();
+        int     pairs;
+        int     block;
+        int     offset;
+        int     next;
+        int     last_key;
+        int     first_key;
+        longint gap;
+        pairs = 0;
+        for (int partition = 0; partition < 4; partition++) begin
+            for (int seq = 0; seq < 256; seq++) begin
+                last_key = (60 + partition) * 256 + seq;
+                if (!cross_last.exists(last_key))
+                    continue;
+
+                // Export of local channel 0 in the block after
+                block = export_block(60 + partition, seq, stream_blocks) + 1;
+                offset = (slot_of(partition) * stream_blocks) / 16;
+                if ((block - offset) % stream_blocks != 0)
+                    continue;
+                next = (block - offset) / stream_blocks - 1;
+                first_key = partition * 256 + next;
+                if (next < 0 || !cross_first.exists(first_key))
+                    continue;
+
+                pairs++;
+                gap = cross_first[first_key] - cross_last[last_key];
+                $display("%s: partition %0d, local channel 0 of block %0d follows channel 15 after %0d output cycles",
+                         case_name, partition, block, gap);
+                if (gap > OVERLAP_GAP)
+                    error($sformatf("partition %0d: channel 0 export of block %0d began %0d output cycles after channel 15 left",
+                                    partition, block, gap));
+            end
+        end
+        if (pairs != 4)
+            error($sformatf("%0d partitions exported channel 15 and then channel 0, expected 4", pairs));
+    endtask
+
+    // Worst arrangement of boundaries at full input rate: a 4-bit burst
+    // leaves behind an 8-bit export on its chain while the other chain
+    // exports too. The case names the three channels.
+    task automatic test_worst_boundaries();
+        real    mean;
+        int     channel [WATCH_SLOTS];
+        longint first [WATCH_SLOTS];
+        longint last [WATCH_SLOTS];
+        watchdog_cycles = 90000;
+        start_case("worst_boundaries");
+        drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
+        mean = steady_cycles_per_beat();
+        $display("FIGURE worst_cycles_per_beat %0.3f", mean);
+        if (mean > 8.0)
+            error($sformatf("%0.3f cycles a beat, more than 8", mean));
+        stop_and_check(20000);
+
+        // Each watched channel exports once in the run, as seq 0
+        for (int slot = 0; slot < WATCH_SLOTS; slot++) begin
+            channel[slot] = int'(settings[SET_WATCH + slot]) - 1;
+            if (channel[slot] < 0 || channel[slot] > 63 || !cross_first.exists(channel[slot] * 256)) begin
+                error($sformatf("watched channel %0d of %s has no export", channel[slot], case_name));
+                return;
+            end
+            first[slot] = cross_first[channel[slot] * 256];
+            last[slot] = cross_last[channel[slot] * 256];
+        end
+        $display("%s: the burst of channel %0d left in %0d output cycles, beside channels %0d and %0d",
+                 case_name, channel[0], last[0] - first[0] + 1, channel[1], channel[2]);
+        for (int slot = 1; slot < WATCH_SLOTS; slot++)
+            if (first[slot] > last[0] || last[slot] < first[0])
+                error($sformatf("export of channel %0d did not meet the burst of channel %0d", channel[slot], channel[0]));
         words_open = 1'b0;
     endtask
 
@@ -1327,17 +1473,18 @@ module xeng_top_tb;
         random_state = 32'h9E37_79B9 ^ {24'd0, 8'(test_name.len())};
         startup();
         case (test_name)
-            "workload":       test_workload();
-            "k17":            test_k17();
-            "core_reset":     test_core_reset();
-            "axi_reset":      test_axi_reset();
-            "resets":         test_resets();
-            "control":        test_control();
-            "k20":            test_k20();
-            "export_hold":    test_export_hold();
-            "export_overlap": test_export_overlap();
-            "seq_wrap":       test_seq_wrap();
-            default:          error({"unknown test ", test_name});
+            "workload":         test_workload();
+            "k17":              test_k17();
+            "core_reset":       test_core_reset();
+            "axi_reset":        test_axi_reset();
+            "resets":           test_resets();
+            "control":          test_control();
+            "k20":              test_k20();
+            "export_hold":      test_export_hold();
+            "export_overlap":   test_export_overlap();
+            "worst_boundaries": test_worst_boundaries();
+            "seq_wrap":         test_seq_wrap();
+            default:            error({"unknown test ", test_name});
         endcase
         $display("%s: %0d cycles", test_name, cycle);
         finish_run();

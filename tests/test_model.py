@@ -293,3 +293,51 @@ def test_workload_case(capmax):
     stream = gc.run_case(case)
     gc.check_workload(stream, capmax)
     assert len(stream.words) == 64 * 136
+
+
+@pytest.mark.parametrize("capmax", [3, 5])
+def test_worst_boundaries_case(capmax):
+    case = next(c for c in gc.build_cases(capmax) if c.name == "worst_boundaries")
+    assert case.registers.integ_blocks == 16 and case.registers.cap8 == capmax
+    stream = gc.run_case(case)
+    gc.check_worst(stream, capmax)
+
+    # The burst is 4-bit and the export ahead of it on its chain 8-bit, both
+    # at the boundary of the arranged block
+    block = gc.WORST_BLOCK[capmax]
+    burst, ahead, south = case.watch
+    assert [xm.partition_of(c) for c in case.watch] == [0, 1, 3]
+    assert all(xm.is_exported_boundary(c, block, 16) for c in case.watch)
+    modes = {channel: mode for channel, mode, _ in stream.modes_seen}
+    assert modes[burst] == 0 and modes[ahead] == 1
+    assert len(stream.words) == 64 * 136
+
+
+def test_overlap_stall_only_with_eight_cells():
+    stalls = {capmax: next(c for c in gc.build_cases(capmax) if c.name == "export_overlap").stall
+              for capmax in (3, 5)}
+    assert stalls[3] == 0 and stalls[5] > 0
+
+
+# ----------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------
+
+def test_case_folders():
+    assert gc.case_folder(3).name == "cases"
+    assert gc.case_folder(5) == gc.case_folder(3) / "capmax5"
+    for capmax in (3, 5):
+        for case in gc.build_cases(capmax):
+            for suffix in (".set", ".exp"):
+                path = gc.case_folder(capmax) / (case.name + suffix)
+                assert f"CAPMAX {capmax}," in path.read_text().split("\n", 1)[0]
+
+
+@pytest.mark.parametrize("capmax", [3, 5])
+@pytest.mark.parametrize("name", ["export_overlap", "worst_boundaries"])
+def test_committed_case_is_current(tmp_path, capmax, name):
+    case = next(c for c in gc.build_cases(capmax) if c.name == name)
+    gc.write_case(case, gc.run_case(case), tmp_path, capmax)
+    for suffix in (".set", ".exp"):
+        committed = (gc.case_folder(capmax) / (name + suffix)).read_bytes()
+        assert (tmp_path / (name + suffix)).read_bytes() == committed
