@@ -397,11 +397,12 @@ STREAM_IHP_NETLIST    ?= $(KIT_BUILD)/ihp_flat/synth.v
 STREAM_SKY130_NETLIST ?= $(KIT_BUILD)/sky130/synth.v
 STREAM_WORK           ?= $(KIT_BUILD)/stream
 STREAM_OPTIONS        ?=
+STREAM_DESIGN         ?= $(if $(filter 8,$(CELLS)),designs/xeng_top8.json,design.json)
 
 stream-compare: $(KIT_BUILD)/ihp_flat/synth.v $(KIT_BUILD)/sky130/synth.v
 	python3 scripts/multiply_cells.py --check "stream comparison" --expect $(FLAT_MULTIPLY_CELLS) \
 	  --netlist $(STREAM_IHP_NETLIST) --netlist $(STREAM_SKY130_NETLIST)
-	$(PINNED) python3 scripts/stream_compare.py --work $(STREAM_WORK) --jobs $(TOOL_THREADS) \
+	$(PINNED) python3 scripts/stream_compare.py --design $(STREAM_DESIGN) --work $(STREAM_WORK) --jobs $(TOOL_THREADS) \
 	  --build '$(call build_bench,{files},{top},{dir})' --models '$(call cell_models,{liberty},{out})' \
 	  --start 'ones=$(bench_ones)' --start 'random=$(call bench_start,{seed})' \
 	  --kit ihp --seed 1 --netlist $(STREAM_IHP_NETLIST) --liberty $(IHP_CELL_LIB) \

@@ -18,10 +18,13 @@ could show with a failing case. The first review covered the whole plan
 fixed after the first (findings S1 to S6). A third review read the plan of
 release 1.1 against the released design and its budgets (findings B1 to
 B5), and a fourth the plan of release 1.2 against release 1.1, its
-scripts and the sign-off command's notes (findings C1 to C5). Every fix of
-the first two reviews is now part of the *Agate-XENG plan* or the
-*Agate-XENG interface*, the fixes of the third and fourth are in the
-constraints, the flow and the hand-off, and no requirement was eased.
+scripts and the sign-off command's notes (findings C1 to C5). A fifth
+read the plan of the eight-cell derivative against the requirements and
+release 1.2 (findings D1 to D5). Every fix of the first two reviews is now
+part of the *Agate-XENG plan* or the *Agate-XENG interface*, the fixes of
+the third and fourth are in the constraints, the flow and the hand-off,
+those of the fifth in the build, the testbench and the plan, and no
+requirement was eased.
 
 The findings are summarized in the table below.
 
@@ -91,6 +94,25 @@ The findings are summarized in the table below.
    C5    the partition's views feed the top's flow     medium    partition views written from its per-corner       the release run, with the top built on the
          and sign-off, so new parasitics change the              parasitics before the top is built, and the top   new partition views (release-07)
          top's inputs                                            rebuilt on them before the run table is recorded
+   D1    nothing in the derivative's limits ties it    high      its limits hold ``bench_cells`` to 8 and          the derivative's sign-off at both levels
+         to eight cells, so a six-cell build signs               ``bench_burst_channels`` to at least 5, printed   with both goals met (signoff8-02); the
+         off                                                     by the workload run from INFO and from the        workload run fails unless the count equals
+                                                                 words received                                    CAPMAX
+   D2    the cell count does not reach the stamps or   high      ``CELLS`` in every content stamp and folder       stream comparison, flat timing and both
+         the shared folders, so derivative checks can            name, and each netlist check counts its           scan simulations at ``CELLS = 8`` print
+         read six-cell results                                   multiply cells                                    32 or 8; the scan simulation fails on the
+                                                                                                                   six-cell netlist (cells-01)
+   D3    the export budget assumes one 64-word stage   medium    budget restated with the two bank FIFOs, the      worst-arrangement run at 8.000 cycles a
+         drained at a word a cycle                               round robin and the holds; a worst-arrangement    beat with 8 cells (hold 186 cycles, block
+                                                                 case held to 8.0 cycles a beat                    2046) and 8.000 with 6 (143, 2143)
+   D4    the derivative edits inputs of the released   medium    ``make signoff`` stays the released run, the      six-cell netlists of both levels and both
+         sign-off, which must stay releasable                    derivative has ``make signoff8`` and rows of its  kits byte-equal to release 1.2's
+                                                                 own; the generator takes CAPMAX from the define   (cells-01), CI with every released check
+                                                                 or an option
+   D5    the overlap case exercises nothing at eight   medium    at CAPMAX 5 the case holds the output at each     export overlap run at ``CELLS = 8``; with
+         cells, since a partition no longer runs                 local channel 15 export, and the bench fails      the hold taken out it fails in every
+         behind the input                                        unless local channel 0 of the next block          partition
+                                                                 follows within 5 output cycles
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review
@@ -460,7 +482,79 @@ corner after its extraction, and the top's synthesis depends on the views,
 so ``make signoff`` and every target that builds the top rebuild it on
 them. The run table was recorded only from the top built on those views.
 
-6. Checked and found sound
+6. Eight-cell derivative review
+===============================
+
+6.1 D1, tying the derivative to eight cells
+-------------------------------------------
+
+The INFO register reads ``CELLS`` and CAPMAX, and the workload run prints
+both ``FIGURE cells`` from INFO and ``FIGURE burst_channels``, the least
+number over the four partitions of channels whose words arrive in 8-bit
+mode. The derivative's limits hold the first to 8 and the second to at
+least 5, so a build without the define fails them. The run also fails
+unless the count equals CAPMAX.
+
+6.2 D2, the cell count in every stage
+-------------------------------------
+
+``CELLS`` enters every content stamp and names every build folder of the
+derivative (run cells-01). The stream comparison, flat timing and both scan
+simulations count the multiply cells of the netlists they read before they
+run, and the scan simulation of the derivative stopped on the six-cell
+partition netlist.
+
+6.3 D3, export budget at eight cells
+------------------------------------
+
+The plan, section 3.3, now derives the export rates and holds from the two
+32-word bank FIFOs and the round robin. The arrangement that the review
+named holds the cells for 107 cycles in simulation, close to its estimate
+of about 110. A search of about 520 arrangements in RTL simulation found a
+worse one, with the 4-bit burst of ``u_part0`` starting 107 cycles into the
+8-bit export of ``u_part1`` while ``u_part3`` exports: 186 cycles with eight
+cells, a block of 2046 cycles. With six cells the same search found 143
+cycles and a block of 2143, which overruns 2048. Neither stops the input,
+because the ingress waits only for a free sample buffer, which a partition
+frees when it loads its local channel 15. The worst-arrangement run holds
+that arrangement and measures 8.000 cycles a beat at both cell counts.
+Consecutive bad blocks were not searched, and with eight cells two cycles
+of the block remain.
+
+6.4 D4, the released design while the derivative is open
+--------------------------------------------------------
+
+``make signoff`` runs the released levels and ``make signoff8`` the
+derivative's, each with its own folders and pending rows. The package's
+default stays 6, the case generator reads the default from the package and
+takes CAPMAX from ``--define XENG_CELLS=N`` or ``--capmax``, and the
+released design descriptions are unchanged. The six-cell netlists
+synthesized after the change are byte-equal to release 1.2's at both levels
+and for both kits (run cells-01).
+
+6.5 D5, export overlap at eight cells
+-------------------------------------
+
+The review's test, a partition's local channel 0 word arriving before its
+last local channel 15 word, cannot happen in this RTL: the two banks of a
+partition issue in lockstep, each bank's words leave its FIFO in order,
+and the round robin keeps the two FIFOs' pop counts within one, so every
+word of a run leaves before any word of the next run of the same bank. The
+testbench therefore checks the gap instead. At CAPMAX 5 the case holds the
+output for 300 cycles at the first word of each local channel 15 export,
+so that the next block's run of local channel 0 enters the bank FIFOs
+while the first is held, and the bench fails unless local channel 0 of the
+next block arrives within 5 output cycles of the last local channel 15
+word. A run that starts only after the one before it has left reaches the
+output at least 6 cycles later. A sweep of the hold from 60 to 410 cycles
+gave gaps of at most 5 with the runs overlapping and of at least 6 without,
+so the check is a bound on timing and not an observation of the run
+queue, and the two classes touch. With the hold the gaps are 1 to 2 cycles,
+and with the hold taken out every partition fails with 69 to 84. With the
+hold, partition mutant 95, which overwrites the run queue, gives unexpected
+words.
+
+7. Checked and found sound
 ==========================
 
 The reviews also recomputed the following and found no fault: macro sizes,
