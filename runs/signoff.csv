@@ -15,6 +15,22 @@ xeng_part,setup_slack_ns,1.10043
 xeng_part,synth_cells,26179
 xeng_part,timed_endpoints,33305
 xeng_part,wire_length_um,2.26035e+06
+xeng_part8,bench_burst_channels,5
+xeng_part8,bench_cells,8
+xeng_part8,bench_cycles_per_beat,8
+xeng_part8,bench_steady_end_ns,630859
+xeng_part8,bench_steady_start_ns,20499.2
+xeng_part8,bench_worst_cycles_per_beat,8
+xeng_part8,cell_area_um2,794773
+xeng_part8,core_area_um2,2.84762e+06
+xeng_part8,die_area_um2,2.92362e+06
+xeng_part8,hold_slack_ns,0.067321
+xeng_part8,period_ns,9.615
+xeng_part8,power_mw,28.8921
+xeng_part8,setup_slack_ns,1.07994
+xeng_part8,synth_cells,28011
+xeng_part8,timed_endpoints,34425
+xeng_part8,wire_length_um,2.23953e+06
 xeng_top,bench_cycles_per_beat,8
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
@@ -31,3 +47,19 @@ xeng_top,setup_slack_ns,0.820286
 xeng_top,synth_cells,16082
 xeng_top,timed_endpoints,19006
 xeng_top,wire_length_um,2.02884e+06
+xeng_top8,bench_burst_channels,5
+xeng_top8,bench_cells,8
+xeng_top8,bench_cycles_per_beat,8
+xeng_top8,bench_steady_end_ns,630859
+xeng_top8,bench_steady_start_ns,20499.2
+xeng_top8,bench_worst_cycles_per_beat,8
+xeng_top8,cell_area_um2,448316
+xeng_top8,core_area_um2,1.40134e+07
+xeng_top8,die_area_um2,1.41855e+07
+xeng_top8,hold_slack_ns,0.097201
+xeng_top8,period_ns,9.615
+xeng_top8,power_mw,156.91
+xeng_top8,setup_slack_ns,0.644873
+xeng_top8,synth_cells,16142
+xeng_top8,timed_endpoints,19006
+xeng_top8,wire_length_um,1.97263e+06
