@@ -115,7 +115,10 @@ the sign-off command's lock, design, bench, coverage and mutant checks on the
 top, the partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
 pairing of the IHP and sky130 constraints, and the strict antenna deck on
-its test layout. It prints one line a check and
+its test layout. For the eight-cell derivative it adds the sign-off
+command's lock, design, bench, coverage and mutant checks on `xeng_top8`
+and the eight-cell partition's flow through global placement with its
+floorplan, equivalence and early checks. It prints one line a check and
 closes with the count of checks passed and failed.
 
 The release is made by:
@@ -127,6 +130,12 @@ partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
 It took 80 minutes on ten cores in run release-07.
+
+The make variable `CELLS` chooses the build: 6, the default, gives the
+released levels `xeng_part` and `xeng_top`, and `CELLS=8` the derivative's
+`xeng_part8` and `xeng_top8` in `build/xeng_part8`, `build/xeng_top8` and
+folders with the suffix `_cells8`. Every target below takes it, and
+`make signoff8` is the derivative's whole rebuild and sign-off.
 
 Other targets:
 
