@@ -24,7 +24,10 @@ xeng_part8,bench_worst_cycles_per_beat,8
 xeng_part8,cell_area_um2,794773
 xeng_part8,core_area_um2,2.84762e+06
 xeng_part8,die_area_um2,2.92362e+06
+xeng_part8,excepted_endpoints,306
+xeng_part8,exceptions,8
 xeng_part8,hold_slack_ns,0.067321
+xeng_part8,max_delays_ns,9.615
 xeng_part8,period_ns,9.615
 xeng_part8,power_mw,28.8921
 xeng_part8,setup_slack_ns,1.07994
@@ -56,7 +59,10 @@ xeng_top8,bench_worst_cycles_per_beat,8
 xeng_top8,cell_area_um2,448316
 xeng_top8,core_area_um2,1.40134e+07
 xeng_top8,die_area_um2,1.41855e+07
+xeng_top8,excepted_endpoints,1614
+xeng_top8,exceptions,8
 xeng_top8,hold_slack_ns,0.097201
+xeng_top8,max_delays_ns,9.615
 xeng_top8,period_ns,9.615
 xeng_top8,power_mw,156.91
 xeng_top8,setup_slack_ns,0.644873
