@@ -64,7 +64,7 @@ xeng_top8,exceptions,8
 xeng_top8,hold_slack_ns,0.097201
 xeng_top8,max_delays_ns,9.615
 xeng_top8,period_ns,9.615
-xeng_top8,power_mw,156.91
+xeng_top8,power_mw,164.607
 xeng_top8,setup_slack_ns,0.644873
 xeng_top8,synth_cells,16142
 xeng_top8,timed_endpoints,19006
