@@ -126,6 +126,7 @@ def judge(ours, theirs, spread):
     arrival at its reference register, because the open timer takes that
     register at its late arrival for setup and the layout program at its
     early arrival, with credit for the clock path that both ends share.
+    The worst path of either side may be that output path.
     """
     inner = ours["inner"] - theirs["inner"]
     if abs(inner) > TOLERANCE:
@@ -135,11 +136,18 @@ def judge(ours, theirs, spread):
     if abs(difference) <= TOLERANCE:
         return "agree", ""
     output = ours["output"] - theirs["output"]
-    if ours["all"] == ours["output"] and abs(output) <= spread + TOLERANCE:
-        return "explained", (f"the worst path ends at an output, whose reference register the two timers "
-                             f"take at different arrivals ({output * 1000:+.0f} ps, within the "
-                             f"{spread * 1000:.0f} ps between its early and late arrival); every other "
-                             f"path {ours['inner']:+.3f} against {theirs['inner']:+.3f}")
+    if abs(output) <= spread + TOLERANCE:
+        if ours["all"] == ours["output"]:
+            return "explained", (f"the worst path ends at an output, whose reference register the two timers "
+                                 f"take at different arrivals ({output * 1000:+.0f} ps, within the "
+                                 f"{spread * 1000:.0f} ps between its early and late arrival); every other "
+                                 f"path {ours['inner']:+.3f} against {theirs['inner']:+.3f}")
+        if theirs["all"] == theirs["output"]:
+            return "explained", (f"the flow's worst path ends at an output, whose reference register the two "
+                                 f"timers take at different arrivals (the read-back's outputs "
+                                 f"{ours['output']:+.3f}, {output * 1000:+.0f} ps, within the "
+                                 f"{spread * 1000:.0f} ps between its early and late arrival); every other "
+                                 f"path {ours['inner']:+.3f} against {theirs['inner']:+.3f}")
     return "FAIL", (f"paths to outputs {ours['output']:+.3f} against {theirs['output']:+.3f}, "
                     f"other paths {ours['inner']:+.3f} against {theirs['inner']:+.3f}")
 

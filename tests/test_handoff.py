@@ -127,6 +127,23 @@ def test_timing_explains_output_reference(tmp_path):
     assert "ends at an output" in output
 
 
+def test_timing_explains_output_reference_of_the_flow(tmp_path):
+    figures = changed(FIGURES, "\nsetup fast 3.2412", "\nsetup fast 3.1900")
+    figures = changed(figures, "output setup fast 3.6238", "output setup fast 3.1900")
+    readback = changed(READBACK, "readback output setup fast 3.6200", "readback output setup fast 3.3000")
+    status, output = check_timing(tmp_path, readback, figures)
+    assert status == 0, output
+    assert "the flow's worst path ends at an output" in output
+
+
+def test_timing_fails_on_flow_output_beyond_the_spread(tmp_path):
+    figures = changed(FIGURES, "\nsetup fast 3.2412", "\nsetup fast 2.9000")
+    figures = changed(figures, "output setup fast 3.6238", "output setup fast 2.9000")
+    status, output = check_timing(tmp_path, figures=figures)
+    assert status == 1, output
+    assert "paths to outputs" in output
+
+
 def test_timing_explains_report_reading(tmp_path):
     report = changed(REPORT, "worst slack max 0.104", "worst slack max 0.180")
     report_figures = changed(REPORT_FIGURES, "report setup slow 0.1040", "report setup slow 0.1810")
