@@ -95,7 +95,7 @@ The findings are summarized in the table below.
          and sign-off, so new parasitics change the              parasitics before the top is built, and the top   new partition views (release-07)
          top's inputs                                            rebuilt on them before the run table is recorded
    D1    nothing in the derivative's limits ties it    high      its limits hold ``bench_cells`` to 8 and          the derivative's sign-off at both levels
-         to eight cells, so a six-cell build signs               ``bench_burst_channels`` to at least 5, printed   with both goals met (signoff8-02); the
+         to eight cells, so a six-cell build signs               ``bench_burst_channels`` to at least 5, printed   with both goals met (signoff8-03); the
          off                                                     by the workload run from INFO and from the        workload run fails unless the count equals
                                                                  words received                                    CAPMAX
    D2    the cell count does not reach the stamps or   high      ``CELLS`` in every content stamp and folder       stream comparison, flat timing and both

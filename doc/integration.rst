@@ -610,7 +610,9 @@ from ``rst_n`` into a partition, which the functional views, with
 The partition's setup at the fast corner in ``func`` ends at an output,
 whose reference register the two timers take at different arrivals. The
 difference of 48 ps lies within the 70 ps between that register's early
-and late arrival, and every other path agrees within 1 ps. The flow's
+and late arrival, and every other path agrees within 1 ps. The check
+accepts such a difference whichever side's worst path ends at the output,
+and holds every other path to 20 ps. The flow's
 side here is its session with all three corners loaded, in which the
 top's hold at the slow corner reads 15 ps below the read-back's. The
 flow's final report of each mode, one corner a session, agrees with the
@@ -1013,3 +1015,56 @@ release.
 
 The autocorrelation queue's link registers that stand in the channel lie
 up to 1,454 um of wire from the nearest spare cell (section 10).
+
+12. Eight-cell derivative
+=========================
+
+The derivative is the same RTL built with ``CELLS=8`` (``make signoff8``),
+with eight multiply cells a partition and CAPMAX 5 channels a partition at
+8 bits. Its module names stay ``xeng_top`` and ``xeng_part``, and its ports,
+clocks, modes, port budgets and memories are those of the released block.
+It is told apart from the released build by its folders and by ``INFO``,
+which reads ``0x00000058`` (CAPMAX 5, ``CELLS`` 8) where the released block
+reads ``0x00000036``. Its levels are built in ``build/xeng_part8`` and
+``build/xeng_top8``, and its hand-off views in ``build/handoff_cells8``,
+whose files keep the module names of section 9. A chip that takes the
+derivative must take every view from that folder, since the released views
+have the same file names.
+
+The derivative's outline and figures differ from the released block's as
+listed below (run signoff8-03, on the layouts of runs part8-01 and top8-01
+with the channel strap of signoff8-01).
+
+.. table:: Derivative against the released block
+
+   ====================================  ======================  ======================
+   Item                                  Released (release-07)   Derivative
+   ====================================  ======================  ======================
+   top die                               5169.12 x 2646.00 um    5169.12 x 2744.28 um
+   partition die                         2178.72 x 1292.76 um    2178.72 x 1341.90 um
+   keep-out at the northeast corner      529.44 um square        549.12 um square
+   channel between the rows              37.80 um                37.80 um
+   first TopMetal2 strap from the core   20.0 um                 38.9 um
+   setup, func, slow corner              +0.820 ns               +0.645 ns
+   hold, fast corner                     +0.077 ns               +0.097 ns
+   flat timing, func, setup and hold     +0.819, +0.046 ns       +0.645, +0.067 ns
+   flat timing, shift, setup and hold    +0.542, +0.046 ns       +1.806, +0.067 ns
+   power at the workload                 154.9 mW                164.6 mW
+   static IR drop of the top             0.294 %                 0.288 %
+   ====================================  ======================  ======================
+
+The TopMetal2 straps start 38.9 um above the core edge, so that one of them
+lies inside the channel, and the supply pins of section 3 sit at their
+ends as in the released block.
+
+The flow's own sessions on the derivative's final database read the top's
+output hold lower than the sign-off does: +0.053 ns at ``out_data[50]`` at
+the fast corner and +0.141 ns at the slow corner, where the sign-off reads
++0.153 ns (at ``s_axi_bresp[0]``) and +0.433 ns. The difference lies within
+the spread between the early and late clock arrival at the reference
+register of the ``core_clk`` budgets (125 ps at the fast corner, 297 ps at
+the slow corner), which the layout program and the open timer take at
+different arrivals. The hand-off views read back +0.150 ns and +0.376 ns, and
+the read-back accepts the difference to the flow as explained (run
+signoff8-03). Every path that does not end at an output agrees within
+1 ps.

@@ -85,4 +85,8 @@ and of global routing for routed runs.
    top8-01          2026-12-24  xeng_top8   GDS                   +0.500  0.000   +0.072  302       0          1,053,580  5169.12 x 2744.28 um, util 51.9 %
    signoff8-01      2026-12-24  xeng_part8  whole sign-off        +1.080  0.000   +0.067  2         0          1,509,468  FAIL: goals (old bench), record (no row)
    signoff8-01      2026-12-24  xeng_top8   whole sign-off        +0.500  0.000   +0.094  302       1          1,053,580  FAIL: drc TM2.bR (channel strap), levels, goals, record
+   signoff8-02      2026-12-24  xeng_part8  make signoff8         +1.080  0.000   +0.067  2         0          1,509,468  FAIL: record only (3 exception figures not recorded)
+   signoff8-02      2026-12-24  xeng_top8   make signoff8         +0.645  0.000   +0.097  231       0          1,050,917  FAIL: levels, record (power); 27 of 30 steps, read-back rule
+   signoff8-03      2026-12-24  xeng_part8  whole sign-off        +1.080  0.000   +0.067  2         0          1,509,468  SIGNOFF PASS, 30 checks
+   signoff8-03      2026-12-24  xeng_top8   whole sign-off        +0.645  0.000   +0.097  231       0          1,050,917  SIGNOFF PASS, 31 checks; hand-off read-back passes
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

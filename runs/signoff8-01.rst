@@ -3,9 +3,9 @@
 .. First sign-off of both eight-cell levels
 .. ======================================================================
 
-================================================
+=================================================
 Run signoff8-01: first sign-off of the derivative
-================================================
+=================================================
 
 1. Purpose
 ==========
@@ -24,14 +24,14 @@ databases.
 
 .. table:: Sign-off verdicts
 
-   =========  ===========  ========  =======================================================
-   Level      Verdict      Passed    Failed, by class
-   =========  ===========  ========  =======================================================
-   xeng_part8  FAIL        28        goals: no ``bench_cells`` and ``bench_burst_channels``
-                                     figure (bench); record: no row (run table)
-   xeng_top8   FAIL        27        drc: one TM2.bR space (layout); levels: the partition's
-                                     report says FAIL; goals and record as the partition
-   =========  ===========  ========  =======================================================
+   ==========  =======  ======  =======================================================
+   Level       Verdict  Passed  Failed, by class
+   ==========  =======  ======  =======================================================
+   xeng_part8  FAIL     28      goals: no ``bench_cells`` and ``bench_burst_channels``
+                                figure (bench); record: no row (run table)
+   xeng_top8   FAIL     27      drc: one TM2.bR space (layout); levels: the partition's
+                                report says FAIL; goals and record as the partition
+   ==========  =======  ======  =======================================================
 
 The partition took 31 minutes and the top 23. The lines below are from the
 sign-off reports.

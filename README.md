@@ -97,6 +97,86 @@ limitations:
   to the other at neither level; an estimate by hand bounds the top's own
   drop at about 0.7 % against its 1.0 % share (run ir-01).
 
+## Eight-cell derivative
+
+The derivative is the same RTL built with eight multiply cells a partition
+(`make signoff8`, `CELLS=8`), which holds five channels a partition at
+8 bits against the released three. Its levels are `xeng_part8` and
+`xeng_top8`, with locked limits of their own that add
+`bench_cells` = 8, `bench_burst_channels` >= 5 and at most 8.0 cycles a
+beat, and it is built in `build/xeng_part8`, `build/xeng_top8` and folders
+with the suffix `_cells8`. This is its first full pass. The figures below
+are those of run [signoff8-02](runs/signoff8-02.rst) (`make signoff8`,
+commit `a4c5366`) unless another run is named. The released design's
+netlists are unchanged by the build choice: the six-cell partition, top
+and flat netlists of both kits are byte-equal to release 1.2's (run
+[cells-01](runs/cells-01.rst)).
+
+| Target | Specification | Partition `xeng_part8` | Top `xeng_top8` |
+|---|---|---|---|
+| sign-off command | SIGNOFF PASS at both levels | PASS, 30 checks (run [signoff8-03](runs/signoff8-03.rst)) | PASS, 31 checks (run signoff8-03) |
+| setup, slow corner, func and shift | 9.615 ns, 40 ns | +1.080 ns, +4.872 ns | +0.645 ns, +4.119 ns |
+| hold, fast corner, func and shift | >= 0 | +0.067 ns, +0.067 ns | +0.097 ns, +0.097 ns |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.645 ns setup, +0.067 ns hold in func; +1.806 ns, +0.067 ns in shift |
+| throughput, workload and worst arrangement of boundaries at K = 16 | at most 8.0 cycles a beat | 8.0, 8.0 | 8.0, 8.0 |
+| cells from INFO, least 8-bit channels of a partition in the output | 8, at least 5 | 8, 5 | 8, 5 |
+| synthesized cells (planned 17,000 and 12,000) | - | 28,011 | 16,142 |
+| outline, derived in runs [part8-01](runs/part8-01.rst) and [top8-01](runs/top8-01.rst) | four partitions, west column, channel of at most 40 um, keep-out a fifth of the height | 2178.72 x 1341.90 um, 2,923,624 um2 (band grown, width kept) | 5169.12 x 2744.28 um, 14,185,513 um2 |
+| utilization, routed | 53 % | 53.0 % | 51.8 % |
+| channel between partition rows | at most 40 um | - | 37.80 um |
+| worst capacitance and slew of the sign-off report, slow corner | within 90 % of the limit | 77.1 %, 51.0 % (SRAM pins) | 57.5 %, 48.3 % (SRAM pins) |
+| global routing overflow before detailed routing | none | 2 | 231 |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.060 % | 0.288 % |
+| DC current density | within the kit's limits | worst 0.257 of the limit | worst 0.352 of the limit |
+| DRC, LVS, antenna | clean | clean | clean (main rules) |
+| hold buffers on reset nets | none | none of 421 | none of 1,006 |
+| spare cells by region | in every region of the logic | 320 in 5 regions, within 235 um of wire | 220 in 5 regions, within 562 um of wire |
+| IHP and sky130 netlists at `CELLS = 8` | identical output streams | - | 100,096 words identical over 20 runs |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,029 bits, none wrong | 4 chains of 9,280 to 9,285 flops, none wrong |
+| coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 |
+| hand-off views read back, both modes | within 20 ps of the flow, every pin reached | pass (run signoff8-03) | pass, output hold explained by the reference register's spread (run signoff8-03) |
+| window between `clk` and `s_axi_aclk` at the pins | 0.5 ns either way | - | 0.728 ns trailing, 0.704 ns leading at the fast corner, 1.889 and 1.847 ns slow |
+
+Closed: every check of the sign-off command at both derivative levels, with
+`bench_cells` 8, `bench_burst_channels` 5 and 8.0 cycles a beat, the
+worst-arrangement and export overlap runs in the bench, and every project
+check above. The first sign-off (run [signoff8-01](runs/signoff8-01.rst))
+failed one TopMetal2 spacing in the channel, which the grid script now
+avoids, and the whole `make signoff8` run
+([signoff8-02](runs/signoff8-02.rst)) failed only on run table rows and
+on the hand-off read-back rule, both since corrected. No row of
+[signoff/pending](signoff/pending) names the derivative.
+
+Open for the derivative:
+
+- Its outline goals are not yet among its locked limits; they follow from
+  the areas above.
+- The top's global routing ends with 231 tracks of overflow, in the
+  channel at the two row gaps and on the exit beside the tracker macros;
+  detailed routing ends with no violation.
+- The worst arrangement of boundaries found takes 2,046 of 2,048 cycles of
+  a block with eight cells. Consecutive bad blocks were not searched. With
+  six cells the same search found a block of 2,143 cycles, which the input
+  rides through because a partition frees its sample buffer at its local
+  channel 15; the released design's bench does not run that case.
+- The export overlap check bounds the gap between the two runs (at most
+  5 output cycles) and does not see the run queue; the review's test, a
+  channel 0 word before the last channel 15 word, cannot occur in this RTL
+  (*Agate-XENG design review*, section 6.5).
+- Hold margins are thin: +0.067 ns in the partition and in flat timing.
+- The flow's session reads the top's output hold up to 235 ps below the
+  sign-off and the views, within the spread of its reference register.
+- The placed top's flow constraints, with `scan_en` free, read -0.507 ns on
+  the `scan_en` paths, 26 ps beyond 5 % of the period; each mode's
+  constraints read +0.301 ns and +2.522 ns (run [top8-01](runs/top8-01.rst)).
+- The hand-off files keep the module names, so only their folder and INFO
+  tell the derivative apart.
+- As for the released design: the sign-off's equivalence leaves 272 of the
+  partition's and 30 of the top's compare points to random cycles (the
+  project's proof of the routed partition decides every point), the top's
+  mutant survivors cannot change an output, and the IR check does not count
+  current that crosses a partition.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings and their
 tests in [doc/design_review.rst](doc/design_review.rst), the constraints in
