@@ -80,6 +80,11 @@ takes from the reference register's early arrival (spread 297 ps slow and
 the views at +0.376 and +0.150 ns. ``make handoff-check-negative`` of both
 builds failed every bad view, as it must.
 
+The top signed off here is the rebuild of run signoff8-01, section 4, with
+the TopMetal2 strap inside the channel. Its picture is
+``doc/images/xeng_top8_routed.png`` and the partition's
+``doc/images/xeng_part8_routed.png``.
+
 4. Open items
 =============
 

@@ -122,8 +122,10 @@ below.
 The floorplan check of the final DEF gives 51.9 % utilization (cells 0.451
 and SRAMs 0.603 mm2 in 2.029 mm2), the channel at 37.80 um and the row gaps
 at 19.20 um, no cell and no Metal1 to Metal5 in the keep-out, every pin on
-its side and 4,079 scan flops. The picture is
-``doc/images/xeng_top8_routed.png``.
+its side and 4,079 scan flops. The picture in
+``doc/images/xeng_top8_routed.png`` is that of its rebuild with the channel
+strap (run signoff8-03), which differs from this layout only in the
+routing.
 
 6. Not checked here
 ===================
