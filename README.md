@@ -164,8 +164,9 @@ Open for the derivative:
   channel 0 word before the last channel 15 word, cannot occur in this RTL
   (*Agate-XENG design review*, section 6.5).
 - Hold margins are thin: +0.067 ns in the partition and in flat timing.
-- The flow's session reads the top's output hold up to 235 ps below the
-  sign-off and the views, within the spread of its reference register.
+- The flow's session reads the top's output hold 100 ps (fast corner)
+  and 292 ps (slow) below the sign-off, within the spread of its reference
+  register. The views read 3 ps and 57 ps below the sign-off.
 - The placed top's flow constraints, with `scan_en` free, read -0.507 ns on
   the `scan_en` paths, 26 ps beyond 5 % of the period; each mode's
   constraints read +0.301 ns and +2.522 ns (run [top8-01](runs/top8-01.rst)).
@@ -174,8 +175,9 @@ Open for the derivative:
 - As for the released design: the sign-off's equivalence leaves 272 of the
   partition's and 30 of the top's compare points to random cycles (the
   project's proof of the routed partition decides every point), the top's
-  mutant survivors cannot change an output, and the IR check does not count
-  current that crosses a partition.
+  mutant survivors cannot change an output or move only the free release
+  latency of the core reset, and the IR check does not count current that
+  crosses a partition.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings and their
