@@ -49,3 +49,13 @@ max    = 8
 [[goal]]
 figure = "bench_burst_channels"
 min    = 5
+
+# ----------------------------------------------------------------------
+# Outline fixed at the first full pass
+# ----------------------------------------------------------------------
+
+# 53 % utilization of the routed cells and SRAMs (1,509,469 um2) needs a
+# core of 2,848,055 um2, about 2,925,000 um2 with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 2925000.0

@@ -100,3 +100,16 @@ max    = 8
 [[goal]]
 figure = "bench_burst_channels"
 min    = 5
+
+# ----------------------------------------------------------------------
+# Outline fixed at the first full pass
+# ----------------------------------------------------------------------
+
+# Two rows of partitions of 2178.72 x 1341.90 um and the channel set the
+# die's height at 2744.28 um. The tracker column beside the south row sets
+# its width at 5169.12 um, where 53 % utilization of the routed own cells
+# and SRAMs (about 1.05 mm2) would give 5134 um, so the die is about
+# 14,186,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 14190000.0
