@@ -36,7 +36,9 @@ and an empty ``HOME``.
 
 Both levels gave SIGNOFF PASS under the release bars, and all 30 steps
 passed, in 80 minutes of wall time (00:36:15 to 01:57:10 UTC). The step
-lines and verdicts are quoted below.
+lines are quoted below, with the verdicts of the project's own checks. The
+equivalence step's result is stated in the project's words, and the
+program's own log lines are kept under tools/ only.
 
 .. code-block:: text
 
@@ -92,7 +94,7 @@ identical to those of run signoff-03. The layout picture is
    hold buffers: PASS, none on a reset net
    xeng_top  capacitance/func/slow_1p08V_125C  worst u_tracker.u_power_high.u_macro/A_DOUT[7] 27.04 fF (at most 64)
    xeng_part capacitance/func/slow_1p08V_125C  worst u_operands.g_buffer[1].u_sram.u_macro/A_DOUT[15] 44.09 fF (at most 64)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   part-equivalence: the routed partition netlist proved equal to the RTL
 
 .. table:: Before and after
 
