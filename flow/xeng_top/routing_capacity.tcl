@@ -19,6 +19,7 @@ lassign $floorplan_channel channel_x0 channel_y0 channel_x1 channel_y1
 # The partitions' pins stand on the channel's edges, so the gcells that
 # straddle an edge count as channel
 set edge 7.2
+set channel_bottom $channel_y0
 set channel_y0 [expr {$channel_y0 - $edge}]
 set channel_y1 [expr {$channel_y1 + $edge}]
 
@@ -57,6 +58,14 @@ if {$channel_y0 > $y} {
     lappend boxes [list $core_x0 $y $core_x1 $channel_y0]
 }
 lappend boxes [list $core_x0 $channel_y0 $channel_x0 $channel_y1]
+
+# The top SRAM's halo can end above the channel's lower edge, as in the
+# taller eight-cell rows. Its slab then stops at that edge, or its share
+# would be taken from the channel's first gcell row along its whole length.
+set boxes [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list $x0 $y0 $x1 [expr {$y0 < $channel_bottom && $x1 > $channel_x0 ? min($y1, $channel_bottom) : $y1}]
+}]
 
 foreach box $boxes {
     set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.2
