@@ -468,7 +468,7 @@ current-density:
 # spare-cells LEVEL=xeng_top). Every spare and its place is listed in
 # spare_cells.csv. The keep-out is a fifth of the top's height.
 SPARE_LEFS     = $(if $(filter xeng_top,$(LEVEL_MODULE)),$(TOP_LEFS),$(PART_LEFS))
-SPARE_OPTIONS  = $(if $(filter xeng_top,$(LEVEL_MODULE)),--keepout-share 0.2)
+SPARE_OPTIONS  = $(if $(filter xeng_top,$(LEVEL_MODULE)),--keepout-share 0.2) --cells $(CELLS)
 SPARE_REMOVED ?= $(if $(filter xeng_top,$(LEVEL_MODULE)),merger,export)
 
 # $(call spare_report,DEF,OUT_DIR,VIEWS) exits with the report's status

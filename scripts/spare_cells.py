@@ -62,14 +62,16 @@ def read_text(path, what):
 # Settings and LEF
 # ----------------------------------------------------------------------
 
-def read_settings(path):
-    """SPARE_GROUP and SPARE_REGIONS of a flow's make include."""
+def read_settings(path, cells=None):
+    """SPARE_GROUP and SPARE_REGIONS of a flow's make include, with the build's own regions."""
     text = read_text(path, "settings").replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
-        match = re.match(r"^\s*(?:export\s+)?(SPARE_[A-Z]+)\s*[:?]?=\s*(.*?)\s*$", line.split("#")[0])
+        match = re.match(r"^\s*(?:export\s+)?(SPARE_[A-Z]+(?:_[0-9]+)?)\s*[:?]?=\s*(.*?)\s*$", line.split("#")[0])
         if match:
             settings[match.group(1)] = match.group(2).split()
+    if cells is not None:
+        settings["SPARE_REGIONS"] = settings.get("SPARE_REGIONS", []) + settings.get(f"SPARE_REGIONS_{cells}", [])
     for name in ("SPARE_GROUP", "SPARE_REGIONS"):
         if not settings.get(name):
             raise Unreadable(f"settings {path}: no {name}")
@@ -283,11 +285,15 @@ class Grid:
 
 
 def module_of(name, regions):
+    """Region of a cell; the longest matching prefix wins where regions nest."""
+    best = None
+    best_length = -1
     for region, entry in regions.items():
         for module in entry["modules"]:
-            if name.startswith(module + ".") or name.startswith(module + "["):
-                return region
-    return None
+            if (name.startswith(module + ".") or name.startswith(module + "[")) and len(module) > best_length:
+                best = region
+                best_length = len(module)
+    return best
 
 
 def judge(design, masters, group, regions, keepout, netlist, gds):
@@ -724,6 +730,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--settings", required=True, help="the level's flow settings, with SPARE_GROUP and SPARE_REGIONS")
+    parser.add_argument("--cells", type=int, help="multiply cells of the build; adds the regions of SPARE_REGIONS_<cells>")
     parser.add_argument("--netlist", help="final netlist, which must hold every spare")
     parser.add_argument("--gds", help="final GDS, which must hold every spare at its place")
     parser.add_argument("--keepout-share", type=float, default=0.0,
@@ -741,7 +748,7 @@ def main():
         parser.error("--wire-step must be positive, --wire-halo not negative and --farthest at least 1")
 
     try:
-        group, regions = read_settings(args.settings)
+        group, regions = read_settings(args.settings, args.cells)
         masters = read_lefs(args.lef)
         design = read_def(args.def_file, masters)
         keepout = None

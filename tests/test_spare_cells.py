@@ -19,7 +19,7 @@ NETLIST = (CASES / "netlist.v").read_text()
 SETTINGS = (CASES / "config.mk").read_text()
 
 
-def run_report(tmp_path, layout=LAYOUT, netlist=NETLIST, settings=SETTINGS):
+def run_report(tmp_path, layout=LAYOUT, netlist=NETLIST, settings=SETTINGS, extra=()):
     (tmp_path / "layout.def").write_text(layout)
     (tmp_path / "netlist.v").write_text(netlist)
     (tmp_path / "config.mk").write_text(settings)
@@ -27,7 +27,7 @@ def run_report(tmp_path, layout=LAYOUT, netlist=NETLIST, settings=SETTINGS):
         [sys.executable, str(SCRIPT), "--level", "case", "--def", str(tmp_path / "layout.def"),
          "--lef", str(CASES / "cells.lef"), "--settings", str(tmp_path / "config.mk"),
          "--netlist", str(tmp_path / "netlist.v"), "--keepout-share", "0.2",
-         "--table", str(tmp_path / "table.rst"), "--list", str(tmp_path / "spares.csv")],
+         "--table", str(tmp_path / "table.rst"), "--list", str(tmp_path / "spares.csv"), *extra],
         capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -147,6 +147,29 @@ def test_tie_over_its_fanout_fails(tmp_path):
     status, output = run_report(tmp_path, layout=layout)
     assert status == 1, output
     assert "spare_beta_0_tie_0 drives 9 pins, more than 8" in output
+
+
+# Regions of one build only
+BUILD_REGION = SETTINGS + "SPARE_REGIONS_8 = delta:u_gamma[0]:1\nexport SPARE_REGIONS += $(SPARE_REGIONS_$(CELLS))\n"
+
+
+def test_build_region_left_out_of_other_build(tmp_path):
+    status, output = run_report(tmp_path, settings=BUILD_REGION, extra=["--cells", "6"])
+    assert status == 0, output
+    assert "delta" not in output
+
+
+def test_build_region_without_spares_fails(tmp_path):
+    status, output = run_report(tmp_path, settings=BUILD_REGION, extra=["--cells", "8"])
+    assert status == 1, output
+    assert "region delta: no spare cells" in output
+    assert "region beta: no placed cell" not in output
+
+
+def test_nested_region_takes_its_cells(tmp_path):
+    status, output = run_report(tmp_path, settings=BUILD_REGION, extra=["--cells", "8"])
+    assert re.search(r"^delta\s+0\s", output, re.M), output
+    assert "region delta: no placed cell" not in output
 
 
 # A report that cannot be made fails

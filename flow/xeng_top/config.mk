@@ -97,6 +97,12 @@ export SPARE_GROUP            = sg13g2_sdfrbp_1 sg13g2_sdfrbp_1 sg13g2_nand2_1 s
 export SPARE_REGIONS          = tracker:u_tracker,u_auto_queue:7 requantizer:u_requant,u_ingress:7 \
                                 registers:u_regs:1:s_axi_aclk distributor:u_distrib:4 merger:u_merger:3
 
+# The eight-cell top places the distributor's and the queue's handshake
+# registers on the strip above the top tracker SRAM, where the nearest
+# spares lie round the SRAM. One more group is anchored among them.
+SPARE_REGIONS_8               = junction:u_distrib.part_idle,u_distrib.chain_valid,u_auto_queue.credits:1
+export SPARE_REGIONS         += $(SPARE_REGIONS_$(CELLS))
+
 # ----------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------
