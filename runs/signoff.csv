@@ -56,16 +56,16 @@ xeng_top8,bench_cycles_per_beat,8
 xeng_top8,bench_steady_end_ns,630859
 xeng_top8,bench_steady_start_ns,20499.2
 xeng_top8,bench_worst_cycles_per_beat,8
-xeng_top8,cell_area_um2,448316
+xeng_top8,cell_area_um2,449106
 xeng_top8,core_area_um2,1.40134e+07
 xeng_top8,die_area_um2,1.41855e+07
 xeng_top8,excepted_endpoints,1614
 xeng_top8,exceptions,8
-xeng_top8,hold_slack_ns,0.097201
+xeng_top8,hold_slack_ns,0.048557
 xeng_top8,max_delays_ns,9.615
 xeng_top8,period_ns,9.615
-xeng_top8,power_mw,164.607
-xeng_top8,setup_slack_ns,0.644873
+xeng_top8,power_mw,165.059
+xeng_top8,setup_slack_ns,0.368541
 xeng_top8,synth_cells,16142
 xeng_top8,timed_endpoints,19006
-xeng_top8,wire_length_um,1.97263e+06
+xeng_top8,wire_length_um,1.97553e+06
