@@ -72,7 +72,9 @@
       "+test=control",
       "+test=k20",
       "+test=export_hold",
-      "+test=export_overlap"
+      "+test=export_overlap",
+      "+test=worst_boundaries",
+      "+test=worst_sequence"
     ]
   },
   "spec": "doc/plan.rst",

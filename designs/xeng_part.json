@@ -60,7 +60,9 @@
       "+test=control",
       "+test=k20",
       "+test=export_hold",
-      "+test=export_overlap"
+      "+test=export_overlap",
+      "+test=worst_boundaries",
+      "+test=worst_sequence"
     ],
     "instance": "dut.u_part0"
   },

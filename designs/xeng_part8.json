@@ -64,7 +64,8 @@
       "+test=k20",
       "+test=export_hold",
       "+test=export_overlap",
-      "+test=worst_boundaries"
+      "+test=worst_boundaries",
+      "+test=worst_sequence"
     ],
     "instance": "dut.u_part0",
     "defines": [

@@ -76,7 +76,8 @@
       "+test=k20",
       "+test=export_hold",
       "+test=export_overlap",
-      "+test=worst_boundaries"
+      "+test=worst_boundaries",
+      "+test=worst_sequence"
     ],
     "defines": [
       "XENG_CELLS=8"

@@ -207,6 +207,43 @@ makes the overrun up from its spare. This allowance is hand arithmetic. The
 block times are simulated, and both the workload run and the worst-arrangement
 run measure 8.000 cycles a beat at both cell counts.
 
+What a block carries into the next one follows from the time at which the
+partition frees its buffer. Local channel 15 loads 9 cycles after channel 14
+starts when it is at 4 bits (17 at 8 bits), so the buffer is freed the time of
+channels 14 and 15 less 9 cycles before the partition's block ends: 111 cycles
+with 8 cells and 151 with 6 when both are at 4 bits. A channel takes
+``480 / CELLS`` cycles at 4 bits and four times as long at 8 bits. The carry
+into the next block is listed below.
+
+.. table:: Carry of a block with the worst hold into the next block
+
+   ==========================================  ==================  ==================
+   Quantity                                    CELLS = 8           CELLS = 6
+   ==========================================  ==================  ==================
+   block with the worst hold                   2046                2143
+   buffer freed, cycles after the block start  1935                1992
+   first beat of the next block needs it at    2048                2048
+   lateness carried into the next block        0                   95
+   spare of the next block at cap              188                 48
+   blocks until the partition is on time       0                   2
+   further hold in the next block that would   over about 299      over about 105
+   stop the input, channels 14 and 15 at
+   4 bits
+   ==========================================  ==================  ==================
+
+With 8 cells nothing carries over, because the worst block ends before the
+next one is buffered. With 6 cells the next block starts 95 cycles late and
+makes up 48 cycles a block. A second hold of more than about 105 cycles in the
+next block of the same partition would stop the input, against about 299
+with 8 cells, above the bound of 276 on any hold. These two figures are hand
+arithmetic and were not simulated. A partition exports at 8 bits in at most
+CAPMAX blocks of 16, and the 8-bit counts that set the worst arrangement
+cannot recur in the same partition in the next block, so no run of 16 blocks
+can repeat the worst arrangement in each. The consecutive-block case of the
+testbench (``worst_sequence``) runs 34 blocks at ``K = 16``, 18 of them
+exporting, with a 4-bit burst held behind an 8-bit export on its chain in 8
+blocks of every 16, as many as the caps allow.
+
 With 8 cells a partition finishes its block 188 cycles before the next one is
 buffered, so the run of its local channel 15 has left before the run of local
 channel 0 of the next block starts. Two runs of a bank are then in flight

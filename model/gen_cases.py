@@ -188,9 +188,19 @@ WORST_EIGHT_BIT = {
 }
 WORST_BLOCK = {5: 24, 3: 23}
 
+# Worst sequence of blocks at K = 16. The boundary channels rotate by one
+# local channel a block, so no choice of 8-bit channels repeats one
+# arrangement in every block. These tables put an export hold on a boundary
+# burst in 8 of every 16 blocks, 4 of them on a partition whose last two local
+# channels are 4-bit and so free the sample buffer earliest.
+SEQUENCE_EIGHT_BIT = {
+    5: ((1, 3, 5, 6, 9), (8, 10, 11, 14, 15), (0, 2, 3, 10, 11), (6, 11, 12, 14, 15)),
+    3: ((1, 4, 6), (9, 13, 14), (1, 6, 9), (11, 14, 15)),
+}
 
-def worst_channels(capmax):
-    """Pilot channels, 8-bit on the local channels of WORST_EIGHT_BIT alone."""
+
+def worst_channels(capmax, table=WORST_EIGHT_BIT):
+    """Pilot channels, 8-bit on the local channels of the table alone."""
     # Gain 7 takes amplitude 120, the lowest of that gain, because 127 lies
     # above BURST_LEVEL and would take an 8-bit place in block 0
     amplitudes = gain_amplitudes(6)
@@ -198,7 +208,7 @@ def worst_channels(capmax):
     gains = [0, 1, 2, 3, 4, 5, 6, 7, 3, 5, 7, 1, 4, 6, 2, 0]
     channels = []
     for channel in range(xm.CHANNELS):
-        eight_bit = WORST_EIGHT_BIT[capmax][xm.partition_of(channel)]
+        eight_bit = table[capmax][xm.partition_of(channel)]
         local = xm.local_channel(channel)
         rho = (37 * channel) % 256
         if local in eight_bit:
@@ -311,6 +321,10 @@ def build_cases(capmax=None):
         note=f"K 16, {capmax} 8-bit channels per partition, a 4-bit burst behind an 8-bit export "
              f"in block {WORST_BLOCK[capmax]}"))
     cases.append(Case(
+        "worst_sequence", 16, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
+        worst_channels(capmax, SEQUENCE_EIGHT_BIT), stream_beats=34 * 256,
+        note=f"K 16, {capmax} 8-bit channels per partition, export holds on boundary bursts in 8 blocks of 16"))
+    cases.append(Case(
         "restart", 12, regs(integ_blocks=16, track_shift=4, burst_level=13000, gain_target=25, cap8=3),
         mixed_channels(12, special_slots=(0,)), stream_beats=2 * 256 + 30, junk_beats=2,
         note="new stream after a stop at the end of an integration, stopped before any export"))
@@ -395,11 +409,11 @@ def check_workload(stream, capmax):
     assert exported == set(range(xm.CHANNELS))
 
 
-def check_worst(stream, capmax):
+def check_worst(stream, capmax, table=WORST_EIGHT_BIT):
     """The worst arrangement must hold exactly the 8-bit channels of its table."""
     check_workload(stream, capmax)
     eight_bit = {(xm.partition_of(c), xm.local_channel(c)) for c, mode, _ in stream.modes_seen if mode}
-    wanted = {(p, local) for p, chosen in enumerate(WORST_EIGHT_BIT[capmax]) for local in chosen}
+    wanted = {(p, local) for p, chosen in enumerate(table[capmax]) for local in chosen}
     assert eight_bit == wanted, sorted(eight_bit ^ wanted)
 
 
@@ -423,6 +437,8 @@ def main():
             check_workload(stream, capmax)
         if case.name == "worst_boundaries":
             check_worst(stream, capmax)
+        if case.name == "worst_sequence":
+            check_worst(stream, capmax, SEQUENCE_EIGHT_BIT)
         write_case(case, stream, folder, capmax)
         print(summary(case, stream))
 

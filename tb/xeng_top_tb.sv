@@ -1418,6 +1418,40 @@ module xeng_top_tb;
         words_open = 1'b0;
     endtask
 
+    // Export holds on boundary bursts in 8 blocks of every 16, 18 steady
+    // blocks. A block that overruns must not push the next block's input
+    // behind, so the mean and the longest block interval are both reported.
+    task automatic test_worst_sequence();
+        real    mean;
+        real    limit;
+        longint interval;
+        longint longest;
+        int     longest_block;
+        watchdog_cycles = 100000;
+        limit = 8.0;
+        void'($value$plusargs("max_cycles_per_beat=%f", limit));
+        start_case("worst_sequence");
+        drive_beats(0, 0, int'(settings[SET_BEATS]), 1'b0);
+        mean = steady_cycles_per_beat();
+        $display("FIGURE cycles_per_beat %0.3f", mean);
+
+        longest = 0;
+        longest_block = 0;
+        for (int block = 1; block < accepted / 256; block++) begin
+            interval = accept_cycle[block * 256] - accept_cycle[(block - 1) * 256];
+            if (interval > longest) begin
+                longest = interval;
+                longest_block = block - 1;
+            end
+        end
+        $display("FIGURE longest_block_cycles %0d", longest);
+        $display("%s: longest input block %0d, %0d cycles", case_name, longest_block, longest);
+        if (mean > limit)
+            error($sformatf("%0.3f cycles a beat, more than %0.3f", mean, limit));
+        stop_and_check(20000);
+        words_open = 1'b0;
+    endtask
+
     // One stream of whole blocks, checked by its headers
     task automatic header_stream(int blocks);
         header_reset();
@@ -1483,6 +1517,7 @@ module xeng_top_tb;
             "export_hold":      test_export_hold();
             "export_overlap":   test_export_overlap();
             "worst_boundaries": test_worst_boundaries();
+            "worst_sequence":   test_worst_sequence();
             "seq_wrap":         test_seq_wrap();
             default:            error({"unknown test ", test_name});
         endcase

@@ -334,7 +334,7 @@ def test_case_folders():
 
 
 @pytest.mark.parametrize("capmax", [3, 5])
-@pytest.mark.parametrize("name", ["export_overlap", "worst_boundaries"])
+@pytest.mark.parametrize("name", ["export_overlap", "worst_boundaries", "worst_sequence"])
 def test_committed_case_is_current(tmp_path, capmax, name):
     case = next(c for c in gc.build_cases(capmax) if c.name == name)
     gc.write_case(case, gc.run_case(case), tmp_path, capmax)
