@@ -457,7 +457,8 @@ The views of both levels are built by ``make handoff`` into
 ``make handoff-check`` then reads them back, and ``make signoff`` ends with
 both. The views are listed below. ``LEVEL`` is ``xeng_top`` or
 ``xeng_part``, ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C``
-and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``.
+and ``fast_1p32V_m40C``, and ``MODE`` is ``func`` or ``shift``. The
+eight-cell derivative's views take the names of its levels (section 12.3).
 
 .. table:: Hand-off views
 
@@ -538,8 +539,9 @@ antenna-01, ``make top-antenna``).
 9.1 Read-back of the timing views
 ---------------------------------
 
-``make handoff-check`` reads the views back in four steps. The first two
-are timing. The read-back of the netlists reads each level's netlist, SPEF
+``make handoff-check`` first checks that every timing view names its
+library as its file is named, and then reads the views back in four
+steps. The first two are timing. The read-back of the netlists reads each level's netlist, SPEF
 and SDC of each mode in the open timer and compares the slack with the
 layout program on the same database and, in ``func``, with the flow's own
 report. At the top the partitions enter as their timing views of the
@@ -622,8 +624,9 @@ sign-off within 61 ps on every mode and corner (run flow-signoff-01).
 ------------------------------
 
 ``make handoff-pin-check`` reads each LEF into a new floorplan and holds
-its pins to the tables *Pin sides* and *Partition pin sides* of section 2,
-every port of the netlist to a pin and to each timing view, and the
+its pins to the tables *Pin sides* and *Partition pin sides* of section 2
+(the derivative's top to *Pin sides of xeng_top8*, section 12.2), every
+port of the netlist to a pin and to each timing view, and the
 keep-out to no obstruction on Metal1 to Metal5.
 
 ``make handoff-access-check`` places each abstract as a fixed block in a
@@ -1019,43 +1022,199 @@ up to 1,454 um of wire from the nearest spare cell (section 10).
 12. Eight-cell derivative
 =========================
 
-The derivative is the same RTL built with ``CELLS=8`` (``make signoff8``),
-with eight multiply cells a partition and CAPMAX 5 channels a partition at
-8 bits. Its module names stay ``xeng_top`` and ``xeng_part``, and its ports,
-clocks, modes, port budgets and memories are those of the released block.
-It is told apart from the released build by its folders and by ``INFO``,
-which reads ``0x00000058`` (CAPMAX 5, ``CELLS`` 8) where the released block
-reads ``0x00000036``. Its levels are built in ``build/xeng_part8`` and
-``build/xeng_top8``, and its hand-off views in ``build/handoff_cells8``,
-whose files keep the module names of section 9. A chip that takes the
-derivative must take every view from that folder, since the released views
-have the same file names.
+The derivative is the same RTL built with ``CELLS=8`` (``make signoff8``).
+Each partition holds eight multiply cells and keeps up with five channels
+at 8 bits, where the released block keeps up with three. Its ports,
+clocks, modes, port budgets, memories and kit wrappers are those of the
+released block, and so are its module and macro names, ``xeng_top`` and
+``xeng_part``. Its levels are ``xeng_part8`` and ``xeng_top8``, built in
+``build/xeng_part8`` and ``build/xeng_top8``.
 
-The derivative's outline and figures differ from the released block's as
-listed below (run signoff8-03, on the layouts of runs part8-01 and top8-01
-with the channel strap of signoff8-01).
+The derivative was signed off in run signoff8-03, on the partition of run
+part8-01 and the top of run top8-01 with the channel strap of run
+signoff8-01. The top was then rebuilt in run overflow8-01, where the
+tracker SRAM's share of the routing capacity ends at the channel's lower
+edge and one more spare group lies above the top tracker SRAM (run
+spares-02), and passed its whole sign-off again. The hand-off views are
+written from that layout. The outline and the pins are those of run
+signoff8-03. Each figure below names its run.
+
+12.1 Registers and throughput
+-----------------------------
+
+The register map is that of *Agate-XENG interface*, section 6. Only the
+values that follow from ``CELLS`` differ between the builds, as listed
+below. ``INFO`` is the one place where a chip can tell the builds apart
+at run time, because every name inside the block is the same.
+
+.. table:: Register values of the two builds
+
+   =======  ======  ================================  ==============  ==============
+   Address  Name    Value                             Released        Derivative
+   =======  ======  ================================  ==============  ==============
+   0x1C     INFO    bits 3:0 CELLS, bits 7:4 CAPMAX   ``0x00000036``  ``0x00000058``
+   0x18     CAP8    reset value                       3               5
+   0x18     CAP8    largest value accepted            3               5
+   =======  ======  ================================  ==============  ==============
+
+A write of ``CAP8`` above the build's CAPMAX gets SLVERR and leaves the
+register unchanged. Software meant for both builds reads ``INFO`` and takes
+the limit for ``CAP8`` from its bits 7:4.
+
+With eight cells a partition's block takes ``960 + 180 k`` cycles for
+``k`` channels at 8 bits, which is 1,860 of the 2,048 cycles of input at
+``k = 5`` (*Agate-XENG plan*, section 3.2). The sign-off bench of both
+derivative levels measures 8.0 cycles a beat on the workload and on the
+worst arrangement of boundaries, with five 8-bit channels a partition in
+the output (run signoff8-03).
+
+12.2 Outline and pins
+---------------------
+
+The derivative's partition keeps the released width of 2178.72 um and is
+49.14 um taller, and the top is taller by twice that, once for each row of
+partitions. The channel keeps its width. The outline is compared below
+with the released block, in the block's own coordinates.
+
+.. table:: Outline of xeng_top8 against xeng_top
+
+   ==============================  ===================================  ===================================  ==========================
+   Item                            Released (release-07)                Derivative                           Change
+   ==============================  ===================================  ===================================  ==========================
+   die                             0, 0 to 5169.12, 2646.00 um          0, 0 to 5169.12, 2744.28 um          98.28 um taller
+   core                            10.08, 11.34 to 5159.04, 2634.66 um  10.08, 11.34 to 5159.04, 2732.94 um  98.28 um taller
+   partition die                   2178.72 x 1292.76 um                 2178.72 x 1341.90 um                 49.14 um taller
+   south row, ``u_part2`` and      x 782.40 and 2980.32, y 11.34 um     x 782.40 and 2980.32, y 11.34 um     none
+   ``u_part3``
+   north row, ``u_part0`` and      x 224.64 and 2422.56, y 1341.90 um   x 204.96 and 2402.88, y 1391.04 um   19.68 um west, 49.14 um up
+   ``u_part1``
+   channel between the rows        y 1304.10 to 1341.90 um              y 1353.24 to 1391.04 um              49.14 um up, width kept
+   keep-out                        x 4639.68 to 5169.12,                x 4620.00 to 5169.12,                549.12 um square, lower
+                                   y 2116.56 to 2646.00 um              y 2195.16 to 2744.28 um              edge 78.60 um up
+   ==============================  ===================================  ===================================  ==========================
+
+The pins of the derivative's top are listed below, with the centres of
+their shapes in both LEF views and the move from the released position.
+Every pin keeps its edge, layer and the shape of section 2. The west and
+east groups move up with the channel, and the north group stands on the
+raised north edge. The hand-off's pin check reads this table for
+``xeng_top8`` (section 9.2).
+
+.. table:: Pin sides of xeng_top8
+
+   ========================================  =============  ======  ===========================  ===========================  ============================  ==============
+   Ports                                     Edge           Pins    Released (release-07)        Derivative                   Move                          Layer
+   ========================================  =============  ======  ===========================  ===========================  ============================  ==============
+   ``in_*``                                  west           259     y 1313.76 to 1987.44         y 1357.44 to 2061.36         +43.68 to +73.92 in y         Metal3
+   ``clk``, ``rst_n``                        west           2       y 1307.04 and 1305.36        y 1355.76 and 1354.08        +48.72 in y                   Metal3
+   ``out_*``                                 east           66      y 1367.52 to 1532.16         y 1417.92 to 1572.48         +50.40 to +40.32 in y         Metal3
+   ``s_axi_*``, ``scan_*``, ``test_mode``    north          110     x 11.52 to 213.12            x 11.52 to 193.92            +98.28 in y with the edge,    Metal2, Metal4
+                                                                                                                              east end 19.20 west
+   ``VDD``, ``VSS``                          west and east  70, 72  34 and 35 a net and edge,    35 and 36 a net and edge,    +18.90 in y                   TopMetal2
+                                                                    first at y 66.14 and 28.34   first at y 85.04 and 47.24
+   ========================================  =============  ======  ===========================  ===========================  ============================  ==============
+
+The order of the pins within a group is the pin placer's and differs
+between the builds. The north group holds 55 pins on Metal2 and 55 on
+Metal4, against 57 and 53. The TopMetal2 straps start 38.9 um above the
+core edge, against 20.0 um, so that one of them lies inside the channel.
+They keep the pitch of 75.6 um for each net, and the supply pins of
+section 3 stand at both ends of every strap. On the east edge the pins
+of seven ``VDD`` and seven ``VSS`` straps lie beside the keep-out.
+
+The partition's pins keep their edges, layers and x positions. Its
+signal pins stand on the north edge at y 1341.54 um against 1292.40 um,
+and its TopMetal1 straps cross the taller block at the same x positions.
+The pin check reads its abstract against the table *Partition pin sides*
+of section 2.
+
+12.3 Hand-off views
+-------------------
+
+``make handoff CELLS=8`` writes the views of section 9, made in the same
+way, into ``build/handoff_cells8/``. Their file names carry the level,
+``xeng_top8`` or ``xeng_part8``, so that no view of the derivative can be
+taken for a released one, as listed below.
+
+.. table:: Hand-off files of the derivative
+
+   ==============  ===========================  =========================================================
+   View            File                         Example
+   ==============  ===========================  =========================================================
+   GDS             ``LEVEL.gds``                ``xeng_top8.gds``
+   LEF             ``LEVEL.lef``                ``xeng_part8.lef``
+   Liberty, func   ``LEVEL_CORNER.lib``         ``xeng_top8_slow_1p08V_125C.lib``
+   Liberty, shift  ``LEVEL_shift_CORNER.lib``   ``xeng_part8_shift_fast_1p32V_m40C.lib``
+   netlist         ``LEVEL.v``                  ``xeng_top8.v``, ``xeng_part8.v``
+   SPEF            ``LEVEL_CORNER.spef``        ``xeng_part8_typ_1p20V_25C.spef``
+   SDC             ``LEVEL.MODE.sdc``           ``xeng_top8.func.sdc``
+   checksums       ``SHA256SUMS``               the 28 views
+   ==============  ===========================  =========================================================
+
+The names inside the views are those of the released block, except the
+Liberty library and the SDC title, as listed below.
+
+.. table:: Names inside the derivative's views
+
+   ==================  ==========================================  =====================================================
+   Name                View                                        Value
+   ==================  ==========================================  =====================================================
+   module              netlist, SPEF ``*DESIGN``                   ``xeng_top``, ``xeng_part``
+   macro, top cell     LEF ``MACRO``, GDS                          ``xeng_top``, ``xeng_part``
+   cell                Liberty ``cell``                            ``xeng_top``, ``xeng_part``
+   library             Liberty ``library``                         the file's name, such as ``xeng_top8_slow_1p08V_125C``
+   title               first lines of the SDC header               ``xeng_top8.func.sdc``, ``xeng_top8 constraints``
+   database            SDC header                                  ``build/xeng_top8/final.odb``
+   ==================  ==========================================  =====================================================
+
+The library name carries the level because it is the one name inside a
+timing view that a chip's timing session lists, so a derivative view read
+by mistake shows in the session's library list and reports. The
+partition's functional views are the copies of its own flow's views, as
+in section 9, with only the library line changed. The top's flow read them
+under the library name ``xeng_part_CORNER``. ``make handoff`` fails when a
+timing view's library is not named as its file, and when the folder holds
+a view file that is none of the build's views, such as one left from the
+derivative's earlier views under the module's name. ``make handoff-check``
+repeats the library check on the views that it reads, and ``make
+handoff-check-negative`` sees it fail on a partition view that carries
+the other build's library name.
+
+The chip instantiates ``xeng_top`` as it does the released block, so a
+released and a derivative view of the same kind cannot be read into one
+session. A chip that takes the derivative reads every view from
+``build/handoff_cells8/`` and checks ``INFO`` at bring-up.
+
+12.4 Timing, power and supply
+-----------------------------
+
+The derivative's figures differ from the released block's as listed below
+(run signoff8-03).
 
 .. table:: Derivative against the released block
 
    ====================================  ======================  ======================
    Item                                  Released (release-07)   Derivative
    ====================================  ======================  ======================
-   top die                               5169.12 x 2646.00 um    5169.12 x 2744.28 um
-   partition die                         2178.72 x 1292.76 um    2178.72 x 1341.90 um
-   keep-out at the northeast corner      529.44 um square        549.12 um square
-   channel between the rows              37.80 um                37.80 um
-   first TopMetal2 strap from the core   20.0 um                 38.9 um
    setup, func, slow corner              +0.820 ns               +0.645 ns
    hold, fast corner                     +0.077 ns               +0.097 ns
    flat timing, func, setup and hold     +0.819, +0.046 ns       +0.645, +0.067 ns
    flat timing, shift, setup and hold    +0.542, +0.046 ns       +1.806, +0.067 ns
-   power at the workload                 154.9 mW                164.6 mW
+   window at the clock pins, fast        0.721 ns trailing,      0.728 ns trailing,
+   corner                                0.699 ns leading        0.704 ns leading
+   power at the workload                 154.9 mW                165.1 mW
+   partition's power at its workload     26.68 mW                28.89 mW
    static IR drop of the top             0.294 %                 0.288 %
    ====================================  ======================  ======================
 
-The TopMetal2 straps start 38.9 um above the core edge, so that one of them
-lies inside the channel, and the supply pins of section 3 sit at their
-ends as in the released block.
+The power is the sign-off's figure for the workload run of the top's
+bench in ``func`` at the typical corner (1.20 V, 25 C), 165.059 mW in run
+overflow8-01 (164.607 mW in run signoff8-03), of which 146.3 mW falls in
+the partitions and SRAMs. It
+counts each partition with the power of the partition's own workload run,
+and leaves out glitch power, because the activity comes from a run without
+cell delays. The top's IR drop is that of the same run, with ideal
+supplies at the 70 ``VDD`` and 72 ``VSS`` pin shapes.
 
 The flow's own sessions on the derivative's final database read the top's
 output hold lower than the sign-off does: +0.053 ns at ``out_data[50]`` at
@@ -1068,3 +1227,37 @@ different arrivals. The hand-off views read back +0.150 ns and +0.376 ns, and
 the read-back accepts the difference to the flow as explained (run
 signoff8-03). Every path that does not end at an output agrees within
 1 ps.
+
+12.5 Known limitations
+----------------------
+
+The derivative shares the limitations of section 11 that do not depend on
+the layout: the equivalence points left to random cycles (272 of the
+partition's 26,118 and 30 of the top's 13,887 in run signoff8-03), the
+top's mutant survivors, and the IR check's treatment of current that
+crosses a partition. Its own are the following.
+
+The hold margins are thin, +0.067 ns in the partition (run signoff8-03)
+and +0.049 ns at the top (run overflow8-01).
+
+Global routing of the top ends with 79 tracks of overflow, all of it on
+the exit of the west column beside the tracker macros, where the
+distributor's chain FIFOs were placed (run overflow8-01). Detailed routing
+ends with no violation.
+
+The worst arrangement of boundaries found takes 2,046 of a block's 2,048
+cycles with eight cells and carries nothing into the next block. The
+consecutive-block case holds an export in 8 blocks of 16 and measures
+8.0 cycles a beat (*Agate-XENG plan*, section 3.3).
+
+The export overlap check bounds the gap between two runs of a bank at
+5 output cycles and does not see the run queue (*Agate-XENG design
+review*, section 6.5).
+
+The flow's constraints, which leave ``scan_en`` free, read -0.507 ns on
+the ``scan_en`` paths of the placed top, 26 ps beyond 5 % of the period.
+Each mode's constraints read +0.301 ns and +2.522 ns there (run top8-01).
+
+The module and macro names are those of the released block, so only the
+file names, the Liberty library names, the folder and ``INFO`` tell the
+derivative apart (section 12.3).

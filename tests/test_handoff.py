@@ -84,11 +84,51 @@ def test_pins_fail_on_liberty_without_port(tmp_path):
     assert "port out_ready is missing from top.lib" in output
 
 
+def test_pins_pass_on_derivative_table(tmp_path):
+    status, output = run("handoff_pins.py", "--level", "xeng_top8", "--pins", written(tmp_path, "top.pins", PINS),
+                         "--doc", DOC, "--table", "Pin sides of xeng_top8", "--netlist", CASES / "top.v",
+                         "--liberty", CASES / "top.lib", "--keepout")
+    assert status == 0, output
+    assert "xeng_top8 abstract pins: PASS" in output
+
+
 def test_pins_fail_on_missing_table(tmp_path):
     status, output = run("handoff_pins.py", "--level", "xeng_top", "--pins", written(tmp_path, "top.pins", PINS),
                          "--doc", DOC, "--table", "Pin corners", "--netlist", CASES / "top.v")
     assert status == 1, output
     assert "no table 'Pin corners'" in output
+
+
+# ----------------------------------------------------------------------
+# View names of both builds
+# ----------------------------------------------------------------------
+
+def view_names(cells):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "handoff-names", f"CELLS={cells}"],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout.split()
+
+
+def expected_names(part, top):
+    corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+    names = []
+    for level in (part, top):
+        names += [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+        for corner in corners:
+            names += [f"{level}_{corner}.lib", f"{level}_shift_{corner}.lib", f"{level}_{corner}.spef"]
+        names += [f"{level}.func.sdc", f"{level}.shift.sdc"]
+    return names
+
+
+def test_released_view_names_unchanged():
+    assert view_names(6) == expected_names("xeng_part", "xeng_top")
+
+
+def test_derivative_view_names_carry_the_level():
+    derivative = view_names(8)
+    assert derivative == expected_names("xeng_part8", "xeng_top8")
+    assert not set(derivative) & set(view_names(6))
 
 
 # ----------------------------------------------------------------------

@@ -17,7 +17,7 @@ CLOCK_PATHS_SKEW  ?= 0
 
 .PHONY: handoff-clock-paths clock-paths-measure handoff-clock-paths-negative
 
-handoff-clock-paths: $(HANDOFF_VIEWS)
+handoff-clock-paths: $(HANDOFF)/SHA256SUMS
 	@$(MAKE) --no-print-directory clock-paths-measure
 
 # Each session ends in one line "window MODE CORNER ...". A session that
@@ -30,8 +30,9 @@ clock-paths-measure:
 	  log=$(CLOCK_PATHS_LOGS)/$(mode)_$(corner).log; \
 	  CLOCK_PATHS_MODE=$(mode) CLOCK_PATHS_CORNER=$(corner) CLOCK_PATHS_LEAST=$(CLOCK_PATHS_LEAST) \
 	  CLOCK_PATHS_LIBS="$(call handoff_libs,xeng_top,$(corner),$(CLOCK_PATHS_VIEWS))" \
-	  CLOCK_PATHS_NETLIST=$(CLOCK_PATHS_VIEWS)/xeng_top.v CLOCK_PATHS_SDC=$(CLOCK_PATHS_VIEWS)/xeng_top.$(mode).sdc \
-	  CLOCK_PATHS_SPEF=$(CLOCK_PATHS_VIEWS)/xeng_top_$(corner).spef CLOCK_PATHS_SKEW=$(CLOCK_PATHS_SKEW) \
+	  CLOCK_PATHS_NETLIST=$(CLOCK_PATHS_VIEWS)/$(HANDOFF_TOP_NAME).v \
+	  CLOCK_PATHS_SDC=$(CLOCK_PATHS_VIEWS)/$(HANDOFF_TOP_NAME).$(mode).sdc \
+	  CLOCK_PATHS_SPEF=$(CLOCK_PATHS_VIEWS)/$(HANDOFF_TOP_NAME)_$(corner).spef CLOCK_PATHS_SKEW=$(CLOCK_PATHS_SKEW) \
 	  $(PINNED) sta -no_splash -exit flow/handoff/clock_paths.tcl > $$log 2>&1; \
 	  session=$$?; \
 	  grep -E "^(core_clk|axi_clk) " $$log | cut -c1-160; \
@@ -53,7 +54,7 @@ clock-paths-measure:
 CLOCK_PATHS_BAD_SKEW := 0.6
 CLOCK_PATHS_NEGATIVE := $(HANDOFF_LOGS)/clock_paths_negative
 
-handoff-clock-paths-negative: $(HANDOFF_VIEWS)
+handoff-clock-paths-negative: $(HANDOFF)/SHA256SUMS
 	@mkdir -p $(HANDOFF_LOGS)
 	@if $(MAKE) --no-print-directory clock-paths-measure CLOCK_PATHS_SKEW=$(CLOCK_PATHS_BAD_SKEW) \
 	  CLOCK_PATHS_LOGS=$(CLOCK_PATHS_NEGATIVE) > $(CLOCK_PATHS_NEGATIVE).log 2>&1; then \

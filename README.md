@@ -170,8 +170,10 @@ Open for the derivative:
 - The placed top's flow constraints, with `scan_en` free, read -0.507 ns on
   the `scan_en` paths, 26 ps beyond 5 % of the period; each mode's
   constraints read +0.301 ns and +2.522 ns (run [top8-01](runs/top8-01.rst)).
-- The hand-off files keep the module names, so only their folder and INFO
-  tell the derivative apart.
+- The hand-off files carry the level's name (`xeng_part8`, `xeng_top8`),
+  and so do their Liberty library names, but the module, macro and cell
+  names are the released ones, so on the chip only INFO (`0x00000058`
+  against `0x00000036`) tells the derivative apart.
 - As for the released design: the sign-off's equivalence leaves 272 of the
   partition's and 30 of the top's compare points to random cycles (the
   project's proof of the routed partition decides every point), the top's
@@ -228,7 +230,7 @@ Other targets:
 | `make rc-compare LEVEL=...` | the estimates of global routing against the routed extraction, by layer and net length, for six sets of wire values |
 | `make part-final-equivalence` | proof that the routed partition netlist equals the RTL |
 | `make part-place`, `make top-place`, `make part-picture`, `make top-picture` | placed levels and their pictures |
-| `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels and both modes in `build/handoff/`, their timing, port and pin-access read-backs, and the read-backs on bad views |
+| `make handoff`, `make handoff-check`, `make handoff-check-negative` | hand-off views of both levels and both modes in `build/handoff/`, their library names, timing, port and pin-access read-backs, and the read-backs on bad views; with `CELLS=8` in `build/handoff_cells8/`, every file named after the level (`xeng_part8.lef`, `xeng_top8_slow_1p08V_125C.lib`, ...) |
 | `make handoff-clock-paths`, `make handoff-clock-paths-negative` | window between `clk` and `s_axi_aclk` from the hand-off views, and the same with 0.6 ns of skew spent, which must fail |
 | `make spare-cells LEVEL=...`, `make spare-cells-negative LEVEL=...` | spare cells of a level by region and kind, and the final database with one region's spares removed, which must fail |
 | `make sky130-synth`, `make ihp-synth-flat`, `make stream-compare` | sky130 reference netlist, flat IHP netlist, and the comparison of their output streams |
