@@ -89,4 +89,7 @@ and of global routing for routed runs.
    signoff8-02      2026-12-24  xeng_top8   make signoff8         +0.645  0.000   +0.097  231       0          1,050,917  FAIL: levels, record (power); 27 of 30 steps, read-back rule
    signoff8-03      2026-12-24  xeng_part8  whole sign-off        +1.080  0.000   +0.067  2         0          1,509,468  SIGNOFF PASS, 30 checks
    signoff8-03      2026-12-24  xeng_top8   whole sign-off        +0.645  0.000   +0.097  231       0          1,050,917  SIGNOFF PASS, 31 checks; hand-off read-back passes
+   overflow8-01     2026-12-24  xeng_top8   whole sign-off        +0.369  0.000   +0.049  79        0          1,051,707  SIGNOFF PASS; channel capacity fix, overflow 231 to 79, all at tracker exit
+   spares-02        2026-12-24  xeng_top8   spare reach           -       -       -       -         -          -          junction group; worst wire reach 562 to 279 um
+   blocks-01        2026-12-24  both        bench                 -       -       -       -         -          -          consecutive-block case 8.000 cycles a beat at 6 and 8 cells; bench passes at 4 levels
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

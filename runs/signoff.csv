@@ -1,7 +1,11 @@
 name,figure,value
+xeng_part,bench_burst_channels,3
+xeng_part,bench_cells,6
 xeng_part,bench_cycles_per_beat,8
+xeng_part,bench_longest_block_cycles,2048
 xeng_part,bench_steady_end_ns,630859
 xeng_part,bench_steady_start_ns,20499.2
+xeng_part,bench_worst_cycles_per_beat,8
 xeng_part,cell_area_um2,762999
 xeng_part,core_area_um2,2.74154e+06
 xeng_part,die_area_um2,2.81656e+06
@@ -18,6 +22,7 @@ xeng_part,wire_length_um,2.26035e+06
 xeng_part8,bench_burst_channels,5
 xeng_part8,bench_cells,8
 xeng_part8,bench_cycles_per_beat,8
+xeng_part8,bench_longest_block_cycles,2048
 xeng_part8,bench_steady_end_ns,630859
 xeng_part8,bench_steady_start_ns,20499.2
 xeng_part8,bench_worst_cycles_per_beat,8
@@ -34,9 +39,13 @@ xeng_part8,setup_slack_ns,1.07994
 xeng_part8,synth_cells,28011
 xeng_part8,timed_endpoints,34425
 xeng_part8,wire_length_um,2.23953e+06
+xeng_top,bench_burst_channels,3
+xeng_top,bench_cells,6
 xeng_top,bench_cycles_per_beat,8
+xeng_top,bench_longest_block_cycles,2048
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
+xeng_top,bench_worst_cycles_per_beat,8
 xeng_top,cell_area_um2,453204
 xeng_top,core_area_um2,1.35074e+07
 xeng_top,die_area_um2,1.36775e+07
@@ -53,6 +62,7 @@ xeng_top,wire_length_um,2.02884e+06
 xeng_top8,bench_burst_channels,5
 xeng_top8,bench_cells,8
 xeng_top8,bench_cycles_per_beat,8
+xeng_top8,bench_longest_block_cycles,2048
 xeng_top8,bench_steady_end_ns,630859
 xeng_top8,bench_steady_start_ns,20499.2
 xeng_top8,bench_worst_cycles_per_beat,8
