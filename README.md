@@ -9,32 +9,32 @@ implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
 synthesized reference. The block is one hard macro, `xeng_top`, of
 5169.12 x 2646.00 um with four `xeng_part` partitions and 20 SRAMs.
 
-![Routed top level (run release-07): four partitions in two rows, tracker
+![Routed top level (run release-08, the layout of release-07): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `4d3db3b`. From a clean checkout beside the
-locked limits, `make signoff SIGNOFF_FLAGS=--release` (run
-[release-07](runs/release-07.rst), 80 minutes) gave **SIGNOFF PASS at
-both levels** under the sign-off command's release bars, and all
-30 of its steps passed. **The design is signed off.** Release
-1.2 keeps the RTL of release 1.1. Every extraction of the flow and the
-hand-off now gives the vias the technology LEF's resistance (20 ohm a cut
-on Via1 to Via4, where the platform's RC script gives 2), and each level
-hands off one SPEF a corner that equals the sign-off's net by net (run
-[parasitics-01](runs/parasitics-01.rst)), so the chip reads it without
-scaling. Every hand-off session, the partition's timing views that the top
-is built on included, reads the SPEF of its own corner. The estimates of
-placement, repair and global routing take wire and via resistance from the
-technology LEF, after a comparison with the extraction (run
-[estimates-01](runs/estimates-01.rst)). The top is built on the new
-partition views and repaired once more after detailed routing. The flow's
-final report of each mode agrees with the sign-off within 61 ps (run
-[flow-signoff-01](runs/flow-signoff-01.rst)), and the spare cells' reach is
-given as wire. Release 1.1 stays at commit `96863c0` (tag `release-1.1`,
-run [release-06](runs/release-06.rst)). Every figure below is that of run
-release-07 unless another run is named.
+Release 1.3 is commit `e4b78d8`. From clean clones beside the locked
+limits, each with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` and `make signoff8 SIGNOFF_FLAGS=--release` (run
+[release-08](runs/release-08.rst)) gave **SIGNOFF PASS at `xeng_part`,
+`xeng_top`, `xeng_part8` and `xeng_top8`** under the sign-off command's
+release bars. **Both designs are signed off.** The project's own steps
+that ran after the sign-offs are listed in the run record with their
+results. Release 1.3 keeps the RTL of release 1.2, and the released
+design's netlists and layouts are equal byte for byte to release 1.2's,
+rebuilt on this machine. What changed is the derivative: its outlines are
+locked goals, its top's channel no longer loses routing capacity to the
+tracker SRAM's box (run [overflow8-01](runs/overflow8-01.rst)), its spares
+reach every cell within 279 um of wire (run [spares-02](runs/spares-02.rst)),
+and its hand-off files carry its level names. The bench of all four levels
+runs a case of 34 consecutive blocks with export holds, and the released
+levels' bench now runs the worst arrangement of boundaries too (run
+[blocks-01](runs/blocks-01.rst)). Release 1.2 stays at commit `4d3db3b`
+(tag `release-1.2`, run [release-07](runs/release-07.rst)). Every figure
+below is that of run release-08 unless another run is named.
+
+The released design, `xeng_part` and `xeng_top`:
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
@@ -43,7 +43,7 @@ release-07 unless another run is named.
 | hold, fast corner (1.32 V, -40 C), 50 ps uncertainty | >= 0 | +0.047 ns (release 1.1: +0.067) | +0.077 ns (release 1.1: +0.056) |
 | flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.819 ns setup, +0.046 ns hold in func; +0.542 ns, +0.046 ns in shift (release 1.1: +0.623, +0.056; +1.976, +0.056) |
 | window between `clk` and `s_axi_aclk` at the pins, both modes, slow and fast | 0.5 ns either way | - | 0.721 ns trailing, 0.699 ns leading at the fast corner, 2.005 and 1.782 ns slow (release 1.1: 0.576, 0.716; 1.538, 1.855) |
-| throughput, workload at K = 16 | at most 8.0 cycles a beat | 8.0 | 8.0 |
+| throughput at K = 16: workload, worst arrangement, 34 consecutive blocks with holds | at most 8.0 cycles a beat | 8.0, 8.0, 8.0 | 8.0, 8.0, 8.0 |
 | outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) |
 | utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 54.1 % (floorplan check on the final DEF) | 51.5 % (floorplan check on the final DEF) |
 | channel between partition rows | at most 40 um | - | 37.80 um |
@@ -105,41 +105,45 @@ The derivative is the same RTL built with eight multiply cells a partition
 `xeng_top8`, with locked limits of their own that add
 `bench_cells` = 8, `bench_burst_channels` >= 5 and at most 8.0 cycles a
 beat, and it is built in `build/xeng_part8`, `build/xeng_top8` and folders
-with the suffix `_cells8`. This is its first full pass. The figures below
-are those of run [signoff8-02](runs/signoff8-02.rst) (`make signoff8`,
-commit `a4c5366`) unless another run is named. The released design's
+with the suffix `_cells8`, and its outline goals are locked limits
+(`die_area_um2` at most 2,925,000 and 14,190,000 um2). It is signed off
+in release 1.3. The figures below are those of run
+[release-08](runs/release-08.rst) (`make signoff8
+SIGNOFF_FLAGS=--release`, commit `e4b78d8`) unless another run is named. The released design's
 netlists are unchanged by the build choice: the six-cell partition, top
 and flat netlists of both kits are byte-equal to release 1.2's (run
 [cells-01](runs/cells-01.rst)).
 
 | Target | Specification | Partition `xeng_part8` | Top `xeng_top8` |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS at both levels | PASS, 30 checks (run [signoff8-03](runs/signoff8-03.rst)) | PASS, 31 checks (run signoff8-03) |
-| setup, slow corner, func and shift | 9.615 ns, 40 ns | +1.080 ns, +4.872 ns | +0.645 ns, +4.119 ns |
-| hold, fast corner, func and shift | >= 0 | +0.067 ns, +0.067 ns | +0.097 ns, +0.097 ns |
-| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.645 ns setup, +0.067 ns hold in func; +1.806 ns, +0.067 ns in shift |
-| throughput, workload and worst arrangement of boundaries at K = 16 | at most 8.0 cycles a beat | 8.0, 8.0 | 8.0, 8.0 |
+| sign-off command, release bars | SIGNOFF PASS at both levels | PASS, 30 checks | PASS, 31 checks |
+| setup, slow corner, func and shift | 9.615 ns, 40 ns | +1.080 ns, +4.872 ns | +0.369 ns, +1.918 ns |
+| hold, fast corner, func and shift | >= 0 | +0.067 ns, +0.067 ns | +0.049 ns, +0.049 ns |
+| flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.369 ns setup, +0.049 ns hold in func; +1.792 ns, +0.049 ns in shift |
+| throughput at K = 16: workload, worst arrangement, 34 consecutive blocks with holds | at most 8.0 cycles a beat | 8.0, 8.0, 8.0 | 8.0, 8.0, 8.0 |
 | cells from INFO, least 8-bit channels of a partition in the output | 8, at least 5 | 8, 5 | 8, 5 |
 | synthesized cells (planned 17,000 and 12,000) | - | 28,011 | 16,142 |
-| outline, derived in runs [part8-01](runs/part8-01.rst) and [top8-01](runs/top8-01.rst) | four partitions, west column, channel of at most 40 um, keep-out a fifth of the height | 2178.72 x 1341.90 um, 2,923,624 um2 (band grown, width kept) | 5169.12 x 2744.28 um, 14,185,513 um2 |
-| utilization, routed | 53 % | 53.0 % | 51.8 % |
+| outline goal, derived in runs [part8-01](runs/part8-01.rst) and [top8-01](runs/top8-01.rst) | at most 2,925,000 and 14,190,000 um2 | 2178.72 x 1341.90 um, 2,923,624 um2 (band grown, width kept) | 5169.12 x 2744.28 um, 14,185,513 um2 |
+| utilization, routed (floorplan check on the final DEF) | 53 % | 53.4 % | 50.1 % |
 | channel between partition rows | at most 40 um | - | 37.80 um |
 | worst capacitance and slew of the sign-off report, slow corner | within 90 % of the limit | 77.1 %, 51.0 % (SRAM pins) | 57.5 %, 48.3 % (SRAM pins) |
-| global routing overflow before detailed routing | none | 2 | 231 |
-| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.060 % | 0.288 % |
-| DC current density | within the kit's limits | worst 0.257 of the limit | worst 0.352 of the limit |
+| global routing overflow before detailed routing | none | 0 | 79 (231 in run signoff8-03) |
+| static IR drop, fed at the block's own pins | 1.5 % partition, 1.0 % top | 0.060 % | 0.289 % |
+| DC current density | within the kit's limits | worst 0.257 of the limit | worst 0.429 of the limit |
 | DRC, LVS, antenna | clean | clean | clean (main rules) |
-| hold buffers on reset nets | none | none of 421 | none of 1,006 |
-| spare cells by region | in every region of the logic | 320 in 5 regions, within 235 um of wire | 220 in 5 regions, within 562 um of wire |
-| IHP and sky130 netlists at `CELLS = 8` | identical output streams | - | 100,096 words identical over 20 runs |
-| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,029 bits, none wrong | 4 chains of 9,280 to 9,285 flops, none wrong |
+| hold buffers on reset nets | none | none of 421 | none of 826 |
+| spare cells by region | in every region of the logic | 320 in 5 regions, within 235 um of wire (run signoff8-03) | 230 in 6 regions, within 279 um of wire (run [spares-02](runs/spares-02.rst)) |
+| IHP and sky130 netlists at `CELLS = 8` | identical output streams | - | 100,096 words identical over 20 runs (run signoff8-03) |
+| scan shift through every chain | pattern out equals pattern in | 4 chains, 1,029 bits, none wrong | 4 chains of 9,280 to 9,286 flops, none wrong |
 | coverage (lines, branches); mutants caught (all, control) | 90 %; 85 % and 70 % | 99.1 %, 98.5 %; 29 of 30, 19 of 20 | 99.4 %, 99.1 %; 26 of 30, 19 of 20 |
-| hand-off views read back, both modes | within 20 ps of the flow, every pin reached | pass (run signoff8-03) | pass, output hold explained by the reference register's spread (run signoff8-03) |
-| window between `clk` and `s_axi_aclk` at the pins | 0.5 ns either way | - | 0.728 ns trailing, 0.704 ns leading at the fast corner, 1.889 and 1.847 ns slow |
+| hand-off views, named after the level, read back, both modes | within 20 ps of the flow, every pin reached | pass | pass, output hold explained by the reference register's spread |
+| window between `clk` and `s_axi_aclk` at the pins | 0.5 ns either way | - | 0.861 ns trailing, 0.746 ns leading at the fast corner, 2.129 and 1.963 ns slow |
 
-Closed: every check of the sign-off command at both derivative levels, with
+Closed: every check of the sign-off command at both derivative levels under
+the release bars, with the outline goals,
 `bench_cells` 8, `bench_burst_channels` 5 and 8.0 cycles a beat, the
-worst-arrangement and export overlap runs in the bench, and every project
+worst-arrangement, consecutive-block and export overlap runs in the bench,
+the spare reach, the level-named hand-off, and every project
 check above. The first sign-off (run [signoff8-01](runs/signoff8-01.rst))
 failed one TopMetal2 spacing in the channel, which the grid script now
 avoids, and the whole `make signoff8` run
@@ -149,24 +153,26 @@ on the hand-off read-back rule, both since corrected. No row of
 
 Open for the derivative:
 
-- Its outline goals are not yet among its locked limits; they follow from
-  the areas above.
-- The top's global routing ends with 231 tracks of overflow, in the
-  channel at the two row gaps and on the exit beside the tracker macros;
-  detailed routing ends with no violation.
-- The worst arrangement of boundaries found takes 2,046 of 2,048 cycles of
-  a block with eight cells. Consecutive bad blocks were not searched. With
-  six cells the same search found a block of 2,143 cycles, which the input
-  rides through because a partition frees its sample buffer at its local
-  channel 15; the released design's bench does not run that case.
+- The top's global routing ends with 79 tracks of overflow, all of it on
+  the exit of the west column beside the tracker macros, where placement
+  put the distributor's chain FIFOs; detailed routing ends with no
+  violation. The channel's overflow was a capacity fault of the flow and
+  is gone (run [overflow8-01](runs/overflow8-01.rst), three attempts).
+- The consecutive-block case holds exports in 8 blocks of 16 with holds
+  of up to 58 cycles, shorter than the worst block's 186. With six cells
+  a second hold of over about 105 cycles in the block after the worst one
+  would stop the input; that figure is hand arithmetic and no bench
+  reaches it (run [blocks-01](runs/blocks-01.rst)).
 - The export overlap check bounds the gap between the two runs (at most
   5 output cycles) and does not see the run queue; the review's test, a
   channel 0 word before the last channel 15 word, cannot occur in this RTL
   (*Agate-XENG design review*, section 6.5).
-- Hold margins are thin: +0.067 ns in the partition and in flat timing.
+- Hold margins are thin: +0.067 ns in the partition and +0.049 ns at the
+  top and in flat timing.
 - The flow's session reads the top's output hold 100 ps (fast corner)
   and 292 ps (slow) below the sign-off, within the spread of its reference
-  register. The views read 3 ps and 57 ps below the sign-off.
+  register. The views read 3 ps and 57 ps below the sign-off (run
+  signoff8-03, on the layout before overflow8-01).
 - The placed top's flow constraints, with `scan_en` free, read -0.507 ns on
   the `scan_en` paths, 26 ps beyond 5 % of the period; each mode's
   constraints read +0.301 ns and +2.522 ns (run [top8-01](runs/top8-01.rst)).
