@@ -209,7 +209,12 @@ its test layout. For the eight-cell derivative it adds the sign-off
 command's lock, design, bench, coverage and mutant checks on `xeng_top8`
 and the eight-cell partition's flow through global placement with its
 floorplan, equivalence and early checks. It prints one line a check and
-closes with the count of checks passed and failed.
+closes with the count of checks passed and failed. At commit `e4b78d8` it
+passed every check in 22.6 minutes, on a clean clone with an empty `HOME`,
+while both release runs of release-08 shared the machine; the two
+sign-off bench steps took 535 and 503 seconds of it, since each level's
+bench now has two more runs, which the mutant check repeats. It was not
+timed on an idle machine, so the 20-minute aim is not shown to hold.
 
 The release is made by:
 
@@ -219,7 +224,9 @@ It rebuilds both levels from RTL to GDS, runs the sign-off command on the
 partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
-It took 80 minutes on ten cores in run release-07.
+It took 80 minutes on ten cores in run release-07. In run release-08 the
+released design's and the derivative's runs (`make signoff8`) ran side by
+side on seven and eight cores.
 
 The make variable `CELLS` chooses the build: 6, the default, gives the
 released levels `xeng_part` and `xeng_top`, and `CELLS=8` the derivative's
