@@ -19,9 +19,11 @@ limits, each with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` and `make signoff8 SIGNOFF_FLAGS=--release` (run
 [release-08](runs/release-08.rst)) gave **SIGNOFF PASS at `xeng_part`,
 `xeng_top`, `xeng_part8` and `xeng_top8`** under the sign-off command's
-release bars. **Both designs are signed off.** The project's own steps
-that ran after the sign-offs are listed in the run record with their
-results. Release 1.3 keeps the RTL of release 1.2, and the released
+release bars. **Both designs are signed off** by the sign-off command.
+Of the project's own steps after the sign-offs, those through the strict
+antenna deck passed; the kit comparison, four-state run, long bench and
+hand-off steps of both runs had not ended when this README was written,
+so a whole passing `make signoff` of release 1.3 is not yet recorded. Release 1.3 keeps the RTL of release 1.2, and the released
 design's netlists and layouts are equal byte for byte to release 1.2's,
 rebuilt on this machine. What changed is the derivative: its outlines are
 locked goals, its top's channel no longer loses routing capacity to the
