@@ -28,14 +28,54 @@ check() {
     fi
 }
 
+# A check started in the background; finish NAME reports it like check
+declare -A started
+begin() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        "$@" > "$LOGS/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "$LOGS/$name.status"
+    ) &
+    started[$name]=$!
+}
+
+finish() {
+    local name=$1 status seconds
+    wait "${started[$name]}"
+    if [ -r "$LOGS/$name.status" ]; then
+        read -r status seconds < "$LOGS/$name.status"
+    else
+        status=1
+        seconds=-
+    fi
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($seconds s), last lines of $LOGS/$name.log:"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# The two benches, with their coverage and mutants, take most of the time
+# and run beside the layout checks, six jobs each; the layout tools keep
+# their own four processors.
+rm -f "$LOGS"/*.status
+begin signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+                            --out build/checks/signoff_top
+begin signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,bench,coverage,mutants -j 6 \
+                            --out build/checks/signoff_top8
+
 # ----------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------
 
 check unit-tests        python3 -m pytest -q tests
 check bank-bench        make --no-print-directory bank-bench
-check signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants -j 12 \
-                            --out build/checks/signoff_top
 
 # ----------------------------------------------------------------------
 # Layout through global placement
@@ -53,12 +93,13 @@ check antenna-negative  make --no-print-directory antenna-negative
 # Eight-cell derivative: bench, lock and partition through global placement
 # ----------------------------------------------------------------------
 
-check signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,bench,coverage,mutants -j 12 \
-                            --out build/checks/signoff_top8
 check part8-flow        make --no-print-directory ci-flow CELLS=8
 check part8-floorplan   make --no-print-directory part-floorplan-check CELLS=8
 check part8-early       signoff run signoff/xeng_part8.toml --early build/xeng_part8/global_place.def \
                             --out build/checks/early_part8
+
+finish signoff-bench
+finish signoff-bench8
 
 echo
 if [ "$failed" -gt 0 ]; then
