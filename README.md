@@ -211,12 +211,12 @@ its test layout. For the eight-cell derivative it adds the sign-off
 command's lock, design, bench, coverage and mutant checks on `xeng_top8`
 and the eight-cell partition's flow through global placement with its
 floorplan, equivalence and early checks. It prints one line a check and
-closes with the count of checks passed and failed. At commit `e4b78d8` it
-passed every check in 22.6 minutes, on a clean clone with an empty `HOME`,
-while both release runs of release-08 shared the machine; the two
-sign-off bench steps took 535 and 503 seconds of it, since each level's
-bench now has two more runs, which the mutant check repeats. It was not
-timed on an idle machine, so the 20-minute aim is not shown to hold.
+closes with the count of checks passed and failed. The two sign-off
+bench steps, which took 535 and 503 seconds of the 22.6 minutes at commit
+`e4b78d8`, now run in the background beside the layout checks with six
+jobs each. At commit `fd11de4` the test command passed all 13 checks in
+15.6 minutes (938 s) on a clean clone with an empty `HOME` and an
+otherwise idle machine; the bench steps took 931 and 935 s of it.
 
 The release is made by:
 
