@@ -180,11 +180,15 @@ def workload_channels(capmax):
 # boundary burst of partition 0 starts while partition 1 exports its 8-bit
 # boundary channel (107 cycles into it with eight cells, 141 with six), so it
 # leaves through partition 1's round robin behind that export, while
-# partition 3 exports on the south chain. The tables give the 8-bit local
-# channels of partitions 0 to 3.
+# partition 3 exports on the south chain. In the block after it, the worst
+# two-block sequence: the next local channels of partitions 0 and 1 are again
+# a 4-bit burst and an 8-bit export, and the burst starts the difference of
+# an 8-bit and a 4-bit channel earlier against that export (180 cycles with
+# eight cells, 240 with six). The tables give the 8-bit local channels of
+# partitions 0 to 3.
 WORST_EIGHT_BIT = {
-    5: ((5, 6, 7, 9, 10), (11, 12, 13, 14, 15), (0, 1, 2, 3, 4), (0, 1, 2, 3, 4)),
-    3: ((5, 6, 8), (11, 12, 13), (13, 14, 15), (0, 1, 2)),
+    5: ((5, 6, 7, 10, 11), (11, 12, 13, 14, 15), (0, 1, 2, 3, 4), (0, 1, 2, 3, 4)),
+    3: ((5, 6, 9), (11, 12, 13), (13, 14, 15), (0, 1, 2)),
 }
 WORST_BLOCK = {5: 24, 3: 23}
 
@@ -319,7 +323,7 @@ def build_cases(capmax=None):
         "worst_boundaries", 15, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
         worst_channels(capmax), stream_beats=32 * 256, watch=worst_watch(capmax),
         note=f"K 16, {capmax} 8-bit channels per partition, a 4-bit burst behind an 8-bit export "
-             f"in block {WORST_BLOCK[capmax]}"))
+             f"in block {WORST_BLOCK[capmax]} and the same partitions' next boundaries in the block after"))
     cases.append(Case(
         "worst_sequence", 16, regs(integ_blocks=16, track_shift=4, burst_level=30000, gain_target=6, cap8=capmax),
         worst_channels(capmax, SEQUENCE_EIGHT_BIT), stream_beats=34 * 256,

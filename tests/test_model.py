@@ -310,6 +310,16 @@ def test_worst_boundaries_case(capmax):
     assert all(xm.is_exported_boundary(c, block, 16) for c in case.watch)
     modes = {channel: mode for channel, mode, _ in stream.modes_seen}
     assert modes[burst] == 0 and modes[ahead] == 1
+
+    # The block after it: the next boundary channels of the same partitions
+    # (one local channel on, four channels up) are again a 4-bit burst and an
+    # 8-bit export, and the burst's partition has as many 8-bit channels
+    # ahead of it as in the arranged block
+    assert all(xm.is_exported_boundary(c + 4, block + 1, 16) for c in (burst, ahead))
+    assert modes[burst + 4] == 0 and modes[ahead + 4] == 1
+    eight_bit = gc.WORST_EIGHT_BIT[capmax][0]
+    local = xm.local_channel(burst)
+    assert sum(c < local for c in eight_bit) == sum(c < local + 1 for c in eight_bit)
     assert len(stream.words) == 64 * 136
 
 
