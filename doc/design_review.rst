@@ -518,8 +518,15 @@ cycles and a block of 2143, which overruns 2048. Neither stops the input,
 because the ingress waits only for a free sample buffer, which a partition
 frees when it loads its local channel 15. The worst-arrangement run holds
 that arrangement and measures 8.000 cycles a beat at both cell counts.
-Consecutive bad blocks were not searched, and with eight cells two cycles
-of the block remain.
+With eight cells two cycles of the block remain. Consecutive blocks are
+derived in the plan, section 3.3: the worst block carries 95 cycles into
+the next one with six cells and none with eight, and the same partition's
+burst in the next block starts before the 8-bit export of its neighbour.
+The worst-arrangement run holds that two-block sequence (5 cycles of hold
+in the second block with six cells, none with eight), and the
+consecutive-block run holds exports in 8 blocks of 16 over 34 blocks; both
+measure 8.000 cycles a beat at both cell counts (runs blocks-01 and
+blocks-02).
 
 6.4 D4, the released design while the derivative is open
 --------------------------------------------------------

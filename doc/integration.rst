@@ -1247,8 +1247,9 @@ ends with no violation.
 
 The worst arrangement of boundaries found takes 2,046 of a block's 2,048
 cycles with eight cells and carries nothing into the next block. The
-consecutive-block case holds an export in 8 blocks of 16 and measures
-8.0 cycles a beat (*Agate-XENG plan*, section 3.3).
+worst two-block sequence and the consecutive-block case, which holds an
+export in 8 blocks of 16, each measure 8.0 cycles a beat (*Agate-XENG
+plan*, section 3.3).
 
 The export overlap check bounds the gap between two runs of a bank at
 5 output cycles and does not see the run queue (*Agate-XENG design

@@ -235,14 +235,53 @@ With 8 cells nothing carries over, because the worst block ends before the
 next one is buffered. With 6 cells the next block starts 95 cycles late and
 makes up 48 cycles a block. A second hold of more than about 105 cycles in the
 next block of the same partition would stop the input, against about 299
-with 8 cells, above the bound of 276 on any hold. These two figures are hand
-arithmetic and were not simulated. A partition exports at 8 bits in at most
-CAPMAX blocks of 16, and the 8-bit counts that set the worst arrangement
-cannot recur in the same partition in the next block, so no run of 16 blocks
-can repeat the worst arrangement in each. The consecutive-block case of the
-testbench (``worst_sequence``) runs 34 blocks at ``K = 16``, 18 of them
-exporting, with a 4-bit burst held behind an 8-bit export on its chain in 8
-blocks of every 16, as many as the caps allow.
+with 8 cells, above the bound of 276 on any hold. These two thresholds are
+hand arithmetic.
+
+Which hold can follow the worst one in the same partition follows from the
+start times of the two channels. A channel's mode is chosen at its
+integration boundary and kept for K blocks, and at ``K = 16`` the boundary
+channel of each partition moves on by one local channel a block, that of
+``u_part1`` four local channels after that of ``u_part0``. With 6 cells the
+burst of ``u_part0`` at local channel ``c`` starts about ``80 c + 240 n0``
+cycles into the partition's block, where ``n0`` is the count of 8-bit
+channels ahead of it, and the 8-bit export of ``u_part1`` at local channel
+``c + 4`` about ``80 (c + 4) + 240 n1`` cycles in. Their offset,
+``240 (n0 - n1) - 320``, takes only the values -80, 160 and 400 (with 8
+cells ``180 (n0 - n1) - 240``: -60, 120 and 300). Only 160 (120) lies inside
+the 8-bit export, which lasts 320 cycles (240): that is the worst
+arrangement, simulated at 141 (107). Where the burst's channel is one of
+local channels 12 to 15, the export's lies in the next turn of local
+channels and the offset is ``960 + 240 (n0 - n1)``, at least 480 with the
+cap of 3, outside the export; with 8 cells it can be 180, where the 188
+spare cycles leave no carry. In the next block both boundary channels are
+one on. The burst's channel of the block before was at 4 bits and the
+export's at 8, so the offset falls by their difference, 240 cycles (180),
+to -80 (-60): the next burst of the same partition starts before the 8-bit
+export of its neighbour. The modes chosen at the next boundaries do not
+move it, since they are those of the burst and the export themselves. The
+worst two-block sequence is therefore the worst block followed by this
+one; the block before the worst one, at the offset 400 (300), meets an
+export that has ended. The same holds for ``u_part2`` and ``u_part3`` on the
+south chain.
+
+The worst-arrangement case of the testbench (``worst_boundaries``) runs this
+sequence: its tables put the next local channel of ``u_part0`` at 4 bits,
+with the same count of 8-bit channels ahead, and that of ``u_part1`` at 8
+bits. With temporary probes in the simulator (run blocks-02), ``u_part0``
+held its cells for 135 cycles in the worst block and 5 in the next with 6
+cells, and for 165 cycles and none with 8 cells, counting holds of more
+than 4 cycles. The carry of 95 cycles thus meets a second hold of 5 cycles
+against the threshold of about 105, and both runs measure 8.000 cycles a
+beat.
+
+A partition exports at 8 bits in at most CAPMAX blocks of 16, and the 8-bit
+counts that set the worst arrangement cannot recur in the same partition in
+the next block, so no run of 16 blocks can repeat the worst arrangement in
+each. The consecutive-block case of the testbench (``worst_sequence``) runs
+34 blocks at ``K = 16``, 18 of them exporting, with a 4-bit burst held
+behind an 8-bit export on its chain in 8 blocks of every 16, as many as the
+caps allow.
 
 With 8 cells a partition finishes its block 188 cycles before the next one is
 buffered, so the run of its local channel 15 has left before the run of local

@@ -3,9 +3,9 @@
 .. Throughput over consecutive blocks with export holds
 .. ======================================================================
 
-======================================================
+=======================================================
 Run blocks-01: throughput over consecutive worst blocks
-======================================================
+=======================================================
 
 1. Purpose
 ==========
@@ -92,3 +92,6 @@ partition was not found by the search, and the 105-cycle threshold at six
 cells is hand arithmetic, not simulated. A search over the channel tables
 against the simulator for the longest second hold was not done. No
 failure was found, so no item was added to ``signoff/pending``.
+
+Run blocks-02 later derived the worst two-block sequence from the
+channels' start times and added it to the worst-arrangement case.

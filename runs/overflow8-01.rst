@@ -3,9 +3,9 @@
 .. Global routing overflow of the eight-cell top
 .. ======================================================================
 
-===================================================
+======================================================
 Run overflow8-01: global routing overflow of xeng_top8
-===================================================
+======================================================
 
 1. Where it lay
 ===============

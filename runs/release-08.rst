@@ -3,9 +3,9 @@
 .. Release runs of release 1.3, both designs
 .. ======================================================================
 
-=========================================================
+===================================================================
 Run release-08: release 1.3, the released design and the derivative
-=========================================================
+===================================================================
 
 1. Purpose
 ==========

@@ -18,15 +18,15 @@ and the keep-out, as in run spares-01.
 
 .. table:: Reach of the spares of xeng_top8 before the change, wire in um
 
-   ===========  ======  ===========  ============  =========
-   Region       Groups  Any kind     Worst kind    p95, any
-   ===========  ======  ===========  ============  =========
-   tracker      7       546          585 (NOR)     193
-   requantizer  7       334          374 (NOR)     139
-   registers    1       136          151 (buffer)  114
-   distributor  4       562          591 (NOR)     201
-   merger       3       224          252 (inverter) 179
-   ===========  ======  ===========  ============  =========
+   ===========  ======  ===========  ==============  =========
+   Region       Groups  Any kind     Worst kind      p95, any
+   ===========  ======  ===========  ==============  =========
+   tracker      7       546          585 (NOR)       193
+   requantizer  7       334          374 (NOR)       139
+   registers    1       136          151 (buffer)    114
+   distributor  4       562          591 (NOR)       201
+   merger       3       224          252 (inverter)  179
+   ===========  ======  ===========  ==============  =========
 
 The 562 um is set by the strip between the top tracker SRAM and the north
 column, at x 650 to 690 um and y 1360 to 1370 um, west of the channel:

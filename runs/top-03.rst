@@ -3,9 +3,9 @@
 .. Top placement with test_mode held in the constraints
 .. ----------------------------------------------------------------------
 
-===========================================
+=============================================
 Run top-03: test_mode held, fixed requantizer
-===========================================
+=============================================
 
 1. Cause and fix
 ================

@@ -31,8 +31,9 @@ tracker SRAM's box (run [overflow8-01](runs/overflow8-01.rst)), its spares
 reach every cell within 279 um of wire (run [spares-02](runs/spares-02.rst)),
 and its hand-off files carry its level names. The bench of all four levels
 runs a case of 34 consecutive blocks with export holds, and the released
-levels' bench now runs the worst arrangement of boundaries too (run
-[blocks-01](runs/blocks-01.rst)). Release 1.2 stays at commit `4d3db3b`
+levels' bench now runs the worst arrangement of boundaries too, followed
+by the worst next block (runs [blocks-01](runs/blocks-01.rst) and
+[blocks-02](runs/blocks-02.rst)). Release 1.2 stays at commit `4d3db3b`
 (tag `release-1.2`, run [release-07](runs/release-07.rst)). Every figure
 below is that of run release-08 unless another run is named.
 
@@ -161,10 +162,14 @@ Open for the derivative:
   violation. The channel's overflow was a capacity fault of the flow and
   is gone (run [overflow8-01](runs/overflow8-01.rst), three attempts).
 - The consecutive-block case holds exports in 8 blocks of 16 with holds
-  of up to 58 cycles, shorter than the worst block's 186. With six cells
-  a second hold of over about 105 cycles in the block after the worst one
-  would stop the input; that figure is hand arithmetic and no bench
-  reaches it (run [blocks-01](runs/blocks-01.rst)).
+  of up to 58 cycles, shorter than the worst block's 186 (run
+  [blocks-01](runs/blocks-01.rst)). The worst two-block sequence, derived
+  from the channels' start times, runs in the worst-arrangement case: the
+  same partition's next burst holds 5 cycles with six cells and none with
+  eight, against the about 105 cycles that would stop the input with six
+  cells (run [blocks-02](runs/blocks-02.rst)). The derivation is hand
+  arithmetic; the bench runs the sequence it gives, not every table of
+  8-bit channels.
 - The export overlap check bounds the gap between the two runs (at most
   5 output cycles) and does not see the run queue; the review's test, a
   channel 0 word before the last channel 15 word, cannot occur in this RTL
