@@ -61,13 +61,14 @@ finish() {
     fi
 }
 
-# The two benches, with their coverage and mutants, take most of the time
-# and run beside the layout checks, six jobs each; the layout tools keep
-# their own four processors.
+# The two benches take most of the time and run beside the layout checks,
+# seven jobs each; the layout tools keep their own four processors. The
+# derivative's mutant check, on the same RTL built with eight cells, runs
+# in its sign-off (make signoff8) and not here.
 rm -f "$LOGS"/*.status
-begin signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants -j 6 \
+begin signoff-bench     signoff run signoff/xeng_top.toml --only lock,design,bench,coverage,mutants -j 7 \
                             --out build/checks/signoff_top
-begin signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,bench,coverage,mutants -j 6 \
+begin signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,bench,coverage -j 7 \
                             --out build/checks/signoff_top8
 
 # ----------------------------------------------------------------------
