@@ -11,7 +11,8 @@ Run release-08: release 1.3, the released design and the derivative
 ==========
 
 Release 1.3 fixes the derivative's outlines as locked goals, checks the
-throughput over consecutive blocks with export holds (run blocks-01),
+throughput over consecutive blocks with export holds and the worst
+two-block sequence (runs blocks-01 and blocks-02),
 takes the derivative top's global routing overflow from 231 to 79 (run
 overflow8-01), brings its spare cells within 279 um of wire (run
 spares-02), and hands the derivative off with file names that carry its
@@ -23,76 +24,102 @@ level names. The RTL is that of release 1.2.
 The main figures of all four levels were written to ``runs/signoff.csv``
 by the sign-off command with ``--record``: the derivative top's from its
 whole sign-off on the layout of run overflow8-01, and the bench figures of
-all four levels from bench-only runs with the new case. Both runs below
-started from clean clones of commit ``e4b78d8`` in folders beside the
-locked files, each with an empty build folder and an empty ``HOME``. They
-ran side by side, the released design on seven cores and the derivative on
-eight, each with its layout sessions pinned to four cores at four threads,
-so their layouts are those of the runs on four cores before.
+all four levels from bench-only runs with the new case. The two runs
+below started from clean clones of commit ``66ace2b`` (tag
+``release-1.3``) in folders beside the locked files, each with an empty
+build folder and an empty ``HOME``, with their layout sessions pinned to
+four cores at four threads, so their layouts are those of the runs on four
+cores before. The derivative's run started at 18:35 UTC on eight cores.
+The released design's run started at 21:11 UTC on the whole machine with
+eight sign-off jobs, beside the last steps of the other runs.
+
+Three earlier attempts did not make a whole record. A pair from commit
+``e4b78d8`` passed every step through the strict antenna deck at all four
+levels; then the derivative's kit comparison was killed after 1,428 s, by
+no step of the project, and the released run's later steps were lost
+when the session ended. A pair from commit ``fd11de4`` was stopped by
+hand after 22 minutes, when the worst-arrangement case gained the next
+block (run blocks-02). A first released run from ``66ace2b``, beside the
+derivative's run above, gave SIGNOFF PASS at ``xeng_part`` and
+``xeng_top`` and passed every step but one. Its kit comparison failed: a
+watcher script of the session, outside the project, held it (SIGSTOP) for
+34 minutes while the derivative's ran, its builds then counted 2,030 s
+against the comparison's limit of 3,600 s for builds and runs, which the
+remaining runs could not meet, and the session ended it by hand. That run
+is superseded by the released run below.
 
 3. Result
 =========
 
-All four levels gave SIGNOFF PASS under the release bars. Every step listed below passed. The steps after the strict antenna deck (the kit comparison, the four-state run, the long bench and its mutant, and the hand-off with its read-backs of both designs) had not ended when this record was written, so neither run has its closing line here and those steps are not claimed for this run. The derivative's hand-off and all its read-backs and negative cases passed on the same layout in this session's own build before the run. The
+All four levels gave SIGNOFF PASS under the release bars. The derivative's run passed all 30 of its steps. The released design's run below was still in progress when this record was written, and the steps listed for it are those it had passed by then; the first released run from this commit passed 29 of its 30 steps, all but the kit comparison (section 2). The
 released design's steps:
 
 .. code-block:: text
 
-   commit e4b78d8, CELLS 6
-   started 2026-12-24 14:52:25 UTC
+   commit 66ace2b, CELLS 6
+   started 2026-12-24 21:11:37 UTC
    PASS  part-layout (240 s)
-   PASS  part-signoff (1389 s)
+   PASS  part-signoff (1118 s)
    SIGNOFF PASS xeng_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  top-layout (356 s)
-   PASS  top-signoff (2557 s)
+   PASS  top-layout (420 s)
+   PASS  top-signoff (2407 s)
    SIGNOFF PASS xeng_top: 31 passed; not applicable: frozen, rebuilt, faults
-   PASS  flat-timing (92 s)
-   PASS  part-equivalence (48 s)
-   PASS  part-scan (4 s)
-   PASS  top-scan (30 s)
+   PASS  flat-timing (72 s)
+   PASS  part-equivalence (46 s)
+   PASS  part-scan (6 s)
+   PASS  top-scan (35 s)
    PASS  part-floorplan (5 s)
    PASS  top-floorplan (3 s)
    PASS  constraint-pairs (1 s)
-   PASS  part-current (11 s)
-   PASS  top-current (10 s)
+   PASS  part-current (13 s)
+   PASS  top-current (9 s)
    PASS  part-hold (1 s)
-   PASS  top-hold (1 s)
-   PASS  top-hold-negative (1 s)
-   PASS  antenna-negative (18 s)
-   PASS  part-spares (23 s)
+   PASS  top-hold (0 s)
+   PASS  top-hold-negative (2 s)
+   PASS  antenna-negative (16 s)
+   PASS  part-spares (17 s)
    PASS  top-spares (17 s)
-   PASS  spares-negative (170 s)
-   PASS  top-antenna (2287 s)
 
 The derivative's steps:
 
 .. code-block:: text
 
-   commit e4b78d8, CELLS 8
-   started 2026-12-24 14:52:25 UTC
-   PASS  part-layout (254 s)
-   PASS  part-signoff (1296 s)
+   commit 66ace2b, CELLS 8
+   started 2026-12-24 18:35:02 UTC
+   PASS  part-layout (202 s)
+   PASS  part-signoff (1124 s)
    SIGNOFF PASS xeng_part8: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  top-layout (335 s)
-   PASS  top-signoff (2347 s)
+   PASS  top-layout (373 s)
+   PASS  top-signoff (2310 s)
    SIGNOFF PASS xeng_top8: 31 passed; not applicable: frozen, rebuilt, faults
-   PASS  flat-timing (86 s)
-   PASS  part-equivalence (52 s)
-   PASS  part-scan (5 s)
-   PASS  top-scan (31 s)
-   PASS  part-floorplan (5 s)
-   PASS  top-floorplan (4 s)
-   PASS  constraint-pairs (1 s)
-   PASS  part-current (12 s)
+   PASS  flat-timing (66 s)
+   PASS  part-equivalence (39 s)
+   PASS  part-scan (3 s)
+   PASS  top-scan (17 s)
+   PASS  part-floorplan (3 s)
+   PASS  top-floorplan (3 s)
+   PASS  constraint-pairs (0 s)
+   PASS  part-current (11 s)
    PASS  top-current (8 s)
    PASS  part-hold (1 s)
    PASS  top-hold (0 s)
    PASS  top-hold-negative (1 s)
-   PASS  antenna-negative (21 s)
-   PASS  part-spares (24 s)
-   PASS  top-spares (19 s)
-   PASS  spares-negative (204 s)
-   PASS  top-antenna (2387 s)
+   PASS  antenna-negative (18 s)
+   PASS  part-spares (19 s)
+   PASS  top-spares (15 s)
+   PASS  spares-negative (213 s)
+   PASS  top-antenna (2623 s)
+   PASS  stream-compare (2939 s)
+   PASS  four-state (40 s)
+   PASS  seq-wrap (760 s)
+   PASS  seq-wrap-mutant (839 s)
+   PASS  handoff (103 s)
+   PASS  handoff-check (207 s)
+   PASS  handoff-negative (355 s)
+   PASS  clock-window (64 s)
+   PASS  window-negative (68 s)
+   ended 2026-12-24 22:02:06 UTC, 207 minutes
+   signoff steps: 30 passed, 0 failed
 
 The timing of each level by mode and corner, from the sign-off's reports,
 is listed below in ns (setup / hold).
@@ -138,16 +165,24 @@ The other figures of the four levels are listed below.
    worst, consecutive)                8.0         8.0          8.0         8.0
    =================================  ==========  ===========  ==========  ===========
 
-The six-cell partition and top were also rebuilt on this machine from
-commit ``4d3db3b`` of release 1.2. Their final netlists and DEF files are
-equal byte for byte to those of this run, so the released design's
-layouts are unchanged: the routing capacity change of run overflow8-01
-clips a box that does not reach the released channel, and the spare group
-of run spares-02 is added only with ``CELLS=8``.
+The six-cell partition and top were also rebuilt in this session from
+commit ``4d3db3b`` of release 1.2, through the final layout. Their
+synthesized and final netlists and final DEF files are equal byte for
+byte to those of the first released run from ``66ace2b``, so the
+released design's netlists and layouts are unchanged: the routing capacity
+change of run overflow8-01 clips a box that does not reach the released
+channel, and the spare group of run spares-02 is added only with
+``CELLS=8``. The derivative's hand-off folder holds only files named
+after its levels (``xeng_part8.gds``, ``xeng_top8_slow_1p08V_125C.lib``,
+``xeng_top8_shift_fast_1p32V_m40C.lib`` and so on, 30 files and the
+checksums).
 
-4. Not checked
-==============
+4. Not checked and open
+=======================
 
-The two runs shared the machine, so their step times are not comparable
-with those of release-07. Continuous integration was not timed at this
-commit (see the README).
+The runs shared the machine with each other, so their step times are not
+comparable with those of release-07. The kit comparison took 2,939 s of
+its limit of 3,600 s for builds and runs in the derivative's run and had not ended its own
+in the released run: since the bench gained its two worst-case runs, it
+simulates 44 runs at four jobs, and a loaded machine can take it past the
+limit. Continuous integration is timed in the README.

@@ -14,16 +14,17 @@ SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_r
 
 ## Release 1.3
 
-Release 1.3 is commit `e4b78d8`. From clean clones beside the locked
-limits, each with an empty build folder, `make signoff
+Release 1.3 is commit `66ace2b` (tag `release-1.3`). From clean clones
+beside the locked limits, each with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` and `make signoff8 SIGNOFF_FLAGS=--release` (run
 [release-08](runs/release-08.rst)) gave **SIGNOFF PASS at `xeng_part`,
 `xeng_top`, `xeng_part8` and `xeng_top8`** under the sign-off command's
 release bars. **Both designs are signed off** by the sign-off command.
-Of the project's own steps after the sign-offs, those through the strict
-antenna deck passed; the kit comparison, four-state run, long bench and
-hand-off steps of both runs had not ended when this README was written,
-so a whole passing `make signoff` of release 1.3 is not yet recorded. Release 1.3 keeps the RTL of release 1.2, and the released
+The derivative's run passed all 30 of its steps. The released design's
+first run from this commit passed 29 of its 30 steps; its kit comparison
+ran out of its own time limit after a watcher of the session had held it
+for 34 minutes, and a second released run from the same commit was still
+in progress when this README was written (see the record). Release 1.3 keeps the RTL of release 1.2, and the released
 design's netlists and layouts are equal byte for byte to release 1.2's,
 rebuilt on this machine. What changed is the derivative: its outlines are
 locked goals, its top's channel no longer loses routing capacity to the
@@ -112,7 +113,7 @@ with the suffix `_cells8`, and its outline goals are locked limits
 (`die_area_um2` at most 2,925,000 and 14,190,000 um2). It is signed off
 in release 1.3. The figures below are those of run
 [release-08](runs/release-08.rst) (`make signoff8
-SIGNOFF_FLAGS=--release`, commit `e4b78d8`) unless another run is named. The released design's
+SIGNOFF_FLAGS=--release`, commit `66ace2b`) unless another run is named. The released design's
 netlists are unchanged by the build choice: the six-cell partition, top
 and flat netlists of both kits are byte-equal to release 1.2's (run
 [cells-01](runs/cells-01.rst)).
@@ -232,8 +233,9 @@ partition and then on the top, runs the project's own checks on the
 signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
 It took 80 minutes on ten cores in run release-07. In run release-08 the
-released design's and the derivative's runs (`make signoff8`) ran side by
-side on seven and eight cores.
+derivative's run (`make signoff8`) took 207 minutes on eight cores beside
+other runs; its kit comparison alone took 2,939 s of that step's limit of
+3,600 s.
 
 The make variable `CELLS` chooses the build: 6, the default, gives the
 released levels `xeng_part` and `xeng_top`, and `CELLS=8` the derivative's
