@@ -214,15 +214,19 @@ top, the partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
 pairing of the IHP and sky130 constraints, and the strict antenna deck on
 its test layout. For the eight-cell derivative it adds the sign-off
-command's lock, design, bench, coverage and mutant checks on `xeng_top8`
+command's lock, design, bench and coverage checks on `xeng_top8`
 and the eight-cell partition's flow through global placement with its
 floorplan, equivalence and early checks. It prints one line a check and
 closes with the count of checks passed and failed. The two sign-off
-bench steps, which took 535 and 503 seconds of the 22.6 minutes at commit
-`e4b78d8`, now run in the background beside the layout checks with six
-jobs each. At commit `fd11de4` the test command passed all 13 checks in
-15.6 minutes (938 s) on a clean clone with an empty `HOME` and an
-otherwise idle machine; the bench steps took 931 and 935 s of it.
+bench steps run in the background beside the layout checks, seven jobs
+each; the derivative's mutant check runs in `make signoff8` and not in
+the test command. At commit `9ba068d` the test command passed all 13
+checks in 14.4 minutes (862 s) on a clean clone with an empty `HOME`,
+beside a release run's strict antenna deck; the released top's bench,
+coverage and mutant step took 858 s of it. With the derivative's mutant
+check included, it took 15.6 minutes on an idle machine at commit
+`fd11de4` and 20.4 minutes beside a release run's sign-off at commit
+`7adfc62`.
 
 The release is made by:
 
