@@ -97,6 +97,10 @@ limitations:
   In the partition the sign-off's check leaves 191 points to random
   cycles, and the project's own check proves the routed netlist equal to
   the RTL.
+- The kit comparison of `make signoff` now simulates 44 runs, since the
+  bench gained its two worst-case runs, and took 2,939 s of its own limit
+  of 3,600 s at four jobs in the derivative's release run; a loaded
+  machine can take it past the limit (run release-08).
 - The IR check counts the current that crosses a partition from one side
   to the other at neither level; an estimate by hand bounds the top's own
   drop at about 0.7 % against its 1.0 % share (run ir-01).
