@@ -51,7 +51,7 @@ is superseded by the released run below.
 3. Result
 =========
 
-All four levels gave SIGNOFF PASS under the release bars. The derivative's run passed all 30 of its steps. The released design's run below was still in progress when this record was written, and the steps listed for it are those it had passed by then; the first released run from this commit passed 29 of its 30 steps, all but the kit comparison (section 2). The
+All four levels gave SIGNOFF PASS under the release bars. Each of the two runs passed all 30 of its steps. The
 released design's steps:
 
 .. code-block:: text
@@ -79,6 +79,19 @@ released design's steps:
    PASS  antenna-negative (16 s)
    PASS  part-spares (17 s)
    PASS  top-spares (17 s)
+   PASS  spares-negative (172 s)
+   PASS  top-antenna (2417 s)
+   PASS  stream-compare (2518 s)
+   PASS  four-state (52 s)
+   PASS  seq-wrap (813 s)
+   PASS  seq-wrap-mutant (663 s)
+   PASS  handoff (89 s)
+   PASS  handoff-check (169 s)
+   PASS  handoff-negative (403 s)
+   PASS  clock-window (66 s)
+   PASS  window-negative (63 s)
+   ended 2026-12-25 00:29:10 UTC, 197 minutes
+   signoff steps: 30 passed, 0 failed
 
 The derivative's steps:
 
@@ -168,7 +181,7 @@ The other figures of the four levels are listed below.
 The six-cell partition and top were also rebuilt in this session from
 commit ``4d3db3b`` of release 1.2, through the final layout. Their
 synthesized and final netlists and final DEF files are equal byte for
-byte to those of the first released run from ``66ace2b``, so the
+byte to those of the first released run from ``66ace2b`` and of the released run of section 3, so the
 released design's netlists and layouts are unchanged: the routing capacity
 change of run overflow8-01 clips a box that does not reach the released
 channel, and the spare group of run spares-02 is added only with
@@ -182,7 +195,7 @@ checksums).
 
 The runs shared the machine with each other, so their step times are not
 comparable with those of release-07. The kit comparison took 2,939 s of
-its limit of 3,600 s for builds and runs in the derivative's run and had not ended its own
+its limit of 3,600 s for builds and runs in the derivative's run and 2,518 s
 in the released run: since the bench gained its two worst-case runs, it
 simulates 44 runs at four jobs, and a loaded machine can take it past the
-limit. Continuous integration is timed in the README.
+limit. Continuous integration was timed after this commit, at commit ``9ba068d``, where it took 14.4 minutes beside the released run's strict antenna deck (see the README).

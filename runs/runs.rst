@@ -94,7 +94,7 @@ and of global routing for routed runs.
    blocks-01        2026-12-24  both        bench                 -       -       -       -         -          -          consecutive-block case 8.000 cycles a beat at 6 and 8 cells; bench passes at 4 levels
    blocks-02        2026-12-24  both        bench                 -       -       -       -         -          -          worst two-block sequence in the worst-arrangement case, 8.000 at 6 and 8 cells
    release-08       2026-12-24  xeng_part   release make signoff  +1.100  0.000   +0.047  4         0          1,477,695  SIGNOFF PASS, release bars, commit 66ace2b; netlist equal to release 1.2
-   release-08       2026-12-24  xeng_top    release make signoff  +0.820  0.000   +0.077  36        0          1,055,809  SIGNOFF PASS, release 1.3; layout equal to release 1.2
+   release-08       2026-12-24  xeng_top    release make signoff  +0.820  0.000   +0.077  36        0          1,055,809  SIGNOFF PASS, release 1.3, 30 of 30 steps; layout equal to release 1.2
    release-08       2026-12-24  xeng_part8  release signoff8      +1.080  0.000   +0.067  0         0          1,509,468  SIGNOFF PASS, release bars, outline goal met
    release-08       2026-12-24  xeng_top8   release signoff8      +0.369  0.000   +0.049  79        0          1,051,707  SIGNOFF PASS, release 1.3, outline goal met, 30 of 30 steps
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

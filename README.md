@@ -20,11 +20,10 @@ SIGNOFF_FLAGS=--release` and `make signoff8 SIGNOFF_FLAGS=--release` (run
 [release-08](runs/release-08.rst)) gave **SIGNOFF PASS at `xeng_part`,
 `xeng_top`, `xeng_part8` and `xeng_top8`** under the sign-off command's
 release bars. **Both designs are signed off** by the sign-off command.
-The derivative's run passed all 30 of its steps. The released design's
-first run from this commit passed 29 of its 30 steps; its kit comparison
-ran out of its own time limit after a watcher of the session had held it
-for 34 minutes, and a second released run from the same commit was still
-in progress when this README was written (see the record). Release 1.3 keeps the RTL of release 1.2, and the released
+Each of the two runs passed all 30 of its steps. A first released run
+from the same commit passed 29 of its 30 steps; its kit comparison ran out
+of its own time limit after a watcher of the session had held it for 34
+minutes (see the record). Release 1.3 keeps the RTL of release 1.2, and the released
 design's netlists and layouts are equal byte for byte to release 1.2's,
 rebuilt on this machine. What changed is the derivative: its outlines are
 locked goals, its top's channel no longer loses routing capacity to the
@@ -242,7 +241,8 @@ signed-off databases, writes the hand-off views and reads them back. Each
 step prints PASS or FAIL, and the run ends with the count of steps passed.
 It took 80 minutes on ten cores in run release-07. In run release-08 the
 derivative's run (`make signoff8`) took 207 minutes on eight cores beside
-other runs; its kit comparison alone took 2,939 s of that step's limit of
+other runs, and the released design's 197 minutes with eight sign-off
+jobs; their kit comparisons took 2,939 s and 2,518 s of that step's limit of
 3,600 s.
 
 The make variable `CELLS` chooses the build: 6, the default, gives the
