@@ -958,7 +958,7 @@ not compare with the extraction.
 The top's IR figure treats each partition as one supply node that joins
 all of its TopMetal1 pins (run ir-01). The current that crosses a
 partition from one side to the other is therefore counted at neither
-level. An estimate by hand that leaves that path out bounds the top's own
+level. An estimate on paper that leaves that path out bounds the top's own
 drop at about 0.7 % with both edges fed, against 0.29 % from the solver
 (run release-07) and a share of 1.0 %.
 

@@ -179,7 +179,7 @@ are listed below.
    the same, simulated in the worst-arrangement run             186        143
    ===========================================================  =========  =========
 
-The rates and the first four holds are hand arithmetic from the RTL. At 8 cells
+The rates and the first four holds are arithmetic on the RTL, not simulation. At 8 cells
 the second and third holds lie within one cycle of the holds seen in
 simulation. The fourth is a bound, since the 8-bit export of the second
 partition ends before the burst has left. In the worst arrangement the burst of
@@ -203,7 +203,7 @@ The ingress holds the first beat of a block until each partition has freed a
 sample buffer, which a partition does when it loads its local channel 15. A
 block can therefore overrun 2048 cycles by about the time of its last two
 channels, less some 20 cycles, without stopping the input, and the next block
-makes the overrun up from its spare. This allowance is hand arithmetic. The
+makes the overrun up from its spare. This allowance is arithmetic, not simulation. The
 block times are simulated, and both the workload run and the worst-arrangement
 run measure 8.000 cycles a beat at both cell counts.
 
@@ -236,7 +236,7 @@ next one is buffered. With 6 cells the next block starts 95 cycles late and
 makes up 48 cycles a block. A second hold of more than about 105 cycles in the
 next block of the same partition would stop the input, against about 299
 with 8 cells, above the bound of 276 on any hold. These two thresholds are
-hand arithmetic.
+arithmetic, not simulation.
 
 Which hold can follow the worst one in the same partition follows from the
 start times of the two channels. A channel's mode is chosen at its

@@ -41,7 +41,7 @@ worst-arrangement case. The figures are listed below.
 With eight cells the worst block ends before the next one is buffered, so
 nothing carries over. With six cells the next block starts 95 cycles late,
 makes up 48 cycles a block, and the partition is on time after two blocks.
-By hand arithmetic, a second hold of more than about 105 cycles in the
+By arithmetic on the hold times, a second hold of more than about 105 cycles in the
 next block of the same partition would stop the input with six cells, and
 one of about 299 cycles with eight. A partition exports at 8 bits in at
 most CAPMAX blocks of 16, and the 8-bit counts that make the worst
@@ -89,7 +89,7 @@ the worst: the probes saw holds of up to 28 cycles with six cells and 58
 with eight, against 143 and 186 in ``worst_boundaries``. The two-block
 sequence with the worst hold followed by a further hold in the same
 partition was not found by the search, and the 105-cycle threshold at six
-cells is hand arithmetic, not simulated. A search over the channel tables
+cells is arithmetic, not simulated. A search over the channel tables
 against the simulator for the longest second hold was not done. No
 failure was found, so no item was added to ``signoff/pending``.
 

@@ -33,10 +33,10 @@ the next it falls by the difference of an 8-bit and a 4-bit channel.
    Quantity                                    CELLS = 8  CELLS = 6
    ==========================================  =========  =========
    a 4-bit channel, an 8-bit channel           60, 240    80, 320
-   offsets possible, by hand                   -60, 120,  -80, 160,
+   offsets possible, derived                   -60, 120,  -80, 160,
                                                300        400
    offset of the worst arrangement, simulated  107        141
-   offset in the next block, by hand           -60        -80
+   offset in the next block, derived           -60        -80
    ==========================================  =========  =========
 
 In the next block the burst starts before the export, so the worst
@@ -88,5 +88,5 @@ both cell counts. The sign-off's bench figures of the case
 (``bench_worst_cycles_per_beat``) are those of the release run
 (release-08). The sequence in which the worst block is followed by a hold
 of over 105 cycles in the same partition cannot occur by the derivation,
-which is hand arithmetic on the start times; the simulation covers the
+which is arithmetic on the start times; the simulation covers the
 sequence that the derivation gives, not every table of 8-bit channels.

@@ -103,8 +103,8 @@ y = 673.94 um on the east edge). The west pins alone carry the whole
 126 mA, at most 5.0 mA through one pin. The drop grows to 0.89 %, so the
 chip must feed both edges.
 
-4. Estimate by hand
-===================
+4. Estimate on paper
+====================
 
 A strap is 5211 um long and 6.0 um wide, at 0.0145 ohm per square, so
 it has 12.6 ohm from end to end. Each of the 34 ``VDD`` straps carries

@@ -36,7 +36,7 @@ differ.
 2. Setup
 ========
 
-Each mutant was applied by hand to its own copy of the RTL, in the named
+Each mutant was applied as a patch to its own copy of the RTL, in the named
 instance only, and the testbench was built with the same Verilator options
 as the sign-off bench (two-state, every bit starting at 1, the kit's SRAM
 models). All seven runs were made on each copy. Each copy also counted how

@@ -37,7 +37,7 @@ are those of the current commit.
 2. Setup
 ========
 
-Each mutant was applied by hand to its own copy of the RTL and switched on
+Each mutant was applied as a patch to its own copy of the RTL and switched on
 in ``u_part0`` only, through a start flag taken from the instance path.
 The testbench was built with the Verilator command line of the check
 (``--x-initial unique``, the kit's SRAM models, ``-DFUNCTIONAL``) and run as

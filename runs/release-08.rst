@@ -37,15 +37,15 @@ Three earlier attempts did not make a whole record. A pair from commit
 ``e4b78d8`` passed every step through the strict antenna deck at all four
 levels; then the derivative's kit comparison was killed after 1,428 s, by
 no step of the project, and the released run's later steps were lost
-when the session ended. A pair from commit ``fd11de4`` was stopped by
-hand after 22 minutes, when the worst-arrangement case gained the next
+when the session ended. A pair from commit ``fd11de4`` was stopped
+after 22 minutes, when the worst-arrangement case gained the next
 block (run blocks-02). A first released run from ``66ace2b``, beside the
 derivative's run above, gave SIGNOFF PASS at ``xeng_part`` and
 ``xeng_top`` and passed every step but one. Its kit comparison failed: a
 watcher script of the session, outside the project, held it (SIGSTOP) for
 34 minutes while the derivative's ran, its builds then counted 2,030 s
 against the comparison's limit of 3,600 s for builds and runs, which the
-remaining runs could not meet, and the session ended it by hand. That run
+remaining runs could not meet, and it was then stopped. That run
 is superseded by the released run below.
 
 3. Result

@@ -101,7 +101,7 @@ limitations:
   of 3,600 s at four jobs in the derivative's release run; a loaded
   machine can take it past the limit (run release-08).
 - The IR check counts the current that crosses a partition from one side
-  to the other at neither level; an estimate by hand bounds the top's own
+  to the other at neither level; an estimate on paper bounds the top's own
   drop at about 0.7 % against its 1.0 % share (run ir-01).
 
 ## Eight-cell derivative
