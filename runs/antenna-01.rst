@@ -21,8 +21,8 @@ partitions' pins on such nets, and the partition's abstract carries no
 antenna values, so the router's repair at the top cannot see the gates
 inside a partition. The top's flow puts an antenna diode beside each
 partition input and beside each gate that a partition drives
-(``flow/xeng_top/antenna_diodes.tcl``). A stricter deck had run once by
-hand on the merged GDS of the earlier layout top-04 and found no marker
+(``flow/xeng_top/antenna_diodes.tcl``). A stricter deck had run once outside
+the project's scripts on the merged GDS of the earlier layout top-04 and found no marker
 (run top-signoff-01, section 4), but neither that deck nor its run was
 part of the project, and the final layout had not been checked. This run
 checked the merged GDS of the final layout with a stricter deck that

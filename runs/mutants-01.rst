@@ -172,9 +172,9 @@ check's proof of 28 and 94 was still undecided at its time limit.
 4. Runs
 =======
 
-The hand runs are listed below. Every run ended with ``BENCH PASS``.
+The runs on patched copies are listed below. Every run ended with ``BENCH PASS``.
 
-.. table:: Hand runs on copies of the RTL (all seven runs each)
+.. table:: Runs on patched copies of the RTL (all seven runs each)
 
    ====================  ======  =======================================================
    Copy                  Passed  Activity of the change over the seven runs
@@ -233,7 +233,7 @@ in *Agate-XENG interface*, section 7.
 5. Not checked
 ==============
 
-* The hand runs started from all ones only, as the sign-off's mutant runs
+* The runs on patched copies started from all ones only, as the sign-off's mutant runs
   do. Random starts were not run on the mutant copies.
 * The reasons of section 3 are read from the RTL and were not proved by a
   tool. The monitors only show that the runs met the conditions they rest

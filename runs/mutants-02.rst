@@ -253,10 +253,10 @@ top's kept its figures.
 5. Runs
 =======
 
-The hand runs are listed below, summed over the seven runs of the bench.
+The runs on patched copies are listed below, summed over the seven runs of the bench.
 Every run ended with ``BENCH PASS``.
 
-.. table:: Hand runs on copies of the RTL (all seven runs each)
+.. table:: Runs on patched copies of the RTL (all seven runs each)
 
    ===============  ======  ==========================================================
    Copy             Passed  Activity of the change over the seven runs
@@ -301,7 +301,7 @@ The new run gave the results below.
 
 * The check's bench builds the mutated netlist as the module ``xeng_part``,
   so its mutants act in all four partitions, not only in ``u_part0``. The
-  hand copies switched the mutants on in ``u_part0`` only, and runs with
+  patched copies switched the mutants on in ``u_part0`` only, and runs with
   all four partitions mutated were not made.
 * Survivor 102 stays open. It can change an output, and no test reaches
   the state that it needs within the bench's limit of 30 seconds a run.
@@ -309,7 +309,7 @@ The new run gave the results below.
   words under a fixed pattern of output readiness, so a change of the
   partition's timing can move the run away from it. It was generated and
   run for the build of 6 cells only.
-* The hand runs started from all ones only. Random starts were not run.
+* The runs on patched copies started from all ones only. Random starts were not run.
 * Mutant 3 was not run with ``export_hold``, and mutant 102 only with the
   first version of its stall (3,000 cycles).
 * A stream of 2,064 blocks or more for survivor 102 was not run.

@@ -171,8 +171,8 @@ Open for the derivative:
   from the channels' start times, runs in the worst-arrangement case: the
   same partition's next burst holds 5 cycles with six cells and none with
   eight, against the about 105 cycles that would stop the input with six
-  cells (run [blocks-02](runs/blocks-02.rst)). The derivation is hand
-  arithmetic; the bench runs the sequence it gives, not every table of
+  cells (run [blocks-02](runs/blocks-02.rst)). The derivation is
+  arithmetic, not simulation; the bench runs the sequence it gives, not every table of
   8-bit channels.
 - The export overlap check bounds the gap between the two runs (at most
   5 output cycles) and does not see the run queue; the review's test, a
