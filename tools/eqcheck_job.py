@@ -24,6 +24,22 @@ def strip_outputs(text, top, ports):
     return text
 
 
+def tie_inputs(text, top, ties):
+    """Turns the named inputs of the top module into wires held at a value."""
+    start = re.search(r"^\s*module\s+%s\s*\(" % re.escape(top), text, re.M)
+    header_end = text.index(");", start.end())
+    header = text[start.end():header_end]
+    names = [name.strip() for name in header.split(",")]
+    kept = [name for name in names if name not in ties]
+    text = text[:start.end()] + ", ".join(kept) + text[header_end:]
+    for port, value in ties.items():
+        text, count = re.subn(r"^(\s*)input(\s+(?:wire\s+)?)%s\s*;" % re.escape(port),
+                              r"\1wire\2%s;\n\1assign %s = 1'b%s;" % (port, port, value), text, count=1, flags=re.M)
+        if count != 1:
+            raise SystemExit("no one-bit input %s in the netlist's top module" % port)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -38,12 +54,19 @@ def main():
     parser.add_argument("--reset-cycles", default="3")
     parser.add_argument("--remove", default="scan_out", help="outputs left out of both sides")
     parser.add_argument("--budget", default="1800", help="wall seconds")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="a library clock gate of the netlist may stand for a load enable of the reference")
+    parser.add_argument("--mode", default="replace", help="replace, or reset: both sides after the reset")
+    parser.add_argument("--tie", default="", help="NAME=VALUE inputs of the netlist alone, held, blank separated")
     args = parser.parse_args()
 
     inputs = os.path.join(args.work, "in")
     netlist = open(args.netlist).read()
     with open(os.path.join(inputs, "netlist.v"), "w") as out:
-        out.write(strip_outputs(netlist, args.top, args.remove.split()))
+        netlist = strip_outputs(netlist, args.top, args.remove.split())
+        if args.tie:
+            netlist = tie_inputs(netlist, args.top, dict(item.split("=") for item in args.tie.split()))
+        out.write(netlist)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"), dirs_exist_ok=True)
 
     # Macros are library cells here, compared at their pins
@@ -57,7 +80,7 @@ def main():
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: [%s]" % ", ".join("'%s'" % os.path.abspath(lib) for lib in args.lib),
-        "mode: replace",
+        "mode: %s" % args.mode,
         "golden_x: free",
         "coarse_cells: true",
         "clock: ['clk']",
@@ -70,6 +93,8 @@ def main():
         name, level = args.reset.split("=")
         lines.append("reset: {%s: %s}" % (name, level))
         lines.append("reset_cycles: %s" % args.reset_cycles)
+    if args.gates_as_enables:
+        lines.append("clock_gates: as_enables")
     if constants:
         lines.append("constants: {%s}" % ", ".join("%s: %s" % item for item in constants.items()))
     with open(os.path.join(args.work, "job.yaml"), "w") as job:

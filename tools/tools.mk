@@ -91,6 +91,22 @@ define equivalence
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
+# $(call module_equivalence,TOP,REFERENCE_SOURCES,LIBERTY,NETLIST,STAGES,WORK_DIR,RESET,MODE,TIES,CONSTANTS)
+# proves a synthesized module equal to a reference RTL, each clock gate of
+# the netlist read as the load enable that it stands for; TIES holds inputs
+# that only the netlist has, CONSTANTS inputs of both (NAME=VALUE)
+define module_equivalence
+	rm -rf $(6) && mkdir -p $(6)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  -o $(6)/in/reference.v $(2) > $(6)/reference.log 2>&1 \
+	  || { tail -20 $(6)/reference.log; exit 1; }
+	python3 $(EQCHECK_JOB) --top $(1) --reference $(6)/in/reference.v --netlist $(4) --remove "" \
+	  --stages $(5) --work $(6) --threads $(TOOL_THREADS) --reset "$(7)" --mode $(8) --tie "$(9)" --constants "$(10)" --gates-as-enables \
+	  $(foreach lib,$(3),--lib $(lib))
+	cd $$(realpath $(6)) && $(PINNED) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
