@@ -8,6 +8,8 @@ module xeng_skid #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    // Forces the clock gates open in shift; 0 where an instance leaves it open
+    input  logic             scan_en = 1'b0,
 
     input  logic             in_valid,
     output logic             in_ready,
@@ -44,13 +46,31 @@ module xeng_skid #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (move) begin
-            out_data <= skid_valid ? skid_data : in_data;
-        end
-        if (!move && take) begin
-            skid_data <= in_data;
-        end
+    // Data registers load through clock gates. The output register loads
+    // only with a word to show, so out_data holds while out_valid is low.
+    logic out_clk;
+    logic skid_clk;
+
+    xeng_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (move && (skid_valid || take)),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    xeng_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (!move && take),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        out_data <= skid_valid ? skid_data : in_data;
+    end
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= in_data;
     end
 
 endmodule

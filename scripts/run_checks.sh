@@ -77,6 +77,8 @@ begin signoff-bench8    signoff run signoff/xeng_top8.toml --only lock,design,be
 
 check unit-tests        python3 -m pytest -q tests
 check bank-bench        make --no-print-directory bank-bench
+check read-flag         make --no-print-directory read-flag-negative
+check module-equiv      make --no-print-directory module-equivalence
 
 # ----------------------------------------------------------------------
 # Layout through global placement

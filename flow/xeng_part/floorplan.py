@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--tree-repair", type=float, default=TREE_REPAIR,
                         help="growth of the cell area by clock tree, repair and spares, as a share")
     parser.add_argument("--core-width", type=float, help="keep this core width (um), so the band grows in height")
+    parser.add_argument("--core-height", type=float,
+                        help="with --core-width, keep this whole core outline (um) whatever the cell area")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -139,7 +141,12 @@ def main():
             sys.exit("floorplan: core width %.2f is below the floor of %.2f" % (core_width, min_width))
     else:
         core_width = snap(max(math.sqrt(core_area * ASPECT), min_width), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    if args.core_height:
+        if not args.core_width:
+            sys.exit("floorplan: --core-height needs --core-width")
+        core_height = snap(args.core_height, ROW_HEIGHT)
+    else:
+        core_height = snap(core_area / core_width, ROW_HEIGHT)
     band = core_height - buffer_height - bank_height - 2 * HALO
     if band <= 0:
         sys.exit("floorplan: no room between the macro rows")

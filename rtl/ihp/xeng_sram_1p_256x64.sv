@@ -9,15 +9,16 @@ module xeng_sram_1p_256x64 (
     input  logic        we,
     input  logic [7:0]  addr,
     input  logic [63:0] wr_data,
-    output logic [63:0] rd_data
+    output logic [63:0] rd_data,
+    input  logic        rd_take
 );
 
-    // Delay pin tied high as the datasheet asks
+    // Read enable only on a read; delay pin tied high as the datasheet asks
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (en),
         .A_WEN       (we),
-        .A_REN       (~we),
+        .A_REN       (en & ~we),
         .A_ADDR      (addr),
         .A_DIN       (wr_data),
         .A_DLY       (1'b1),
@@ -32,5 +33,9 @@ module xeng_sram_1p_256x64 (
         .A_BIST_DIN  (64'd0),
         .A_BIST_BM   (64'd0)
     );
+
+    // Simulation flags a load of read data on a cycle that follows no read
+    assert property (@(posedge clk) rd_take |-> $past(en && !we))
+        else $error("%m: read data taken after a cycle without a read");
 
 endmodule

@@ -8,6 +8,7 @@ module xeng_sram_2p_1024x32 (
     input  logic        rd_en,
     input  logic [9:0]  rd_addr,
     output logic [31:0] rd_data,
+    input  logic        rd_take,
     input  logic        wr_en,
     input  logic [9:0]  wr_addr,
     input  logic [31:0] wr_data
@@ -50,5 +51,9 @@ module xeng_sram_2p_1024x32 (
         .B_BIST_DIN  (32'd0),
         .B_BIST_BM   (32'd0)
     );
+
+    // Simulation flags a load of read data on a cycle that follows no read
+    assert property (@(posedge clk) rd_take |-> $past(rd_en))
+        else $error("%m: read data taken after a cycle without a read");
 
 endmodule

@@ -6,6 +6,8 @@
 module xeng_bank (
     input  logic                    clk,
     input  logic                    rst_n,
+    // Forces every clock gate open in shift; 0 where an instance leaves it open
+    input  logic                    scan_en = 1'b0,
 
     input  logic                    upd_valid,
     input  logic [9:0]              upd_addr,
@@ -45,16 +47,25 @@ module xeng_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (upd_valid) begin
-            a0_addr   <= upd_addr;
-            a0_re     <= upd_re;
-            a0_im     <= upd_im;
-            a0_mode   <= upd_mode;
-            a0_first  <= upd_first;
-            a0_export <= upd_export;
-            a0_dither <= upd_dither;
-        end
+    // Each stage's registers load through a clock gate on the valid of the
+    // stage before, which replaces their hold multiplexers
+    logic a0_clk;
+
+    xeng_clock_gate u_a0_gate (
+        .clk         (clk),
+        .enable      (upd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (a0_clk)
+    );
+
+    always_ff @(posedge a0_clk) begin
+        a0_addr   <= upd_addr;
+        a0_re     <= upd_re;
+        a0_im     <= upd_im;
+        a0_mode   <= upd_mode;
+        a0_first  <= upd_first;
+        a0_export <= upd_export;
+        a0_dither <= upd_dither;
     end
 
     // A first touch that exports nothing never reads, so block 0 reads no
@@ -67,11 +78,15 @@ module xeng_bank (
 
     assign rd_en = a0_valid && (!a0_first || a0_export);
 
+    // Read data is taken only on the cycle after a read
+    logic rd_take;
+
     xeng_sram_2p_1024x32 u_sram (
         .clk     (clk),
         .rd_en   (rd_en),
         .rd_addr (a0_addr),
         .rd_data (rd_data),
+        .rd_take (rd_take),
         .wr_en   (wr_en),
         .wr_addr (wr_addr),
         .wr_data (wr_data)
@@ -99,14 +114,30 @@ module xeng_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (a0_valid) begin
-            a1_addr   <= a0_addr;
-            a1_re     <= a0_mode ? 24'(a0_re) : {a0_re, 5'b0};
-            a1_im     <= a0_mode ? 24'(a0_im) : {a0_im, 5'b0};
-            a1_first  <= a0_first;
-            a1_export <= a0_export;
-            a1_dither <= a0_dither;
+    logic a1_clk;
+
+    xeng_clock_gate u_a1_gate (
+        .clk         (clk),
+        .enable      (a0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (a1_clk)
+    );
+
+    always_ff @(posedge a1_clk) begin
+        a1_addr   <= a0_addr;
+        a1_re     <= a0_mode ? 24'(a0_re) : {a0_re, 5'b0};
+        a1_im     <= a0_mode ? 24'(a0_im) : {a0_im, 5'b0};
+        a1_first  <= a0_first;
+        a1_export <= a0_export;
+        a1_dither <= a0_dither;
+    end
+
+    // A read issued in A0 gives its word in A1
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_take <= 1'b0;
+        end else begin
+            rd_take <= rd_en;
         end
     end
 
@@ -138,8 +169,19 @@ module xeng_bank (
     logic [3:0]             a2_base_sel;
     logic [31:0]            rd_q;
 
-    // Read data is captured with no logic ahead of the flop
-    always_ff @(posedge clk) begin
+    // Read data is captured with no logic ahead of the flop, and only on
+    // the cycle after a read. Without a read, rd_q is selected only as the
+    // old value of a first touch that exports nothing, which is unused.
+    logic rd_clk;
+
+    xeng_clock_gate u_rd_gate (
+        .clk         (clk),
+        .enable      (rd_take),
+        .test_enable (scan_en),
+        .gated_clk   (rd_clk)
+    );
+
+    always_ff @(posedge rd_clk) begin
         rd_q <= rd_data;
     end
 
@@ -153,22 +195,29 @@ module xeng_bank (
 
     // Selects in order res_q, res_d1, res_d2, rd_q; the base of a first
     // touch selects nothing and reads as zero.
-    always_ff @(posedge clk) begin
-        if (a1_valid) begin
-            a2_addr        <= a1_addr;
-            a2_export      <= a1_export;
-            a2_re          <= a1_re;
-            a2_im          <= a1_im;
-            a2_dither      <= a1_dither;
-            a2_old_sel[0]  <= hit1;
-            a2_old_sel[1]  <= hit2 && !hit1;
-            a2_old_sel[2]  <= hit3 && !hit2 && !hit1;
-            a2_old_sel[3]  <= !hit3 && !hit2 && !hit1;
-            a2_base_sel[0] <= hit1 && !a1_first;
-            a2_base_sel[1] <= hit2 && !hit1 && !a1_first;
-            a2_base_sel[2] <= hit3 && !hit2 && !hit1 && !a1_first;
-            a2_base_sel[3] <= !hit3 && !hit2 && !hit1 && !a1_first;
-        end
+    logic a2_clk;
+
+    xeng_clock_gate u_a2_gate (
+        .clk         (clk),
+        .enable      (a1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (a2_clk)
+    );
+
+    always_ff @(posedge a2_clk) begin
+        a2_addr        <= a1_addr;
+        a2_export      <= a1_export;
+        a2_re          <= a1_re;
+        a2_im          <= a1_im;
+        a2_dither      <= a1_dither;
+        a2_old_sel[0]  <= hit1;
+        a2_old_sel[1]  <= hit2 && !hit1;
+        a2_old_sel[2]  <= hit3 && !hit2 && !hit1;
+        a2_old_sel[3]  <= !hit3 && !hit2 && !hit1;
+        a2_base_sel[0] <= hit1 && !a1_first;
+        a2_base_sel[1] <= hit2 && !hit1 && !a1_first;
+        a2_base_sel[2] <= hit3 && !hit2 && !hit1 && !a1_first;
+        a2_base_sel[3] <= !hit3 && !hit2 && !hit1 && !a1_first;
     end
 
     logic [31:0] res_q;
@@ -249,11 +298,44 @@ module xeng_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The history registers load only with a valid stage behind them; the
+    // bypass selects each of them only while that stage is valid.
+    logic a3_clk;
+    logic d1_clk;
+    logic d2_clk;
+
+    xeng_clock_gate u_a3_gate (
+        .clk         (clk),
+        .enable      (a2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (a3_clk)
+    );
+
+    xeng_clock_gate u_d1_gate (
+        .clk         (clk),
+        .enable      (a3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (d1_clk)
+    );
+
+    xeng_clock_gate u_d2_gate (
+        .clk         (clk),
+        .enable      (d1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (d2_clk)
+    );
+
+    always_ff @(posedge a3_clk) begin
         res_q   <= result;
         a3_addr <= a2_addr;
+    end
+
+    always_ff @(posedge d1_clk) begin
         res_d1  <= res_q;
         d1_addr <= a3_addr;
+    end
+
+    always_ff @(posedge d2_clk) begin
         res_d2  <= res_d1;
     end
 
@@ -273,10 +355,17 @@ module xeng_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (a2_valid && a2_export) begin
-            exp_value <= old_value;
-        end
+    logic exp_clk;
+
+    xeng_clock_gate u_exp_gate (
+        .clk         (clk),
+        .enable      (a2_valid && a2_export),
+        .test_enable (scan_en),
+        .gated_clk   (exp_clk)
+    );
+
+    always_ff @(posedge exp_clk) begin
+        exp_value <= old_value;
     end
 
     assign busy = a0_valid || a1_valid || a2_valid || a3_valid || exp_valid;

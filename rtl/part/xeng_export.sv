@@ -114,9 +114,19 @@ module xeng_export
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (run_start) begin
-                info[info_wr] <= run_info;
+        // One gated clock an entry
+        for (genvar e = 0; e < 2; e++) begin : g_info
+            logic info_clk;
+
+            xeng_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (run_start && (info_wr == 1'(e))),
+                .test_enable (scan_en),
+                .gated_clk   (info_clk)
+            );
+
+            always_ff @(posedge info_clk) begin
+                info[e] <= run_info;
             end
         end
 
@@ -160,6 +170,7 @@ module xeng_export
     ) u_in_skid (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (exp_in_valid),
         .in_ready  (exp_in_ready),
         .in_data   (exp_in_data),
@@ -222,6 +233,7 @@ module xeng_export
     ) u_out_skid (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (pick_valid),
         .in_ready  (merge_ready),
         .in_data   (merge_data),

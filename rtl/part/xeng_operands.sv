@@ -114,10 +114,17 @@ module xeng_operands
         assign dither_now[13 - n] = block_now[n];
     end
 
-    always_ff @(posedge clk) begin
-        if (load_start) begin
-            next_info <= {dither_now, rd_desc, rd_chan};
-        end
+    logic info_clk;
+
+    xeng_clock_gate u_info_gate (
+        .clk         (clk),
+        .enable      (load_start),
+        .test_enable (scan_en),
+        .gated_clk   (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+        next_info <= {dither_now, rd_desc, rd_chan};
     end
 
     // ------------------------------------------------------------------
@@ -147,7 +154,8 @@ module xeng_operands
             .we      (write_here),
             .addr    (write_here ? buf_addr : {rd_chan, load_spectrum, load_entry}),
             .wr_data (buf_data),
-            .rd_data (buf_rd_data[b])
+            .rd_data (buf_rd_data[b]),
+            .rd_take (read1_valid && (read1_sel == 1'(b)))
         );
 
         // Read data is captured with no logic ahead of the flop

@@ -190,6 +190,7 @@ module xeng_part #(
     ) u_sequencer (
         .clk          (clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .hold         (hold),
         .next_ready   (next_ready),
         .next_info    (next_info),
@@ -248,6 +249,7 @@ module xeng_part #(
         xeng_bank u_bank (
             .clk        (clk),
             .rst_n      (reset_n),
+            .scan_en    (scan_en),
             .upd_valid  (upd_valid[h]),
             .upd_addr   (upd_addr[h]),
             .upd_re     (upd_re[h]),

@@ -10,6 +10,7 @@ module xeng_sequencer
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           scan_en,
 
     // Export stage is short of slots
     input  logic                           hold,
@@ -109,10 +110,17 @@ module xeng_sequencer
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (transfer) begin
-            current <= next_info;
-        end
+    logic current_clk;
+
+    xeng_clock_gate u_current_gate (
+        .clk         (clk),
+        .enable      (transfer),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+        current <= next_info;
     end
 
     // 8-bit steps run the planes hh, hl, lh, ll of each spectrum
@@ -193,13 +201,23 @@ module xeng_sequencer
 
     // The channel information follows its first results; the pipeline is
     // far shorter than a channel, so the current channel is still in place.
+    logic issued_clk;
+
+    xeng_clock_gate u_issued_gate (
+        .clk         (clk),
+        .enable      (cell_capture && (group2 == 5'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (issued_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (cell_capture) begin
             issue_group <= group2;
-            if (group2 == 5'd0) begin
-                issued <= current;
-            end
         end
+    end
+
+    always_ff @(posedge issued_clk) begin
+        issued <= current;
     end
 
     logic [5:0] slot;

@@ -126,10 +126,17 @@ module xeng_smp_writer (
     // Buffer write, two words an entry
     // ------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (is_sample && !wr_word[0]) begin
-            wr_hold <= word_data;
-        end
+    logic hold_clk;
+
+    xeng_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (is_sample && !wr_word[0]),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        wr_hold <= word_data;
     end
 
     assign buf_we   = is_sample && wr_word[0];

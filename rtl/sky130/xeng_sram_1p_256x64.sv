@@ -9,7 +9,8 @@ module xeng_sram_1p_256x64 (
     input  logic        we,
     input  logic [7:0]  addr,
     input  logic [63:0] wr_data,
-    output logic [63:0] rd_data
+    output logic [63:0] rd_data,
+    input  logic        rd_take
 );
 
     // Both halves on port 0; port 1 unused
@@ -40,5 +41,9 @@ module xeng_sram_1p_256x64 (
         .addr1  (8'd0),
         .dout1  ()
     );
+
+    // Simulation flags a load of read data on a cycle that follows no read
+    assert property (@(posedge clk) rd_take |-> $past(en && !we))
+        else $error("%m: read data taken after a cycle without a read");
 
 endmodule

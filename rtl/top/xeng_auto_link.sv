@@ -8,6 +8,8 @@ module xeng_auto_link #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    // Forces the clock gates open in shift; 0 where an instance leaves it open
+    input  logic        scan_en = 1'b0,
     input  logic        src_valid,
     input  logic [31:0] src_data,
     output logic        src_credit,
@@ -25,7 +27,18 @@ module xeng_auto_link #(
     assign ret_credit[0] = dst_credit;
 
     for (genvar i = 0; i < STAGES; i++) begin : g_stage
-        always_ff @(posedge clk) begin
+        // The data register loads only with a valid word, so the link holds
+        // its last word while no word passes
+        logic data_clk;
+
+        xeng_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (fwd_valid[i]),
+            .test_enable (scan_en),
+            .gated_clk   (data_clk)
+        );
+
+        always_ff @(posedge data_clk) begin
             fwd_data[i+1] <= fwd_data[i];
         end
 

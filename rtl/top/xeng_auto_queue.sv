@@ -55,9 +55,19 @@ module xeng_auto_queue #(
         assign pair_entry[i] = value;
     end
 
-    always_ff @(posedge clk) begin
-        if (push_header) begin
-            header_entry[header_wr] <= header;
+    // One gated clock a header entry
+    for (genvar e = 0; e < 2; e++) begin : g_header
+        logic header_clk;
+
+        xeng_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push_header && (header_wr == 1'(e))),
+            .test_enable (scan_en),
+            .gated_clk   (header_clk)
+        );
+
+        always_ff @(posedge header_clk) begin
+            header_entry[e] <= header;
         end
     end
 
@@ -80,10 +90,17 @@ module xeng_auto_queue #(
     assign pop_pair    = send && active && value_index[0];
     assign value_word  = value_index[0] ? pair_entry[pair_rd][63:32] : pair_entry[pair_rd][31:0];
 
-    always_ff @(posedge clk) begin
-        if (send) begin
-            link_data <= send_header ? {14'd0, header_entry[header_rd]} : value_word;
-        end
+    logic link_clk;
+
+    xeng_clock_gate u_link_gate (
+        .clk         (clk),
+        .enable      (send),
+        .test_enable (scan_en),
+        .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+        link_data <= send_header ? {14'd0, header_entry[header_rd]} : value_word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

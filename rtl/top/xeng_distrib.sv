@@ -75,12 +75,19 @@ module xeng_distrib #(
 
         assign pop = !fifo_empty[n];
 
-        always_ff @(posedge clk) begin
-            if (pop) begin
-                chain_dest[n] <= head[33];
-                chain_kind[n] <= head[32];
-                chain_data[n] <= head[31:0];
-            end
+        logic link_clk;
+
+        xeng_clock_gate u_link_gate (
+            .clk         (clk),
+            .enable      (pop),
+            .test_enable (scan_en),
+            .gated_clk   (link_clk)
+        );
+
+        always_ff @(posedge link_clk) begin
+            chain_dest[n] <= head[33];
+            chain_kind[n] <= head[32];
+            chain_data[n] <= head[31:0];
         end
 
         always_ff @(posedge clk or negedge rst_n) begin

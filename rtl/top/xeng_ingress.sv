@@ -231,14 +231,23 @@ module xeng_ingress (
     // Stream registers, copied while idle or waiting for the start
     // ==================================================================
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic stream_clk;
+
+    xeng_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      ((state == IDLE) || (state == WAIT)),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk or negedge rst_n) begin
         if (!rst_n) begin
             integ_blocks <= 15'd16;
             track_shift  <= 4'd4;
             burst_level  <= 16'hffff;
             gain_target  <= 16'd12;
             cap8         <= 3'(xeng_pkg::CAPMAX);
-        end else if ((state == IDLE) || (state == WAIT)) begin
+        end else begin
             integ_blocks <= axi_integ_blocks;
             track_shift  <= axi_track_shift;
             burst_level  <= axi_burst_level;

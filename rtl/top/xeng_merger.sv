@@ -63,6 +63,7 @@ module xeng_merger (
     ) u_north_skid (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (north_valid),
         .in_ready  (north_ready),
         .in_data   (north_data),
@@ -76,6 +77,7 @@ module xeng_merger (
     ) u_south_skid (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (south_valid),
         .in_ready  (south_ready),
         .in_data   (south_data),
@@ -161,13 +163,20 @@ module xeng_merger (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rx_pop && rx_is_header) begin
-            header_chan <= rx_data[5:0];
-            header_mode <= rx_data[6];
-            header_gain <= rx_data[9:7];
-            header_seq  <= rx_data[17:10];
-        end
+    logic header_clk;
+
+    xeng_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (rx_pop && rx_is_header),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+        header_chan <= rx_data[5:0];
+        header_mode <= rx_data[6];
+        header_gain <= rx_data[9:7];
+        header_seq  <= rx_data[17:10];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -213,10 +222,17 @@ module xeng_merger (
 
     assign out_fifo_pop = !out_fifo_empty && (!out_valid || out_ready);
 
-    always_ff @(posedge clk) begin
-        if (out_fifo_pop) begin
-            out_data <= out_fifo_data;
-        end
+    logic port_clk;
+
+    xeng_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (out_fifo_pop),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        out_data <= out_fifo_data;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

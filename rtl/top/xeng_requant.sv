@@ -75,7 +75,17 @@ module xeng_requant (
     assign phase_wrap = (phase == 14'(integ_blocks - 15'd1));
     assign phase_next = phase_wrap ? '0 : phase + 1'b1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The boundary registers load through one gate at a start or a block end
+    logic boundary_clk;
+
+    xeng_clock_gate u_boundary_gate (
+        .clk         (clk),
+        .enable      (stream_start || block_end),
+        .test_enable (scan_en),
+        .gated_clk   (boundary_clk)
+    );
+
+    always_ff @(posedge boundary_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase         <= '0;
             wrapped       <= 1'b0;
@@ -92,7 +102,7 @@ module xeng_requant (
             hit           <= 1'b0;
             hit_export    <= 1'b0;
             hit_slot      <= '0;
-        end else if (block_end) begin
+        end else begin
             phase <= phase_next;
             if (phase_wrap) begin
                 wrapped       <= 1'b1;
@@ -116,12 +126,21 @@ module xeng_requant (
 
     // Sequence numbers count exported integrations per slot
     for (genvar n = 0; n < 16; n++) begin : g_seq
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic seq_clk;
+
+        xeng_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stream_start || (block_end && hit_export && (hit_slot == 4'(n)))),
+            .test_enable (scan_en),
+            .gated_clk   (seq_clk)
+        );
+
+        always_ff @(posedge seq_clk or negedge rst_n) begin
             if (!rst_n) begin
                 seq[n] <= '0;
             end else if (stream_start) begin
                 seq[n] <= '0;
-            end else if (block_end && hit_export && (hit_slot == 4'(n))) begin
+            end else begin
                 seq[n] <= seq[n] + 1'b1;
             end
         end
@@ -199,18 +218,17 @@ module xeng_requant (
         held_data <= beat_data;
     end
 
-    always_ff @(posedge clk) begin
-        if (handover) begin
-            held_chan        <= beat_chan;
-            held_spectrum0   <= (beat_spectrum == 2'd0);
-            held_zero        <= beat_zero;
-            held_first_block <= beat_first_block;
-            held_boundary    <= beat_boundary;
-            held_export      <= beat_export;
-            held_mode        <= beat_mode;
-            held_gain        <= beat_gain;
-            held_seq         <= beat_seq;
-        end
+    // The beat's fields load on the words' gate
+    always_ff @(posedge data_clk) begin
+        held_chan        <= beat_chan;
+        held_spectrum0   <= (beat_spectrum == 2'd0);
+        held_zero        <= beat_zero;
+        held_first_block <= beat_first_block;
+        held_boundary    <= beat_boundary;
+        held_export      <= beat_export;
+        held_mode        <= beat_mode;
+        held_gain        <= beat_gain;
+        held_seq         <= beat_seq;
     end
 
     // ==================================================================
@@ -253,12 +271,30 @@ module xeng_requant (
         end
     end
 
+    // One gated clock a channel's table entry; a start takes precedence
+    for (genvar c = 0; c < 64; c++) begin : g_table
+        logic table_clk;
+
+        xeng_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!stream_start && decide && held_boundary && (held_chan == 6'(c))),
+            .test_enable (scan_en),
+            .gated_clk   (table_clk)
+        );
+
+        always_ff @(posedge table_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                mode_table[c] <= 1'b0;
+                gain_table[c] <= '0;
+            end else begin
+                mode_table[c] <= new_mode;
+                gain_table[c] <= new_gain;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mode_table <= '0;
-            for (int c = 0; c < 64; c++) begin
-                gain_table[c] <= '0;
-            end
             for (int p = 0; p < 4; p++) begin
                 count8[p] <= '0;
             end
@@ -267,9 +303,7 @@ module xeng_requant (
                 count8[p] <= '0;
             end
         end else if (decide && held_boundary) begin
-            mode_table[held_chan] <= new_mode;
-            gain_table[held_chan] <= new_gain;
-            count8[held_part]     <= others8 + 3'(new_mode);
+            count8[held_part] <= others8 + 3'(new_mode);
         end
     end
 

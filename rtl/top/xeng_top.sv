@@ -195,6 +195,7 @@ module xeng_top (
     xeng_tracker u_tracker (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .track_shift      (track_shift),
         .take             (take),
         .beat_chan        (beat_chan),
@@ -244,6 +245,7 @@ module xeng_top (
     xeng_auto_link u_auto_link (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .src_valid  (auto_src_valid),
         .src_data   (auto_src_data),
         .src_credit (auto_src_credit),

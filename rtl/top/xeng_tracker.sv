@@ -6,6 +6,7 @@
 module xeng_tracker (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic [3:0]   track_shift,
 
@@ -135,10 +136,44 @@ module xeng_tracker (
     logic [31:0] auto_q_low;
     logic [31:0] auto_q_high;
 
-    // Read data straight into flops placed at the macro pins
-    always_ff @(posedge clk) begin
+    // Read data straight into flops placed at the macro pins, loaded only on
+    // the cycle after a read. Without a read the first touch ignores the old
+    // power, and a boundary that exports nothing ignores the old sum.
+    logic power_take;
+    logic auto_take;
+    logic power_clk;
+    logic auto_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_take <= 1'b0;
+            auto_take  <= 1'b0;
+        end else begin
+            power_take <= power_read;
+            auto_take  <= auto_read;
+        end
+    end
+
+    xeng_clock_gate u_power_gate (
+        .clk         (clk),
+        .enable      (power_take),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    xeng_clock_gate u_auto_gate (
+        .clk         (clk),
+        .enable      (auto_take),
+        .test_enable (scan_en),
+        .gated_clk   (auto_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
         power_q_low  <= power_rd_low;
         power_q_high <= power_rd_high;
+    end
+
+    always_ff @(posedge auto_clk) begin
         auto_q_low   <= auto_rd_low;
         auto_q_high  <= auto_rd_high;
     end
@@ -198,6 +233,7 @@ module xeng_tracker (
         .rd_en   (power_read),
         .rd_addr (read_addr),
         .rd_data (power_rd_low),
+        .rd_take (power_take),
         .wr_en   (s3_valid),
         .wr_addr (write_addr),
         .wr_data (s3_power_low)
@@ -208,6 +244,7 @@ module xeng_tracker (
         .rd_en   (power_read),
         .rd_addr (read_addr),
         .rd_data (power_rd_high),
+        .rd_take (power_take),
         .wr_en   (s3_valid),
         .wr_addr (write_addr),
         .wr_data (s3_power_high)
@@ -218,6 +255,7 @@ module xeng_tracker (
         .rd_en   (auto_read),
         .rd_addr (read_addr),
         .rd_data (auto_rd_low),
+        .rd_take (auto_take),
         .wr_en   (s3_valid),
         .wr_addr (write_addr),
         .wr_data (s3_auto_low)
@@ -228,6 +266,7 @@ module xeng_tracker (
         .rd_en   (auto_read),
         .rd_addr (read_addr),
         .rd_data (auto_rd_high),
+        .rd_take (auto_take),
         .wr_en   (s3_valid),
         .wr_addr (write_addr),
         .wr_data (s3_auto_high)
