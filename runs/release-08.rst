@@ -42,8 +42,8 @@ after 22 minutes, when the worst-arrangement case gained the next
 block (run blocks-02). A first released run from ``66ace2b``, beside the
 derivative's run above, gave SIGNOFF PASS at ``xeng_part`` and
 ``xeng_top`` and passed every step but one. Its kit comparison failed: a
-watcher script of the session, outside the project, held it (SIGSTOP) for
-34 minutes while the derivative's ran, its builds then counted 2,030 s
+process outside the project suspended the step (SIGSTOP) for 34
+minutes while the derivative's ran, its builds then counted 2,030 s
 against the comparison's limit of 3,600 s for builds and runs, which the
 remaining runs could not meet, and it was then stopped. That run
 is superseded by the released run below.

@@ -88,7 +88,13 @@ step top-antenna        make --no-print-directory top-antenna
 # Kit comparison, four-state run and the long bench run
 # ----------------------------------------------------------------------
 
-step stream-compare     make --no-print-directory stream-compare
+# The kit comparison simulates 44 runs: eight at a time, on cores of its own
+# for each cell count, so that both release runs can go side by side
+case $CELLS in
+    6) STREAM_CPUS=0-7 ;;
+    8) STREAM_CPUS=7-14 ;;
+esac
+step stream-compare     make --no-print-directory stream-compare TOOL_THREADS=8 TOOL_CPUS=$STREAM_CPUS
 step four-state         make --no-print-directory four-state
 step seq-wrap           make --no-print-directory seq-wrap-bench
 step seq-wrap-mutant    make --no-print-directory seq-wrap-mutant

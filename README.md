@@ -22,8 +22,8 @@ SIGNOFF_FLAGS=--release` and `make signoff8 SIGNOFF_FLAGS=--release` (run
 release bars. **Both designs are signed off** by the sign-off command.
 Each of the two runs passed all 30 of its steps. A first released run
 from the same commit passed 29 of its 30 steps; its kit comparison ran out
-of its own time limit after a watcher of the session had held it for 34
-minutes (see the record). Release 1.3 keeps the RTL of release 1.2, and the released
+of its own time limit after a process outside the project had suspended
+it for 34 minutes (see the record). Release 1.3 keeps the RTL of release 1.2, and the released
 design's netlists and layouts are equal byte for byte to release 1.2's,
 rebuilt on this machine. What changed is the derivative: its outlines are
 locked goals, its top's channel no longer loses routing capacity to the
