@@ -20,11 +20,14 @@ release 1.1 against the released design and its budgets (findings B1 to
 B5), and a fourth the plan of release 1.2 against release 1.1, its
 scripts and the sign-off command's notes (findings C1 to C5). A fifth
 read the plan of the eight-cell derivative against the requirements and
-release 1.2 (findings D1 to D5). Every fix of the first two reviews is now
+release 1.2 (findings D1 to D5), and a sixth the power-recovery plan of
+release 1.4 against the requirements, the plan and the kit's SRAM and cell
+Liberty (findings E1 to E4). Every fix of the first two reviews is now
 part of the *Agate-XENG plan* or the *Agate-XENG interface*, the fixes of
 the third and fourth are in the constraints, the flow and the hand-off,
-those of the fifth in the build, the testbench and the plan, and no
-requirement was eased.
+those of the fifth in the build, the testbench and the plan, those of the
+sixth in the RTL, the memory wrappers, the floorplan and the plan's
+section 15, and no requirement was eased.
 
 The findings are summarized in the table below.
 
@@ -113,6 +116,22 @@ The findings are summarized in the table below.
          cells, since a partition no longer runs                 local channel 15 export, and the bench fails      the hold taken out it fails in every
          behind the input                                        unless local channel 0 of the next block          partition
                                                                  follows within 5 output cycles
+   E1    a read enable limited to "one read an update  high      only the first block after a start writes         the sign-off's testbench at both cell counts
+         except the first touch" drops the read of                without reading; every capture register of        with the flag in each memory wrapper; the
+         every integration's first update, which                  macro read data loads only on the cycle after     kit comparison; ``make read-flag-negative``
+         exports the old word, so 120 exported words              a read, and both kits' wrappers flag a load       (the flag fails a bank that takes data after
+         are wrong                                                after a cycle without a read                       a first touch without a read)
+   E2    a gate whose enable never falls in the        high      gates are added and none removed; each replaces   ``make module-equivalence`` (power-02): 10
+         workload looks removable, but without it a               a hold multiplexer or loads a valid stage, and    modules proven equal to release 1.3 with
+         gap in the input advances the tracker's                  its enable comes from registers that a reset      each gate read as an enable, three more on
+         path counter                                             sets                                              every valid word; the locked runs with
+                                                                                                                    gaps, stops, restarts and each reset
+   E3    the plan gave no area budget, while the       high      outlines locked at release 1.3's; gates paid      cell area and utilization of every layout
+         outlines are locked and the partition routes             for by the multiplexers they take over; cell      beside release 1.3's (power-02): cell area
+         at 54.1 %                                                area and hold reported at every layout            fell, utilization 0.6 points below
+   E4    the sample buffer floor counted 16 words for  low       floor given per mode, 8 words for a 4-bit         access counts against the floor per macro
+         every channel, where a 4-bit channel needs 8             channel and 16 for an 8-bit one (plan, section    (power-01): 74 writes and 74 reads a block
+                                                                  15)                                               a buffer, at the floor
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review
@@ -561,7 +580,58 @@ and with the hold taken out every partition fails with 69 to 84. With the
 hold, partition mutant 95, which overwrites the run queue, gives unexpected
 words.
 
-7. Checked and found sound
+7. Power-recovery review
+========================
+
+7.1 E1, export reads of the accumulate banks
+--------------------------------------------
+
+At ``K = 16`` channel 0 of ``u_part0`` reaches its boundary at block 32, and
+each of its 120 updates in that block must read the old accumulator to
+export it. The bank reads whenever an update is not a first touch, or is a
+first touch that exports (``rd_en = a0_valid && (!a0_first || a0_export)``),
+so only block 0 after a start writes without reading. The capture register
+``rd_q`` now loads through a gate on ``rd_take``, the read enable one cycle
+later, and the operand buffers' and the tracker's capture registers load
+the same way. Each memory wrapper of both kits has a port ``rd_take`` and an
+assertion that a take follows a cycle with a read. ``make
+read-flag-negative`` applies a patch that makes the bank take data after
+every update, and the bank's bench then fails with the flag's message.
+
+7.2 E2, gates whose enable never falls in the workload
+------------------------------------------------------
+
+No gate was removed. Each new gate either replaces the hold multiplexer of
+its registers (the gate's enable is the old load enable) or loads a
+pipeline stage, history register or link only on its valid. The module
+equivalence runs prove ten modules equal to release 1.3 with each gate read
+as a load enable, and three more (skid buffer, autocorrelation link, export
+stage) equal on every word that leaves them while valid; the bank and the
+tracker differ from release 1.3 only in values that no output uses (macro
+pins while the port is disabled), which the program compares, so they rest
+on the locked runs with input gaps (``k17``, ``restart``), stops and restarts
+(``control``, ``restart``) and each reset (``core_reset``, ``axi_reset``,
+``resets``). One run found a fault of the new RTL before any layout: a
+table entry loaded on a decision in the cycle of a start, which release 1.3
+does not do; the gate's enable now excludes the start.
+
+7.3 E3, area within the locked outlines
+---------------------------------------
+
+The floorplan script now takes the whole core outline of release 1.3 for
+both cell counts. The gates took over more multiplexer area than they and
+their enable logic cost, so the partition's cell area fell and its
+utilization with it (run power-02).
+
+7.4 E4, sample buffer floor
+---------------------------
+
+The plan's section 15 gives the floor per mode. The workload's share of
+cycles with each buffer enabled, 0.0718, gives 74 writes and 74 reads a
+block a buffer over the whole run, at the floor of 76 and 76 in a steady
+block.
+
+8. Checked and found sound
 ==========================
 
 The reviews also recomputed the following and found no fault: macro sizes,

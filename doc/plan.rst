@@ -1039,3 +1039,58 @@ flow through global placement with an equivalence proof of that netlist, and
 the floorplan check. The full rebuild and sign-off of both levels runs outside
 it. Figures of runs are recorded in the run table, and those that rest on an
 abstract or typical-only SRAM view are marked as estimates.
+
+15. Power at the workload
+=========================
+
+Power is judged on the sign-off's figure for the workload run of the
+testbench, at the typical corner, with parasitics of the routed layout and
+activity from a zero-delay simulation of the final netlist. The top's
+figure counts each partition with the partition's own figure. Glitch power
+is not in the figure.
+
+The SRAM accesses that the function needs set a floor. The energies below
+are those of the kit's typical Liberty for an access of one port.
+
+.. table:: Accesses that the function needs
+
+   ====================  =========  ==========  ==========================================
+   Macro                 Read (pJ)  Write (pJ)  Accesses a block of 2048 cycles
+   ====================  =========  ==========  ==========================================
+   bank, 2P 1024x32      48.3       58.9        one write an update and one read an
+                                                update, except in the first block after a
+                                                start, which writes without reading; the
+                                                first update of every later integration
+                                                reads the word to export it. At ``K = 16``
+                                                a partition makes 1920 updates a block in
+                                                the six-cell workload, 960 a bank.
+   sample buffer,        49.6       63.4        8 words a block for a 4-bit channel and
+   1P 256x64                                    16 for an 8-bit one, each written once and
+                                                read once an operand load: 152 writes and
+                                                152 reads a block a partition with three
+                                                8-bit and ten 4-bit channels, shared by
+                                                the two buffers in turn.
+   tracker, 2P 512x32    36.0       42.3        eight reads and eight writes a beat in each
+                                                macro; at one beat each 8 cycles, one read
+                                                and one write a cycle.
+   ====================  =========  ==========  ==========================================
+
+Every macro enable is asserted only for an access that the function uses.
+The read data of a macro is used only on the cycle after a read, so the
+register that captures it loads only then, and each kit's memory wrapper
+flags in simulation a load of read data that follows a cycle without a
+read.
+
+Registers that load on an enable are clocked through ``xeng_clock_gate``,
+which takes the place of the register's hold multiplexer, so that a wrong
+gate enable changes an output word. Gates are added by enable group (a
+pipeline stage on its valid, a table entry on its write, a stream register
+on its copy) and are not removed where their enable stays high in the
+workload, since a gap in the input, a stop or a reset lowers it. The data
+registers of a chain link, a skid buffer and an export port hold their last
+word while their valid is low. Every gate is forced open by ``scan_en`` in
+``shift``, and its enable comes from registers that a reset sets, so its
+state is defined one cycle after either reset. The outlines do not change
+with the cell area: the partition's core is 2158.56 x 1270.08 um (2158.56 x
+1319.22 um with eight cells), and the top's width is set by its west
+column.
