@@ -38,6 +38,40 @@ step() {
     fi
 }
 
+# A step started in the background; finish NAME reports it like step
+declare -A started
+begin() {
+    local name=$1
+    shift
+    rm -f "$LOGS/$name.status"
+    (
+        start=$SECONDS
+        "$@" > "$LOGS/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" > "$LOGS/$name.status"
+    ) &
+    started[$name]=$!
+}
+
+finish() {
+    local name=$1 status seconds
+    wait "${started[$name]}"
+    if [ -r "$LOGS/$name.status" ]; then
+        read -r status seconds < "$LOGS/$name.status"
+    else
+        status=1
+        seconds=-
+    fi
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($seconds s), last lines of $LOGS/$name.log:"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
 # The verdict line of a sign-off run
 verdict() {
     grep -h "^SIGNOFF" "$LOGS/$1.log" || echo "no verdict line in $LOGS/$1.log"
@@ -55,6 +89,22 @@ step part-signoff       signoff run signoff/$PART.toml -j "$CORES" $FLAGS --out 
 verdict part-signoff
 
 # ----------------------------------------------------------------------
+# Kit comparison and the long bench runs, beside the rest
+# ----------------------------------------------------------------------
+
+# These read the RTL and flat netlists of their own, not the layouts, so
+# they run in the background from here on. The kit comparison simulates
+# 44 runs: eight at a time, on cores of its own for each cell count, so
+# that both release runs can go side by side.
+case $CELLS in
+    6) STREAM_CPUS=0-7;  BENCH_CPUS=12-13 ;;
+    8) STREAM_CPUS=7-14; BENCH_CPUS=10-11 ;;
+esac
+begin stream-compare    make --no-print-directory stream-compare TOOL_THREADS=8 TOOL_CPUS=$STREAM_CPUS
+begin seq-wrap          make --no-print-directory seq-wrap-bench TOOL_CPUS=$BENCH_CPUS
+begin seq-wrap-mutant   make --no-print-directory seq-wrap-mutant TOOL_CPUS=$BENCH_CPUS
+
+# ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
 
@@ -66,6 +116,8 @@ verdict top-signoff
 # Own checks on the signed-off databases
 # ----------------------------------------------------------------------
 
+# The strict antenna deck reads the merged GDS alone and takes longest
+begin top-antenna       make --no-print-directory top-antenna
 step flat-timing        make --no-print-directory flat-timing
 step part-equivalence   make --no-print-directory part-final-equivalence
 step part-scan          make --no-print-directory part-scan-sim
@@ -82,22 +134,7 @@ step antenna-negative   make --no-print-directory antenna-negative
 step part-spares        make --no-print-directory spare-cells LEVEL=xeng_part
 step top-spares         make --no-print-directory spare-cells LEVEL=xeng_top
 step spares-negative    make --no-print-directory spare-cells-negative LEVEL=xeng_top
-step top-antenna        make --no-print-directory top-antenna
-
-# ----------------------------------------------------------------------
-# Kit comparison, four-state run and the long bench run
-# ----------------------------------------------------------------------
-
-# The kit comparison simulates 44 runs: eight at a time, on cores of its own
-# for each cell count, so that both release runs can go side by side
-case $CELLS in
-    6) STREAM_CPUS=0-7 ;;
-    8) STREAM_CPUS=7-14 ;;
-esac
-step stream-compare     make --no-print-directory stream-compare TOOL_THREADS=8 TOOL_CPUS=$STREAM_CPUS
 step four-state         make --no-print-directory four-state
-step seq-wrap           make --no-print-directory seq-wrap-bench
-step seq-wrap-mutant    make --no-print-directory seq-wrap-mutant
 
 # ----------------------------------------------------------------------
 # Hand-off views from the signed-off databases, read back
@@ -108,6 +145,15 @@ step handoff-check      make --no-print-directory handoff-check
 step handoff-negative   make --no-print-directory handoff-check-negative
 step clock-window       make --no-print-directory handoff-clock-paths
 step window-negative    make --no-print-directory handoff-clock-paths-negative
+
+# ----------------------------------------------------------------------
+# Steps of the background
+# ----------------------------------------------------------------------
+
+finish top-antenna
+finish stream-compare
+finish seq-wrap
+finish seq-wrap-mutant
 
 echo
 echo "ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC, $(( ($(date -u +%s) - begin) / 60 )) minutes"
