@@ -97,8 +97,8 @@ verdict part-signoff
 # 44 runs: eight at a time, on cores of its own for each cell count, so
 # that both release runs can go side by side.
 case $CELLS in
-    6) STREAM_CPUS=0-7;  BENCH_CPUS=12-13 ;;
-    8) STREAM_CPUS=7-14; BENCH_CPUS=10-11 ;;
+    6) STREAM_CPUS=0-7;  BENCH_CPUS=12-13; ANTENNA_CPUS=8-11 ;;
+    8) STREAM_CPUS=7-14; BENCH_CPUS=10-11; ANTENNA_CPUS=3-6 ;;
 esac
 begin stream-compare    make --no-print-directory stream-compare TOOL_THREADS=8 TOOL_CPUS=$STREAM_CPUS
 begin seq-wrap          make --no-print-directory seq-wrap-bench TOOL_CPUS=$BENCH_CPUS
@@ -109,6 +109,9 @@ begin seq-wrap-mutant   make --no-print-directory seq-wrap-mutant TOOL_CPUS=$BEN
 # ----------------------------------------------------------------------
 
 step top-layout         make --no-print-directory top-final top-final-picture
+
+# The strict antenna deck reads the merged GDS alone and takes longest
+begin top-antenna       make --no-print-directory top-antenna TOOL_CPUS=$ANTENNA_CPUS
 step top-signoff        signoff run signoff/$TOP.toml -j "$CORES" $FLAGS --out build/signoff/$TOP
 verdict top-signoff
 
@@ -116,8 +119,6 @@ verdict top-signoff
 # Own checks on the signed-off databases
 # ----------------------------------------------------------------------
 
-# The strict antenna deck reads the merged GDS alone and takes longest
-begin top-antenna       make --no-print-directory top-antenna
 step flat-timing        make --no-print-directory flat-timing
 step part-equivalence   make --no-print-directory part-final-equivalence
 step part-scan          make --no-print-directory part-scan-sim
