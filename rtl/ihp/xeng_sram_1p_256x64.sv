@@ -34,8 +34,10 @@ module xeng_sram_1p_256x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // Simulation flags a load of read data on a cycle that follows no read
-    assert property (@(posedge clk) rd_take |-> $past(en && !we))
+    // Simulation flags a load of read data on a cycle that follows no read.
+    // Written from the cycle without a read, so the first clock edge, which
+    // has no cycle before it, is never judged.
+    assert property (@(posedge clk) !(en && !we) |=> !rd_take)
         else $error("%m: read data taken after a cycle without a read");
 
 endmodule

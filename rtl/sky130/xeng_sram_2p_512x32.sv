@@ -29,8 +29,10 @@ module xeng_sram_2p_512x32 (
         .dout1  (rd_data)
     );
 
-    // Simulation flags a load of read data on a cycle that follows no read
-    assert property (@(posedge clk) rd_take |-> $past(rd_en))
+    // Simulation flags a load of read data on a cycle that follows no read.
+    // Written from the cycle without a read, so the first clock edge, which
+    // has no cycle before it, is never judged.
+    assert property (@(posedge clk) !rd_en |=> !rd_take)
         else $error("%m: read data taken after a cycle without a read");
 
 endmodule
