@@ -28,7 +28,8 @@ module xeng_auto_queue #(
     // ==================================================================
 
     logic [63:0] pair_entry [16];
-    logic [17:0] header_entry [2];
+    // Packed, since each entry loads on a gated clock of its own
+    logic [1:0][17:0] header_entry;
     logic [3:0]  pair_wr;
     logic [3:0]  pair_rd;
     logic [4:0]  pair_count;

@@ -48,9 +48,10 @@ module xeng_distrib #(
         end
     end
 
-    logic [31:0] chain_data  [2];
-    logic        chain_dest  [2];
-    logic        chain_kind  [2];
+    // Packed, since each chain's registers load on a gated clock of their own
+    logic [1:0][31:0] chain_data;
+    logic [1:0]       chain_dest;
+    logic [1:0]       chain_kind;
     logic        chain_valid [2];
 
     for (genvar n = 0; n < 2; n++) begin : g_chain
