@@ -242,18 +242,17 @@ a steady block's figures lie a few per cent above them.
 
 .. table:: Accesses a block of 2048 cycles against the floor, release-08
 
-   ==================  ===================  ===================================  ==================================
-   Macro               Measured (whole run)  Floor in a steady block              Reading
-   ==================  ===================  ===================================  ==================================
-   bank, each          929 writes, 873      960 writes, 960 reads less the        at the floor: one write an update,
-                       reads                first block's                         reads only where an old value is
-                                                                                  used
-   sample buffer,      74 writes, 74 reads  76 writes, 76 reads (152 each a       at the floor; the read enable pin
-   each                                     partition)                            is high in 96 % of cycles, with no
-                                                                                  access in most of them
-   tracker, each       1952 to 1967 reads,  2048 reads, 2048 writes at one beat   at the floor
-                       1982 writes          each 8 cycles
-   ==================  ===================  ===================================  ==================================
+   ====================  ======================  ==============================  ========================================
+   Macro                 Measured (whole run)    Floor in a steady block         Reading
+   ====================  ======================  ==============================  ========================================
+   bank, each            929 writes, 873 reads   960 writes, and 960 reads less  at the floor: one write an update, and
+                                                 those of the first block        reads only where an old value is used
+   sample buffer, each   74 writes, 74 reads     76 writes, 76 reads (152 each   at the floor; the read enable pin is
+                                                 a partition)                    high in 96 % of cycles, with no access
+                                                                                 in most of them
+   tracker, each         1952 to 1967 reads,     2048 reads and 2048 writes at   at the floor
+                         1982 writes             one beat each 8 cycles
+   ====================  ======================  ==============================  ========================================
 
 The sign-off reads the macros' Liberty, whose energy is given for each
 combination of the enable pins and weighted by each pin's share of time

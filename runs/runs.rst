@@ -97,4 +97,10 @@ and of global routing for routed runs.
    release-08       2026-12-24  xeng_top    release make signoff  +0.820  0.000   +0.077  36        0          1,055,809  SIGNOFF PASS, release 1.3, 30 of 30 steps; layout equal to release 1.2
    release-08       2026-12-24  xeng_part8  release signoff8      +1.080  0.000   +0.067  0         0          1,509,468  SIGNOFF PASS, release bars, outline goal met
    release-08       2026-12-24  xeng_top8   release signoff8      +0.369  0.000   +0.049  79        0          1,051,707  SIGNOFF PASS, release 1.3, outline goal met, 30 of 30 steps
+   power-01         2026-12-25  both        power breakdown       -       -       -       -         -          -          release 1.3's workload power by group, unit, register and macro port
+   power-02         2026-12-25  both        partial sign-off      +1.157  0.000   +0.080  0         0          1,461,900  clock gates and read-data capture; xeng_part 26.68 to 20.93 mW
+   power-03         2026-12-25  xeng_part   whole sign-off        +1.157  0.000   +0.080  0         0          1,461,900  SIGNOFF PASS, recorded; 20.93 mW
+   power-03         2026-12-25  xeng_top    whole sign-off        +0.270  0.000   +0.088  38        0          1,049,855  29 of 30 checks, levels failed (partition run older); 127.13 mW
+   power-03         2026-12-25  xeng_part8  whole sign-off        +1.189  0.000   +0.062  0         0          1,502,129  SIGNOFF PASS, recorded; 23.52 mW
+   power-03         2026-12-25  xeng_top8   whole sign-off        +0.413  0.000   +0.070  28        0          1,048,461  29 of 30 checks, levels failed (partition run older); 138.20 mW
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

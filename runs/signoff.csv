@@ -6,19 +6,19 @@ xeng_part,bench_longest_block_cycles,2048
 xeng_part,bench_steady_end_ns,630859
 xeng_part,bench_steady_start_ns,20499.2
 xeng_part,bench_worst_cycles_per_beat,8
-xeng_part,cell_area_um2,762999
+xeng_part,cell_area_um2,747204
 xeng_part,core_area_um2,2.74154e+06
 xeng_part,die_area_um2,2.81656e+06
-xeng_part,excepted_endpoints,306
+xeng_part,excepted_endpoints,310
 xeng_part,exceptions,8
-xeng_part,hold_slack_ns,0.046699
+xeng_part,hold_slack_ns,0.080479
 xeng_part,max_delays_ns,9.615
 xeng_part,period_ns,9.615
-xeng_part,power_mw,26.6821
-xeng_part,setup_slack_ns,1.10043
-xeng_part,synth_cells,26179
-xeng_part,timed_endpoints,33305
-xeng_part,wire_length_um,2.26035e+06
+xeng_part,power_mw,20.9271
+xeng_part,setup_slack_ns,1.15712
+xeng_part,synth_cells,24382
+xeng_part,timed_endpoints,33373
+xeng_part,wire_length_um,2.25863e+06
 xeng_part8,bench_burst_channels,5
 xeng_part8,bench_cells,8
 xeng_part8,bench_cycles_per_beat,8
@@ -26,19 +26,19 @@ xeng_part8,bench_longest_block_cycles,2048
 xeng_part8,bench_steady_end_ns,630859
 xeng_part8,bench_steady_start_ns,20499.2
 xeng_part8,bench_worst_cycles_per_beat,8
-xeng_part8,cell_area_um2,794773
+xeng_part8,cell_area_um2,787433
 xeng_part8,core_area_um2,2.84762e+06
 xeng_part8,die_area_um2,2.92362e+06
-xeng_part8,excepted_endpoints,306
+xeng_part8,excepted_endpoints,310
 xeng_part8,exceptions,8
-xeng_part8,hold_slack_ns,0.067321
+xeng_part8,hold_slack_ns,0.062454
 xeng_part8,max_delays_ns,9.615
 xeng_part8,period_ns,9.615
-xeng_part8,power_mw,28.8921
-xeng_part8,setup_slack_ns,1.07994
-xeng_part8,synth_cells,28011
-xeng_part8,timed_endpoints,34425
-xeng_part8,wire_length_um,2.23953e+06
+xeng_part8,power_mw,23.5203
+xeng_part8,setup_slack_ns,1.18871
+xeng_part8,synth_cells,26382
+xeng_part8,timed_endpoints,34493
+xeng_part8,wire_length_um,2.27453e+06
 xeng_top,bench_burst_channels,3
 xeng_top,bench_cells,6
 xeng_top,bench_cycles_per_beat,8
@@ -46,19 +46,19 @@ xeng_top,bench_longest_block_cycles,2048
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
 xeng_top,bench_worst_cycles_per_beat,8
-xeng_top,cell_area_um2,453204
+xeng_top,cell_area_um2,447250
 xeng_top,core_area_um2,1.35074e+07
 xeng_top,die_area_um2,1.36775e+07
-xeng_top,excepted_endpoints,1614
+xeng_top,excepted_endpoints,1618
 xeng_top,exceptions,8
-xeng_top,hold_slack_ns,0.076998
+xeng_top,hold_slack_ns,0.087799
 xeng_top,max_delays_ns,9.615
 xeng_top,period_ns,9.615
-xeng_top,power_mw,154.929
-xeng_top,setup_slack_ns,0.820286
-xeng_top,synth_cells,16082
-xeng_top,timed_endpoints,19006
-xeng_top,wire_length_um,2.02884e+06
+xeng_top,power_mw,127.132
+xeng_top,setup_slack_ns,0.270377
+xeng_top,synth_cells,14587
+xeng_top,timed_endpoints,19212
+xeng_top,wire_length_um,1.97958e+06
 xeng_top8,bench_burst_channels,5
 xeng_top8,bench_cells,8
 xeng_top8,bench_cycles_per_beat,8
@@ -66,16 +66,16 @@ xeng_top8,bench_longest_block_cycles,2048
 xeng_top8,bench_steady_end_ns,630859
 xeng_top8,bench_steady_start_ns,20499.2
 xeng_top8,bench_worst_cycles_per_beat,8
-xeng_top8,cell_area_um2,449106
+xeng_top8,cell_area_um2,445856
 xeng_top8,core_area_um2,1.40134e+07
 xeng_top8,die_area_um2,1.41855e+07
-xeng_top8,excepted_endpoints,1614
+xeng_top8,excepted_endpoints,1618
 xeng_top8,exceptions,8
-xeng_top8,hold_slack_ns,0.048557
+xeng_top8,hold_slack_ns,0.070146
 xeng_top8,max_delays_ns,9.615
 xeng_top8,period_ns,9.615
-xeng_top8,power_mw,165.059
-xeng_top8,setup_slack_ns,0.368541
-xeng_top8,synth_cells,16142
-xeng_top8,timed_endpoints,19006
-xeng_top8,wire_length_um,1.97553e+06
+xeng_top8,power_mw,138.204
+xeng_top8,setup_slack_ns,0.413476
+xeng_top8,synth_cells,14597
+xeng_top8,timed_endpoints,19212
+xeng_top8,wire_length_um,2.04554e+06
