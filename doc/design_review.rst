@@ -116,22 +116,24 @@ The findings are summarized in the table below.
          cells, since a partition no longer runs                 local channel 15 export, and the bench fails      the hold taken out it fails in every
          behind the input                                        unless local channel 0 of the next block          partition
                                                                  follows within 5 output cycles
-   E1    a read enable limited to "one read an update  high      only the first block after a start writes         the sign-off's testbench at both cell counts
-         except the first touch" drops the read of                without reading; every capture register of        with the flag in each memory wrapper; the
-         every integration's first update, which                  macro read data loads only on the cycle after     kit comparison; ``make read-flag-negative``
-         exports the old word, so 120 exported words              a read, and both kits' wrappers flag a load       (the flag fails a bank that takes data after
-         are wrong                                                after a cycle without a read                       a first touch without a read)
-   E2    a gate whose enable never falls in the        high      gates are added and none removed; each replaces   ``make module-equivalence`` (power-02): 10
-         workload looks removable, but without it a               a hold multiplexer or loads a valid stage, and    modules proven equal to release 1.3 with
-         gap in the input advances the tracker's                  its enable comes from registers that a reset      each gate read as an enable, three more on
-         path counter                                             sets                                              every valid word; the locked runs with
-                                                                                                                    gaps, stops, restarts and each reset
-   E3    the plan gave no area budget, while the       high      outlines locked at release 1.3's; gates paid      cell area and utilization of every layout
-         outlines are locked and the partition routes             for by the multiplexers they take over; cell      beside release 1.3's (power-02): cell area
-         at 54.1 %                                                area and hold reported at every layout            fell, utilization 0.6 points below
+   E1    a read enable limited to "one read an update  high      only the first block after a start writes         the sign-off's testbench at both cell
+         except the first touch" drops the read of               without reading; every capture register of macro  counts with the flag in each memory
+         every integration's first update, which                 read data loads only on the cycle after a read,   wrapper; the kit comparison; make read-
+         exports the old word, so 120 exported words             and both kits' wrappers flag a load after a       flag-negative (the flag fails a bank that
+         are wrong                                               cycle without a read                              takes data after a first touch without a
+                                                                                                                   read)
+   E2    a gate whose enable never falls in the        high      gates are added and none removed; each replaces   make module-equivalence (power-02): eight
+         workload looks removable, but without it a              a hold multiplexer or loads a stage on its        modules proven equal to release 1.3 with
+         gap in the input advances the tracker's path            valid, and its enable comes from registers that   each gate read as an enable, two more on
+         counter                                                 a reset sets                                      every valid word; the locked runs with
+                                                                                                                   gaps, stops, restarts and each reset
+   E3    the plan gave no area budget, while the       high      outlines locked at release 1.3's; gates paid for  cell area and utilization of every layout
+         outlines are locked and the partition routes            by the multiplexers they take over; cell area     beside release 1.3's (power-02): cell area
+         at 54.1 %                                               and hold reported at every layout                 fell at both levels, the partition's
+                                                                                                                   utilization by 0.6 points
    E4    the sample buffer floor counted 16 words for  low       floor given per mode, 8 words for a 4-bit         access counts against the floor per macro
-         every channel, where a 4-bit channel needs 8             channel and 16 for an 8-bit one (plan, section    (power-01): 74 writes and 74 reads a block
-                                                                  15)                                               a buffer, at the floor
+         every channel, where a 4-bit channel needs 8            channel and 16 for an 8-bit one (plan, section    (power-01): 74 writes and 74 reads a block
+                                                                 15)                                               a buffer, at the floor
    ====  ============================================  ========  ================================================  ===========================================
 
 2. First review
@@ -604,10 +606,10 @@ every update, and the bank's bench then fails with the flag's message.
 No gate was removed. Each new gate either replaces the hold multiplexer of
 its registers (the gate's enable is the old load enable) or loads a
 pipeline stage, history register or link only on its valid. The module
-equivalence runs prove ten modules equal to release 1.3 with each gate read
-as a load enable, and three more (skid buffer, autocorrelation link, export
-stage) equal on every word that leaves them while valid; the bank and the
-tracker differ from release 1.3 only in values that no output uses (macro
+equivalence runs prove eight modules equal to release 1.3 with each gate
+read as a load enable, and the skid buffer and the autocorrelation link
+equal on every word that leaves them while valid; the export stage's run of
+that kind ends undecided, and the bank and the tracker differ from release 1.3 only in values that no output uses (macro
 pins while the port is disabled), which the program compares, so they rest
 on the locked runs with input gaps (``k17``, ``restart``), stops and restarts
 (``control``, ``restart``) and each reset (``core_reset``, ``axi_reset``,

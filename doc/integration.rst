@@ -123,27 +123,26 @@ sources, and a partition's share with the partition fed at its own
 TopMetal1 straps. The drop of the chip's grid up to the pins is part of
 the chip's own budget. The figures from the sign-off power and IR checks
 are listed below, at the typical corner (1.20 V, 25 C) with the
-workload's activity. The drop is that of the clean sign-off run
-signoff-01 on the layout in use. The currents through the pins were
-measured in run ir-01 on the top-05 layout with its supply pins redrawn
-at the edges, at the same power within 0.1 mW. The current report of the
-IR check of run release-01, summed over the end segment of every
-TopMetal2 strap, gives the same currents within 1 mA (``VDD`` 74.7 mA
-west and 52.0 mA east, ``VSS`` 75.5 mA and 50.6 mA, at most 5.8 mA
-through one pin).
+workload's activity, from run power-03 on the layout of the power
+recovery. The currents through the pins are summed by
+``scripts/pin_currents.py`` over the end segment of every TopMetal2 strap
+at the west and the east edge, from the IR check's current report of the
+same run. Before the power recovery, release 1.3 drew 154.9 mW, 129 mA a
+rail, with 75 mA through the west pins and 54 mA through the east ones
+(run release-08, the same script).
 
 .. table:: Supply figures
 
    ===================================  ===========  ===========  ================
    Figure                               ``VDD``      ``VSS``      Run
    ===================================  ===========  ===========  ================
-   power of the block                   151.4 mW                  signoff-01
-   current per rail                     126 mA       126 mA       signoff-01
-   current through the west pins        74 mA        75 mA        ir-01
-   current through the east pins        52 mA        51 mA        ir-01
-   largest current through one pin      5.8 mA       5.1 mA       ir-01
-   top's drop, west and east pins       0.30 %       0.31 %       signoff-01
-   partition's drop, own straps         0.041 %      0.035 %      signoff-01
+   power of the block                   127.1 mW                  power-03
+   current per rail                     106 mA       106 mA       power-03
+   current through the west pins        64 mA        65 mA        power-03
+   current through the east pins        42 mA        41 mA        power-03
+   largest current through one pin      4.9 mA       4.3 mA       power-03
+   top's drop, west and east pins       0.227 %      0.224 %      power-03
+   partition's drop, own straps         0.044 %      0.042 %      power-03
    ===================================  ===========  ===========  ================
 
 With the west pins alone connected, the top-05 layout's drop rose to
@@ -1202,9 +1201,12 @@ The derivative's figures differ from the released block's as listed below
    flat timing, shift, setup and hold    +0.542, +0.046 ns       +1.806, +0.067 ns
    window at the clock pins, fast        0.721 ns trailing,      0.728 ns trailing,
    corner                                0.699 ns leading        0.704 ns leading
-   power at the workload                 154.9 mW                165.1 mW
-   partition's power at its workload     26.68 mW                28.89 mW
-   static IR drop of the top             0.294 %                 0.288 %
+   power at the workload                 154.9 mW; 127.1 mW      165.1 mW; 138.2 mW
+                                         (power-03)              (power-03)
+   partition's power at its workload     26.68 mW; 20.93 mW      28.89 mW; 23.52 mW
+                                         (power-03)              (power-03)
+   static IR drop of the top             0.294 %; 0.227 %        0.288 %; 0.246 %
+                                         (power-03)              (power-03)
    ====================================  ======================  ======================
 
 The power is the sign-off's figure for the workload run of the top's

@@ -9,8 +9,74 @@ implementation on IHP SG13G2 at 104 MHz, ported from sky130, which remains as a
 synthesized reference. The block is one hard macro, `xeng_top`, of
 5169.12 x 2646.00 um with four `xeng_part` partitions and 20 SRAMs.
 
-![Routed top level (run release-08, the layout of release-07): four partitions in two rows, tracker
+![Routed top level (run power-03, drawn by flow/picture.tcl): four partitions in two rows, tracker
 SRAMs in the west column, keep-out and merger in the east](doc/images/xeng_top_routed.png)
+
+## Power recovery (release 1.4 in preparation)
+
+This commit lowers the workload power of both designs with no output word,
+throughput figure, outline or target changed (runs
+[power-01](runs/power-01.rst), where release 1.3's power went, and
+[power-02](runs/power-02.rst), the fixes and their savings). Clock gates
+take over the hold multiplexers of registers that hold their value most
+cycles, pipeline, history and link registers load only on their valid,
+read data of a macro is taken only on the cycle after a read (flagged in
+both kits' memory wrappers), and the IHP sample buffers' read enable is
+high only on a read. Eight changed modules are proven equal to release
+1.3 with each gate read as a load enable, two more on every word they pass
+while valid. The whole sign-off of the four levels passed on these
+layouts without the release bars (run [power-03](runs/power-03.rst)),
+and its main figures are recorded in `runs/signoff.csv`. Release 1.4, the
+two release runs from one commit, is not made yet: the tables below are
+release 1.3's, with the power of this commit beside it.
+
+| Figure, workload run, typical corner | Target | `xeng_part` | `xeng_top` | `xeng_part8` | `xeng_top8` |
+|---|---|---|---|---|---|
+| power, release 1.3 (release-08) | - | 26.68 mW | 154.93 mW | 28.89 mW | 165.06 mW |
+| power, this commit (power-03) | 10 % below release 1.3: 24.0 and 139.4 mW | 20.93 mW (-21.6 %) | 127.13 mW (-17.9 %) | 23.52 mW (-18.6 %) | 138.20 mW (-16.3 %) |
+| setup, func, slow corner (power-03) | >= 0 | +1.157 ns | +0.270 ns | +1.189 ns | +0.413 ns |
+| hold, fast corner (power-03; release 1.3) | >= 0 | +0.080 ns; +0.047 | +0.088 ns; +0.077 | +0.062 ns; +0.067 | +0.070 ns; +0.049 |
+| cell area (power-03; release 1.3) | outline locked | 747,204; 762,999 um2 | 447,250; 453,204 um2 | 787,433; 794,773 um2 | 445,856; 449,106 um2 |
+| utilization, floorplan check on the final DEF (power-03; release 1.3, same check) | within 0.5 points of release 1.3 | 53.3 %; 53.9 % | 53.2 %; 53.5 % | 52.8 %; 53.0 % | 51.7 %; 51.8 % |
+| global routing overflow (power-03; release 1.3) | none | 0; 4 | 38; 36 | 0; 0 | 28; 79 |
+
+Open in the power recovery:
+
+- Release 1.4 itself: the two release runs from one commit with the
+  release bars, the hand-off views rebuilt from them, and tag
+  `release-1.4`. The release script now runs the kit comparison, both
+  long bench runs and the strict antenna deck in the background beside the
+  layouts and sign-offs; the kit comparison took 1,571 s of its 3,600 s at
+  six jobs beside two sign-off runs (run power-03), and the release runs
+  will give its figure there.
+- The partition's routed utilization fell 0.6 points (53.9 to 53.3 % by
+  the floorplan check), beyond the half point of review finding E3; the
+  gates took over more multiplexer area than they cost.
+- The top's setup margin fell from +0.820 to +0.270 ns at the slow
+  corner (+0.413 ns, from +0.369, at `xeng_top8`); the worst path runs
+  from the merger's `auto_index` to the ingress's `quiet_count`, through
+  the idle flags of the stop logic. Global routing overflow is 38 at the
+  top (36 before) and 28 at `xeng_top8` (79 before), and detailed routing
+  ends with no violation at all four levels.
+- In run power-03 each top failed one check, `levels`, because the
+  partitions' runs were made before the last two top modules changed; the
+  top's other 29 checks passed. The release runs sign off each partition
+  and its top from one commit.
+- Two mutants in the new gating logic survive, each needing a bench
+  change to be caught: the export skid's output gate opening on every free
+  cycle (partition mutant 100; a check that the port's data holds while
+  its valid is low) and the ingress stream registers' gate open in `IDLE`
+  only (top mutant 94; a case that writes a stream register between
+  `ENABLE` and the first beat). Partition mutant 108 (no third bypass) is
+  caught by `make bank-bench`.
+- The equivalence program can't prove the bank, the tracker, the skid
+  buffer, the link and the export stage equal to release 1.3, since they
+  differ in values that no output uses (macro pins while the port is off,
+  data while valid is low); they rest on the locked bench's gap, stop and
+  reset runs (run power-02).
+- The sample buffers' saving (0.73 mW a partition) comes mostly from the
+  sign-off weighting each macro pin's share of time as independent; the
+  access count did not change.
 
 ## Release 1.3
 
@@ -47,6 +113,7 @@ The released design, `xeng_part` and `xeng_top`:
 | flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.819 ns setup, +0.046 ns hold in func; +0.542 ns, +0.046 ns in shift (release 1.1: +0.623, +0.056; +1.976, +0.056) |
 | window between `clk` and `s_axi_aclk` at the pins, both modes, slow and fast | 0.5 ns either way | - | 0.721 ns trailing, 0.699 ns leading at the fast corner, 2.005 and 1.782 ns slow (release 1.1: 0.576, 0.716; 1.538, 1.855) |
 | throughput at K = 16: workload, worst arrangement, 34 consecutive blocks with holds | at most 8.0 cycles a beat | 8.0, 8.0, 8.0 | 8.0, 8.0, 8.0 |
+| power at the workload, typical corner | release 1.4: 10 % below release 1.3 | 26.68 mW; this commit 20.93 mW (power-03) | 154.93 mW; this commit 127.13 mW (power-03) |
 | outline goal | at most 2,846,000 and 13,685,000 um2 | 2,816,562 um2 (2178.72 x 1292.76 um) | 13,677,492 um2 (5169.12 x 2646.00 um) |
 | utilization, routed (own cells and SRAMs outside partitions and keep-out) | 53 % | 54.1 % (floorplan check on the final DEF) | 51.5 % (floorplan check on the final DEF) |
 | channel between partition rows | at most 40 um | - | 37.80 um |
@@ -129,6 +196,7 @@ and flat netlists of both kits are byte-equal to release 1.2's (run
 | flat timing across the hierarchy, both modes and corners | >= 0 | - | +0.369 ns setup, +0.049 ns hold in func; +1.792 ns, +0.049 ns in shift |
 | throughput at K = 16: workload, worst arrangement, 34 consecutive blocks with holds | at most 8.0 cycles a beat | 8.0, 8.0, 8.0 | 8.0, 8.0, 8.0 |
 | cells from INFO, least 8-bit channels of a partition in the output | 8, at least 5 | 8, 5 | 8, 5 |
+| power at the workload, typical corner | - | 28.89 mW; this commit 23.52 mW (power-03) | 165.06 mW; this commit 138.20 mW (power-03) |
 | synthesized cells (planned 17,000 and 12,000) | - | 28,011 | 16,142 |
 | outline goal, derived in runs [part8-01](runs/part8-01.rst) and [top8-01](runs/top8-01.rst) | at most 2,925,000 and 14,190,000 um2 | 2178.72 x 1341.90 um, 2,923,624 um2 (band grown, width kept) | 5169.12 x 2744.28 um, 14,185,513 um2 |
 | utilization, routed (floorplan check on the final DEF) | 53 % | 53.4 % | 50.1 % |
@@ -223,13 +291,13 @@ floorplan, equivalence and early checks. It prints one line a check and
 closes with the count of checks passed and failed. The two sign-off
 bench steps run in the background beside the layout checks, seven jobs
 each; the derivative's mutant check runs in `make signoff8` and not in
-the test command. At commit `9ba068d` the test command passed all 13
-checks in 14.4 minutes (862 s) on a clean clone with an empty `HOME`,
-beside a release run's strict antenna deck; the released top's bench,
-coverage and mutant step took 858 s of it. With the derivative's mutant
-check included, it took 15.6 minutes on an idle machine at commit
-`fd11de4` and 20.4 minutes beside a release run's sign-off at commit
-`7adfc62`.
+the test command. It also runs the memory wrappers' read-data flag on a
+bad input (`make read-flag-negative`) and the equivalence of the modules
+changed for power with release 1.3 (`make module-equivalence`, which reads
+commit `66ace2b` from the repository's history). At commit `5796d5a` the
+test command passed all 15 checks in 14.0 minutes (841 s) on a clean clone
+with an empty `HOME`, beside two whole sign-off runs; the released top's
+bench, coverage and mutant step took 838 s of it.
 
 The release is made by:
 
