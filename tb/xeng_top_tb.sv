@@ -1037,10 +1037,11 @@ module xeng_top_tb;
                 wait (accepted >= 19 * 256 + 100);
                 axi_reset(4);
 
-                // Access in the first cycle after the release
-                axi_read(REG_CTRL, data, response, 1'b1);
-                if (response !== OKAY || data !== 32'd0)
-                    error($sformatf("CTRL after the AXI reset reads %08h (resp %0d)", data, response));
+                // Access in the first cycle after the release, while the core still fills and drains
+                axi_read(REG_STATUS, data, response, 1'b1);
+                if (response !== OKAY || data !== 32'd1)
+                    error($sformatf("STATUS after the AXI reset reads %08h (resp %0d), expected BUSY alone",
+                                    data, response));
                 check_reset_values();
                 wait_not_busy(30000);
                 stopped_at = accepted;
@@ -1138,8 +1139,10 @@ module xeng_top_tb;
 
     // Register rules while waiting, running and draining, then a restart
     task automatic test_control();
-        logic busy;
-        logic framing_error;
+        logic        busy;
+        logic        framing_error;
+        logic [31:0] data;
+        logic [1:0]  response;
         watchdog_cycles = 110000;
         out_ready_mode = 1;
         axi_ready_delay = 1;
@@ -1207,6 +1210,14 @@ module xeng_top_tb;
         write_expect(REG_INFO, 32'd0, OKAY);
         write_expect(8'h40, 32'hFFFF_FFFF, OKAY);
         read_expect(REG_STATUS, 32'd2);
+
+        // FRAMING_ERR is the core's flag, kept over an AXI reset alone
+        axi_reset(4);
+        axi_read(REG_STATUS, data, response, 1'b1);
+        if (response !== OKAY || data !== 32'd2)
+            error($sformatf("STATUS after the AXI reset reads %08h (resp %0d), expected FRAMING_ERR alone",
+                            data, response));
+        check_reset_values();
         read_expect(REG_INFO, {24'd0, capmax, cells_info});
         read_expect(8'h20, 32'd0);
         read_expect(8'hFC, 32'd0);

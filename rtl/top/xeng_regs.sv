@@ -58,19 +58,26 @@ module xeng_regs
     // Status from the core
     // ==================================================================
 
+    // The core's flags are synchronized by stages that the register file's
+    // reset leaves running, so the first read after an AXI reset alone shows
+    // them as they are while the core fills and drains
     logic busy;
     logic framing_err;
 
-    xeng_sync u_busy_sync (
+    xeng_sync #(
+        .RESETTABLE (1'b0)
+    ) u_busy_sync (
         .clk   (s_axi_aclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (core_busy),
         .q     (busy)
     );
 
-    xeng_sync u_framing_sync (
+    xeng_sync #(
+        .RESETTABLE (1'b0)
+    ) u_framing_sync (
         .clk   (s_axi_aclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (core_framing_err),
         .q     (framing_err)
     );
