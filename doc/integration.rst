@@ -278,12 +278,14 @@ reset alone are listed below.
    ===================  ==============================  ============================================  ==========================================
    Reset                Minimum length                  Clears                                        After release
    ===================  ==============================  ============================================  ==========================================
-   ``rst_n``            8 cycles of ``clk``             the core's state and the exports in flight,   ``in_ready`` stays 0 for at least 3
-                                                        with ``in_ready`` and ``out_valid`` held at   cycles of ``clk``
-                                                        0. The registers are kept.
+   ``rst_n``            8 cycles of ``clk``             the core's state, FRAMING_ERR included, and   ``in_ready`` stays 0 for at least 3
+                                                        the exports in flight, with ``in_ready`` and  cycles of ``clk``
+                                                        ``out_valid`` held at 0. The registers are
+                                                        kept.
    ``s_axi_aresetn``    4 cycles of ``s_axi_aclk``      the registers, ENABLE included, with the AXI  the AXI ready outputs stay 0 for at least
-                                                        ready and valid outputs held at 0. The core   2 cycles of ``s_axi_aclk``
-                                                        stops as when ENABLE is cleared.
+                                                        ready and valid outputs held at 0. The core   2 cycles of ``s_axi_aclk``; BUSY and
+                                                        stops as when ENABLE is cleared.              FRAMING_ERR read the core's flags from
+                                                                                                      the first read on
    ===================  ==============================  ============================================  ==========================================
 
 Both minimum lengths are the same time, 76.92 ns. The release latency, from
@@ -433,9 +435,10 @@ these wrappers the block holds 20 macros on IHP and 36 on sky130
 
 The synchronizers are kit-independent RTL in ``rtl/``, built from the
 kit's ordinary flip-flops and, for the reset bypass, a multiplexer. No kit
-cell is named in them. ``xeng_sync`` is a two-stage synchronizer with an
-asynchronous reset to a set value, which carries ENABLE into the core and
-BUSY and FRAMING_ERR to the register file. ``xeng_reset_sync`` asserts its
+cell is named in them. ``xeng_sync`` is a two-stage synchronizer. It carries
+ENABLE into the core with an asynchronous reset to 0, and BUSY and
+FRAMING_ERR to the register file without reset, so that an AXI reset alone
+leaves them showing the core's flags. ``xeng_reset_sync`` asserts its
 reset at once, releases it after two edges of its clock, and is bypassed by
 ``test_mode``.
 

@@ -82,8 +82,9 @@ channel ``n mod 64`` of spectrum ``(n div 64) mod 4`` of block ``n div 256``.
 -----------------------
 
 A beat is accepted on a rising edge of ``clk`` where ``in_valid`` and
-``in_ready`` are both 1. The core accepts at most one beat every 8 cycles.
-``in_valid`` may be held high, and the source must hold the beat until it is
+``in_ready`` are both 1. In ``run``, the core accepts at most one beat every 8
+cycles, counted from the start beat. In ``wait`` it can accept a beat every
+cycle. ``in_valid`` may be held high, and the source must hold the beat until it is
 accepted.
 
 The ingress has four states.
@@ -104,7 +105,8 @@ The ingress has four states.
    ===========  ==========  ===========================================================
 
 (a) In ``wait``, ``in_ready`` is 1 once ``u_part0`` reports its buffer free,
-which it does within a few cycles of a reset or a drain. A beat accepted in
+which it does within 16 cycles of the release of ``rst_n``, the response to
+the write that sets ENABLE or the end of the drain, whichever is last. A beat accepted in
 the cycle in which the core sees ENABLE fall is dropped, even with
 ``in_first``.
 
@@ -200,7 +202,8 @@ word. A boundary beat is the channel's beat in spectrum 0 of a boundary block.
 
 Mode and gain of a channel change only on its boundary beats, and hold for the
 whole integration. On a boundary beat, with ``n8`` the number of other channels
-of the same partition now in 8-bit mode:
+of the same partition now in 8-bit mode, counting only channels that have had
+their boundary beat in this stream:
 
 * 8-bit mode if ``L >= BURST_LEVEL`` and ``n8 < CAP8``, with gain 0
 * otherwise 4-bit mode, with ``g`` the smallest value in 0 to 7 for which
@@ -248,18 +251,18 @@ range check applies to the resulting value.
 
 .. table:: Registers
 
-   =======  ============  ======  =======  ============================================
-   Address  Name          Access  Reset    Content
-   =======  ============  ======  =======  ============================================
-   0x00     CTRL          RW      0        bit 0 ENABLE
-   0x04     STATUS        RO      0        bit 0 BUSY, bit 1 FRAMING_ERR
-   0x08     INTEG_BLOCKS  RW      16       integration length K, 16 to 16384
-   0x0C     TRACK_SHIFT   RW      4        tracker time constant T, 0 to 15
-   0x10     BURST_LEVEL   RW      0xFFFF   level for 8-bit mode, 16 bits
-   0x14     GAIN_TARGET   RW      12       level target of the gain choice, 16 bits
-   0x18     CAP8          RW      CAPMAX   8-bit channels per partition, 0 to CAPMAX
-   0x1C     INFO          RO      -        bits 3:0 CELLS, bits 7:4 CAPMAX
-   =======  ============  ======  =======  ============================================
+   =======  ============  ======  ============  =======================================================
+   Address  Name          Access  Reset         Content
+   =======  ============  ======  ============  =======================================================
+   0x00     CTRL          RW      0             bit 0 ENABLE, bits 31:1 read 0
+   0x04     STATUS        RO      core's flags  bit 0 BUSY, bit 1 FRAMING_ERR
+   0x08     INTEG_BLOCKS  RW      16            integration length K, 16 to 16384
+   0x0C     TRACK_SHIFT   RW      4             tracker time constant T, 0 to 15
+   0x10     BURST_LEVEL   RW      0xFFFF        level for 8-bit mode, 0 to 65535
+   0x14     GAIN_TARGET   RW      12            level target of the gain choice, 0 to 65535
+   0x18     CAP8          RW      CAPMAX        8-bit channels per partition, 0 to CAPMAX
+   0x1C     INFO          RO      -             bits 3:0 CELLS, bits 7:4 CAPMAX
+   =======  ============  ======  ============  =======================================================
 
 ``CAPMAX`` is 5 with 8 multiply cells and 3 with 6. INTEG_BLOCKS,
 TRACK_SHIFT, BURST_LEVEL, GAIN_TARGET and CAP8 are the stream registers.
@@ -276,7 +279,8 @@ Write responses:
 
 BUSY and FRAMING_ERR are read through two-stage synchronizers on
 ``s_axi_aclk``. BUSY rises when the core starts a stream and falls when the
-core has drained after a stop. FRAMING_ERR is cleared when a stream starts.
+core has drained after a stop. FRAMING_ERR is cleared when a stream starts
+and by ``rst_n``.
 
 The core copies the stream registers while it waits for ``in_first`` with
 ENABLE set, so a later write or an AXI reset cannot change a running stream.
@@ -293,12 +297,15 @@ and data, in either order. Each channel holds one transfer at a time.
    ===============  ==============  ===================================================
    Reset            Minimum length  Effect of this reset alone
    ===============  ==============  ===================================================
-   rst_n            8 clk cycles    core state cleared, exports in flight lost,
-                                    ``in_ready`` and ``out_valid`` 0; registers kept,
-                                    so with ENABLE still 1 the core waits for
-                                    ``in_first`` and starts a new stream at block 0
+   rst_n            8 clk cycles    core state cleared, FRAMING_ERR included, exports
+                                    in flight lost, ``in_ready`` and ``out_valid`` 0;
+                                    registers kept, so with ENABLE still 1 the core
+                                    waits for ``in_first`` and starts a new stream at
+                                    block 0
    s_axi_aresetn    4 s_axi_aclk    registers to reset values, ENABLE 0, AXI ready
-                    cycles          and valid outputs 0; the core stops as in 3.3
+                    cycles          and valid outputs 0; the core stops as in 3.3.
+                                    BUSY and FRAMING_ERR keep the core's values from
+                                    the first read after the release
    ===============  ==============  ===================================================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -323,6 +330,11 @@ every 8 cycles, as long as no partition has more than CAPMAX channels in 8-bit
 mode. A block of a partition takes ``960 + 180 k`` cycles of its multiply cells
 with 8 cells, or ``1280 + 240 k`` with 6, for ``k`` channels in 8-bit mode,
 against 2048 cycles of input.
+
+With ``out_ready`` held at 1, the last word of the integrations that end in
+a block leaves ``out_data`` within 4,096 cycles of the beat that completes
+the block, and BUSY reads 0 within 6,400 cycles of the response to the write
+that clears ENABLE.
 
 9. Partition ports
 ==================

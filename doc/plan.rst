@@ -311,6 +311,37 @@ The export volumes are listed below.
 The autocorrelation words leave the tracker at two words a cycle, so they pass
 their own FIFO and a registered path along the channel to the merger.
 
+The latencies that *Agate-XENG interface*, section 8, bounds follow from
+these figures, with the output free, CAP8 at most CAPMAX, and the bounds on
+the hold (276 cycles with 8 cells, 256 with 6) in place of the simulated
+holds. They are arithmetic, not simulation.
+
+.. table:: Latency bounds, in cycles of ``clk``
+
+   ================================================================  =========  =========
+   Part                                                              CELLS = 8  CELLS = 6
+   ================================================================  =========  =========
+   block before, still computing at the block's last beat: block     120        240
+   with the bound hold less 2016 cycles of input from the
+   partition's first beat of the block
+   the block's own computation with the bound hold, which issues     2136       2256
+   every export of its boundaries
+   words left in the bank FIFOs (64 a partition) and the block's     640        640
+   autocorrelations (64), at no less than one word every two
+   cycles
+   pipelines from the ingress to the sample buffers and from the     200        200
+   FIFOs to ``out_data``, allowed
+   last word of a block after the beat that completes it             3096       3336
+   ENABLE seen by the core after the write's response                3          3
+   zero beats to the end of the block, at most 255 at 8 cycles       2040       2040
+   the block's words, as above                                       3096       3336
+   16 quiet cycles, the idle flags' lag and BUSY's synchronizer      25         25
+   BUSY reads 0 after the response of the write that clears ENABLE   5164       5404
+   ================================================================  =========  =========
+
+The interface rounds these up to 4,096 and 6,400 cycles for both cell
+counts.
+
 4. Number formats
 =================
 
@@ -954,6 +985,11 @@ domain is clocked at least four times, twice its number of stages. ``BUSY``
 and ``FRAMING_ERR`` reach the AXI logic through such synchronizers after a core
 reset, and ``ENABLE`` reaches the core through one after an AXI reset, so the
 other domain sees the effect even when its first sample is metastable.
+The synchronizers of ``BUSY`` and ``FRAMING_ERR`` have no reset: an AXI reset
+alone leaves them sampling the core's flags, so the first ``STATUS`` read
+after its release shows them. At power-up, the four cycles of
+``s_axi_aclk`` of the AXI reset fill both stages from the core's reset
+values.
 
 No port accepts a transfer while the logic behind it is in reset. The SRAMs
 are not cleared, and the first touch of every word after a start writes
