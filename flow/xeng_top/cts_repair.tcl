@@ -59,6 +59,25 @@ utl::info FLW 925 [format "AXI clock: %d delay buffers, mean arrival %.3f ns aga
     [mean_clock_arrival axi_clk slow] [mean_clock_arrival core_clk slow]]
 
 # ----------------------------------------------------------------------
+# Reset budget at the partitions
+# ----------------------------------------------------------------------
+
+# In shift, test_mode takes rst_n past both levels' synchronizers, so the
+# port reaches every partition register within the 9.615 ns bound of the
+# constraints through the top's reset net and then the partition's own
+# reset tree. The partition's timing view holds only the setup of its
+# synchronizer at rst_n, so the layout would see nothing of the tree,
+# which takes 5.6 ns from the pin at the slow corner, with 0.3 ns of
+# recovery (flat timing in run release-09). The top's share is budgeted
+# at the partition pins, which leaves 0.7 ns in hand. In func, which the
+# layout times, the only paths to these pins start at the core reset
+# synchronizer and share the net beyond its bypass multiplexer with the
+# port's path in shift.
+set partition_reset_budget 3.0
+set_max_delay $partition_reset_budget -ignore_clock_latency -to [get_pins u_part*/rst_n]
+utl::info FLW 928 [format "Reset budget at the partition pins: %.3f ns" $partition_reset_budget]
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
