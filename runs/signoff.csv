@@ -46,19 +46,19 @@ xeng_top,bench_longest_block_cycles,2048
 xeng_top,bench_steady_end_ns,630859
 xeng_top,bench_steady_start_ns,20499.2
 xeng_top,bench_worst_cycles_per_beat,8
-xeng_top,cell_area_um2,447250
+xeng_top,cell_area_um2,449108
 xeng_top,core_area_um2,1.35074e+07
 xeng_top,die_area_um2,1.36775e+07
-xeng_top,excepted_endpoints,1618
+xeng_top,excepted_endpoints,1610
 xeng_top,exceptions,8
-xeng_top,hold_slack_ns,0.087799
+xeng_top,hold_slack_ns,0.086748
 xeng_top,max_delays_ns,9.615
 xeng_top,period_ns,9.615
 xeng_top,power_mw,127.132
-xeng_top,setup_slack_ns,0.270377
-xeng_top,synth_cells,14587
-xeng_top,timed_endpoints,19212
-xeng_top,wire_length_um,1.97958e+06
+xeng_top,setup_slack_ns,0.280857
+xeng_top,synth_cells,14582
+xeng_top,timed_endpoints,19204
+xeng_top,wire_length_um,2.06146e+06
 xeng_top8,bench_burst_channels,5
 xeng_top8,bench_cells,8
 xeng_top8,bench_cycles_per_beat,8
@@ -66,16 +66,16 @@ xeng_top8,bench_longest_block_cycles,2048
 xeng_top8,bench_steady_end_ns,630859
 xeng_top8,bench_steady_start_ns,20499.2
 xeng_top8,bench_worst_cycles_per_beat,8
-xeng_top8,cell_area_um2,445856
+xeng_top8,cell_area_um2,450483
 xeng_top8,core_area_um2,1.40134e+07
 xeng_top8,die_area_um2,1.41855e+07
-xeng_top8,excepted_endpoints,1618
+xeng_top8,excepted_endpoints,1610
 xeng_top8,exceptions,8
-xeng_top8,hold_slack_ns,0.070146
+xeng_top8,hold_slack_ns,0.05188
 xeng_top8,max_delays_ns,9.615
 xeng_top8,period_ns,9.615
 xeng_top8,power_mw,138.204
-xeng_top8,setup_slack_ns,0.413476
-xeng_top8,synth_cells,14597
-xeng_top8,timed_endpoints,19212
-xeng_top8,wire_length_um,2.04554e+06
+xeng_top8,setup_slack_ns,0.346024
+xeng_top8,synth_cells,14616
+xeng_top8,timed_endpoints,19204
+xeng_top8,wire_length_um,2.07384e+06
