@@ -103,4 +103,9 @@ and of global routing for routed runs.
    power-03         2026-12-25  xeng_top    whole sign-off        +0.270  0.000   +0.088  38        0          1,049,855  29 of 30 checks, levels failed (partition run older); 127.13 mW
    power-03         2026-12-25  xeng_part8  whole sign-off        +1.189  0.000   +0.062  0         0          1,502,129  SIGNOFF PASS, recorded; 23.52 mW
    power-03         2026-12-25  xeng_top8   whole sign-off        +0.413  0.000   +0.070  28        0          1,048,461  29 of 30 checks, levels failed (partition run older); 138.20 mW
+   release-09       2026-12-25  xeng_top    release make signoff  +0.654  0.000   +0.082  72        0          1,053,286  first pair: FAIL record only; flat shift -2.372, reset budget added
+   release-09       2026-12-25  xeng_part   release make signoff  +1.157  0.000   +0.080  0         0          1,461,900  SIGNOFF PASS, release 1.4, commit 6e063f7; layout as power-03
+   release-09       2026-12-25  xeng_top    release make signoff  +0.281  0.000   +0.087  34        0          1,051,713  SIGNOFF PASS, release 1.4, 30 of 30 steps; 127.31 mW
+   release-09       2026-12-25  xeng_part8  release signoff8      +1.189  0.000   +0.062  0         0          1,502,129  SIGNOFF PASS, release bars; layout as power-03
+   release-09       2026-12-25  xeng_top8   release signoff8      +0.346  0.000   +0.052  16        0          1,053,088  SIGNOFF PASS, release 1.4, 30 of 30 steps; 138.62 mW
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================
