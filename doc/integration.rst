@@ -242,22 +242,22 @@ The paths between the clocks are listed below with their least slack in
 ``func``, setup at the slow corner and hold at the fast one, each timed with
 the clocks' own uncertainty.
 
-.. table:: Paths between the clocks (run release-07, hand-off views)
+.. table:: Paths between the clocks (run release-09, hand-off views)
 
    ======================  ==================================================  ============  ============
    Direction               Endpoints                                           Setup, slow   Hold, fast
    ======================  ==================================================  ============  ============
-   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.127 ns     +0.721 ns
+   core_clk to axi_clk     2, the first stages of the BUSY and FRAMING_ERR     +6.053 ns     +0.659 ns
                            synchronizers
-   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.433 ns     +0.699 ns
+   axi_clk to core_clk     59, the core's copies of the stream registers,      +4.479 ns     +0.760 ns
                            the ENABLE synchronizer and the first register
                            after each scan lockup latch
    ======================  ==================================================  ============  ============
 
 The window is narrowest at the fast corner, where the FRAMING_ERR
 synchronizer's first stage (``u_regs.u_framing_sync.stage1``) bounds a
-trailing edge and the core's copy of the tracker time constant
-(``u_ingress.track_shift[0]``) a leading one. The chip must keep the skew
+trailing edge and the core's copy of the burst level
+(``u_ingress.burst_level[5]``) a leading one. The chip must keep the skew
 between the edges at ``clk`` and ``s_axi_aclk`` within 0.5 ns either way at
 the block's pins, in both modes and at every corner.
 
@@ -971,23 +971,28 @@ ceiling of 268,402,688, and 2^31 at 8 bits, against 8191 x 2^20
 testbench drives the saturation logic, and a chip test cannot make an
 output word with ``sat`` at 1.
 
-The top's mutant check in run release-07 caught 26 of 30 mutants, and 19
-of 20 in control logic. Its survivors are those of run mutants-01: they
-cannot change any output, or move only the release latency of the core
-reset, which the interface leaves free. The partition's check, with the
-bench runs ``export_hold`` and ``export_overlap``, catches 29 of 30 and 19
-of 20. Of its two survivors, one cannot change any output. The other can,
-but only after 128 exports of one slot (2,064 blocks at ``K = 16``), which
-no run of the sign-off bench reaches in its 30 seconds. The project's long
-run ``seq_wrap`` (``make seq-wrap-bench``, 4.3 million cycles) reaches
+The top's mutant check in run release-09 caught 27 of 30 mutants, and 19
+of 20 in control logic. Survivor 23 moves only the release latency of the
+core reset, which the interface leaves free (run mutants-01); survivor 94
+opens the ingress stream registers' clock gate in ``idle`` only, which a
+bench case writing a stream register between ENABLE and the first beat
+would catch; survivors 20 and 26 were not analysed further. The
+partition's check catches 29 of 30 and 18 of 20. Its survivor 100 opens
+the export skid's output gate on every free cycle, which a check that the
+port's data holds while its valid is low would catch; 108 is caught by the
+bank's unit testbench; 3 holds a sample buffer's enable on. A mutant of the
+export FIFO's sequence logic from an earlier draw changes an output only
+after 128 exports of one slot (2,064 blocks at ``K = 16``), which no run of
+the sign-off bench reaches in its 30 seconds. The project's long run
+``seq_wrap`` (``make seq-wrap-bench``, 4.3 million cycles) reaches
 sequence number 129 in every slot, checks the word headers, and fails on
 that mutant (run mutants-03).
 
 The sign-off's equivalence check of the top's RTL against its netlist
-decided 13,859 of its 13,889 compare points by proof in run release-07.
+decided 13,865 of its 13,895 compare points by proof in run release-09.
 The other 30, in the tracker's stage-2 power registers
 (``u_tracker.s2_pow_high``), rest on 20,000 random cycles. The same check
-of the partition left 191 of 25,284 compare points, in the multiply
+of the partition left 204 of 25,290 compare points, in the multiply
 cells' products, to random cycles. The project's own equivalence check
 (``make part-final-equivalence``, a step of ``make signoff``) proves the
 routed partition netlist equal to the RTL with every point decided, and it
@@ -996,30 +1001,35 @@ a NOR. The top has no such proof, because that check takes one clock and
 one reset.
 
 The hold margins at the fast corner are thin. The worst hold slack in run
-release-07 is +0.077 ns at the top and +0.047 ns in the partition, and
-flat timing across the hierarchy gives +0.046 ns, the partition's own
-path. The partition's margin fell from +0.067 ns in release 1.1 when the
-estimates took the kit's wire and via resistance. Hold uncertainty that
+release-09 is +0.087 ns at the top and +0.080 ns in the partition, and
+flat timing across the hierarchy gives +0.080 ns, the partition's own
+path (+0.052 ns at ``xeng_top8``). Hold uncertainty that
 the chip's timing adds to the block's 50 ps comes out of this margin. The
 skew between ``clk`` and ``s_axi_aclk`` does not, since the paths between
 the two clocks carry 0.5 ns of their own (section 4).
 
-Flat timing of the layout in use gives +0.819 ns of setup in ``func``
-and +0.542 ns in ``shift``, where ``test_mode`` takes ``rst_n`` straight to
+Flat timing of the layout in use gives +0.285 ns of setup in ``func``
+and +1.790 ns in ``shift``, where ``test_mode`` takes ``rst_n`` straight to
 every register within the bound of 9.615 ns, here into the export logic of
-``u_part3``. The hand-off read-back times the top with the partitions'
-timing views and was not run flat. The top's worst setup path is the
-tracker's, from ``u_ingress.track_shift[2]`` into
-``u_tracker.s3_power_low[31]``.
+``u_part3`` (run release-09). The partition's timing view holds only the
+setup of its reset synchronizer at ``rst_n``, so the top's sign-off and
+the hand-off read-back, which time the partitions by their views, do not
+see the partition's reset tree in ``shift``, 5.6 ns from the pin at the
+slow corner. The top's layout holds the core reset's paths to the
+partition pins to 3.0 ns for that reason, and a chip that times the block
+by its views must take the same allowance. The top's worst setup path is
+the autocorrelation queue's, from ``u_auto_queue.active`` into
+``u_auto_queue.link_data[23]``.
 
 Global routing of the top does not start at zero overflow. It ends its
-rounds with 36 tracks over the adjusted capacity, against 47 in release
-1.1, and detailed routing ends with no violation. The partition's ends
-with 4. The gcells of the top's remaining overflow were not mapped in this
+rounds with 34 tracks over the adjusted capacity (run release-09),
+against 47 in release 1.1, and detailed routing ends with no violation.
+The partition's ends with none. The gcells of the top's remaining overflow were not mapped in this
 release.
 
 The autocorrelation queue's link registers that stand in the channel lie
-up to 1,454 um of wire from the nearest spare cell (section 10).
+up to 976 um of wire from the nearest spare cell (run release-09; section
+10 gives release 1.2's figures).
 
 12. Eight-cell derivative
 =========================
