@@ -651,6 +651,53 @@ seq-wrap-mutant:
 .PHONY: seq-wrap-bench seq-wrap-mutant
 
 # ----------------------------------------------------------------------
+# Full-scale level
+# ----------------------------------------------------------------------
+
+# Channels with a path of samples (-128, -128), whose tracked power is
+# 2^31 and level 0x8000, against BURST_LEVEL 0x8000: bit 31 of a path's
+# power decides the mode and gain of their exports. The stimulus and the
+# model's words are written into the build folder by
+# tests/cases/level/make_case.py; the bench is tests/level_tb.sv, built
+# two-state from a random start. level-mutant runs it on a copy of the RTL
+# whose tracker drops bit 31 of a low path's power from the level
+# (tests/cases/level/pair_max_bit31.patch), and must fail.
+LEVEL_WORK  ?= build/level$(BUILD_SUFFIX)
+LEVEL_BENCH := tests/level_tb.sv
+LEVEL_CASE  := $(LEVEL_WORK)/case/level
+
+$(LEVEL_CASE).exp: tests/cases/level/make_case.py model/xeng_model.py
+	python3 tests/cases/level/make_case.py --cells $(CELLS) --out $(@D)
+
+# $(call level_run,RTL_ROOT,WORK)
+define level_run
+	mkdir -p $(2)
+	python3 scripts/gate_models.py --liberty $(IHP_CELL_LIB) --cell sg13g2_slgcp_1 --output $(2)/clock_gates.v
+	printf '%s\n' +define+FUNCTIONAL $(abspath $(2))/clock_gates.v $(IHP_SRAM_MODELS) \
+	  $(addprefix $(abspath $(1))/,$(IHP_RTL)) $(abspath $(LEVEL_BENCH)) > $(2)/files.f
+	$(PINNED) $(call build_bench,$(2)/files.f,level_tb,$(abspath $(2))/obj) > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; exit 1; }
+	$(PINNED) $(2)/obj/bench $(call bench_start,1) +case=$(abspath $(LEVEL_CASE)) > $(2)/run.log 2>&1; \
+	  echo "bench exit status $$?" >> $(2)/run.log
+	grep -E "^(ERROR|level|BENCH|bench exit)" $(2)/run.log | head -30
+endef
+
+level-bench: $(LEVEL_CASE).exp
+	$(call level_run,.,$(LEVEL_WORK)/rtl)
+	grep -qx "BENCH PASS" $(LEVEL_WORK)/rtl/run.log
+
+level-mutant: $(LEVEL_CASE).exp
+	rm -rf $(LEVEL_WORK)/mutant
+	mkdir -p $(LEVEL_WORK)/mutant
+	cp -r rtl $(LEVEL_WORK)/mutant/
+	patch -s -p1 -d $(LEVEL_WORK)/mutant < tests/cases/level/pair_max_bit31.patch
+	$(call level_run,$(LEVEL_WORK)/mutant,$(LEVEL_WORK)/mutant)
+	grep -q "^BENCH FAIL" $(LEVEL_WORK)/mutant/run.log
+	grep -q "^ERROR.*unexpected word" $(LEVEL_WORK)/mutant/run.log
+
+.PHONY: level-bench level-mutant
+
+# ----------------------------------------------------------------------
 # Antennas across the partitions' edges
 # ----------------------------------------------------------------------
 

@@ -79,6 +79,8 @@ check unit-tests        python3 -m pytest -q tests
 check bank-bench        make --no-print-directory bank-bench
 check read-flag         make --no-print-directory read-flag-negative
 check module-equiv      make --no-print-directory module-equivalence
+check level-bench       make --no-print-directory level-bench
+check level-mutant      make --no-print-directory level-mutant
 
 # ----------------------------------------------------------------------
 # Layout through global placement
@@ -100,6 +102,7 @@ check part8-flow        make --no-print-directory ci-flow CELLS=8
 check part8-floorplan   make --no-print-directory part-floorplan-check CELLS=8
 check part8-early       signoff run signoff/xeng_part8.toml --early build/xeng_part8/global_place.def \
                             --out build/checks/early_part8
+check level-bench8      make --no-print-directory level-bench CELLS=8
 
 finish signoff-bench
 finish signoff-bench8
