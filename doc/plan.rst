@@ -1051,6 +1051,11 @@ has run, and with what result, is kept in the run table.
                                         minimum length, refused writes, input stopped
                                         in mid-block, a drain held by the output, a
                                         restart, 8-bit corner values
+   full-scale level run                 channels with a path of samples (-128, -128),      every word expected and unique, all
+                                        level 0x8000, against ``BURST_LEVEL`` 0x8000 and   expected words seen; fails on the
+                                        ``GAIN_TARGET`` 12 at ``K = 16``, the full-scale   tracker with bit 31 of a low path's
+                                        path in each of the eight pair slots; stimulus     power missing from the level
+                                        and words from the model, written at build time
    model unit tests                     long integrations of findings S1 and S3            within 0.1 % of the exact sum
    bank unit testbench                  back-to-back updates, bypass depths, halving,      bit-exact against its reference
                                         saturation, first touch, dither, long cases
@@ -1070,7 +1075,8 @@ has run, and with what result, is kept in the run table.
 The partition is hardened first and enters the top as a macro with its LEF,
 GDS and one Liberty view per corner, each written in a session with only that
 corner loaded. Continuous integration runs the sign-off command's lock,
-design, testbench and mutant checks, its early check of every level, the partition's
+design, testbench and mutant checks and its early check of every level, the
+full-scale level run on the RTL and on its fault, the partition's
 flow through global placement with an equivalence proof of that netlist, and
 the floorplan check. The full rebuild and sign-off of both levels runs outside
 it. Figures of runs are recorded in the run table, and those that rest on an

@@ -258,14 +258,14 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model and script tests, the accumulate bank's unit testbench,
-the sign-off command's lock, design, bench, coverage and mutant checks on the
-top, the partition's flow through global placement with its floorplan, early
+the full-scale level run on the top and its fault, the sign-off command's
+lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement with its floorplan, early
 constraint and equivalence checks, the top's early constraint check and the
 pairing of the IHP and sky130 constraints, and the strict antenna deck on
 its test layout. For the eight-cell derivative it adds the sign-off
-command's lock, design, bench and coverage checks on `xeng_top8`
-and the eight-cell partition's flow through global placement with its
-floorplan, equivalence and early checks. It prints one line a check and
+command's lock, design, bench and coverage checks on `xeng_top8`,
+the eight-cell partition's flow through global placement with its
+floorplan, equivalence and early checks, and the full-scale level run. It prints one line a check and
 closes with the count of checks passed and failed. The two sign-off
 bench steps run in the background beside the layout checks, seven jobs
 each; the derivative's mutant check runs in `make signoff8` and not in
@@ -317,6 +317,7 @@ Other targets:
 | `make four-state`, `make current-density LEVEL=...`, `make hold-buffers LEVEL=...` | four-state run after reset, supply current density, hold buffer sources |
 | `make top-antenna`, `make antenna-negative` | strict antenna deck on the merged top, and its test layout that must fail |
 | `make seq-wrap-bench`, `make seq-wrap-mutant` | long run past sequence number 127 on the RTL, and on the RTL with the sequence mutant of run mutants-03 (102 of that draw), which must fail |
+| `make level-bench`, `make level-mutant` | full-scale level run on the RTL (channels whose level is 0x8000 against `BURST_LEVEL` 0x8000, every word compared with the model's), and on the RTL with the tracker's level missing bit 31 of a low path's power, which must fail |
 | `make ci-flow`, `make bank-bench`, `make top-early` | partition through global placement, bank testbench, early checks of the top |
 
 `build/` is the build folder; every result in it is rebuilt from the
