@@ -108,4 +108,5 @@ and of global routing for routed runs.
    release-09       2026-12-25  xeng_top    release make signoff  +0.281  0.000   +0.087  34        0          1,051,713  SIGNOFF PASS, release 1.4, 30 of 30 steps; 127.31 mW
    release-09       2026-12-25  xeng_part8  release signoff8      +1.189  0.000   +0.062  0         0          1,502,129  SIGNOFF PASS, release bars; layout as power-03
    release-09       2026-12-25  xeng_top8   release signoff8      +0.346  0.000   +0.052  16        0          1,053,088  SIGNOFF PASS, release 1.4, 30 of 30 steps; 138.62 mW
+   level-01         2026-12-26  both        bench                 -       -       -       -         -          -          full-scale level passes at 6 and 8 cells, fails on fault
    ===============  ==========  ==========  ====================  ======  ======  ======  ========  =========  =========  ==============================================================

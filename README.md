@@ -272,11 +272,11 @@ each; the derivative's mutant check runs in `make signoff8` and not in
 the test command. It also runs the memory wrappers' read-data flag on a
 bad input (`make read-flag-negative`) and the equivalence of the modules
 changed for power with release 1.3 (`make module-equivalence`, which reads
-commit `66ace2b` from the repository's history). At commit `6e063f7`
-(release 1.4) the test command passed all 15 checks in 9.2 minutes (550 s,
-`.ci/run` whole) on a clean clone with an empty `HOME` and the machine
+commit `66ace2b` from the repository's history). At commit `996b2f1`
+the test command passed all 18 checks in 6.5 minutes (391 s, `.ci/run`
+whole, run level-01) on a clean clone with an empty `HOME` and the machine
 otherwise idle; the released top's bench, coverage and mutant step took
-547 s of it.
+388 s of it.
 
 The release is made by:
 
